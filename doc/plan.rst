@@ -1,0 +1,277 @@
+Inuvik-CLENC plan
+=================
+
+Inuvik-CLENC finds clusters in the hit stream of a 1,024 x 512 monolithic
+pixel sensor and writes one variable-length record per cluster into 64-bit
+words. There is one per sensor of a heavy-ion inner tracker, in the digital
+periphery between the pixel matrix and the pad ring. It is one flat block,
+``clenc``, on IHP SG13G2, clocked at 133 MHz (7.5 ns), with about 31,000
+standard cells and eight SRAM macros. The behaviour at the ports and
+registers is fixed in the interface specification; this note covers how the
+block is built.
+
+Data flow
+---------
+
+Data flows in one direction and back-pressure in the other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Storage
+   * - Input stage
+     - ``clenc_input``
+     - Two-entry skid buffer on the segment bus, packet decode, row and frame tracking, frame counter
+     - flops
+   * - Labeler
+     - ``clenc_labeler``
+     - 8-connected join of one 16-pixel half per cycle, tag write-back, line-buffer control, segment edge tags, row-tail bypass
+     - 4 x 64x64, flops
+   * - Open-cluster table
+     - ``clenc_cluster_table``
+     - ``CT_ENTRIES`` entries of size, seed, bounding box and sums; allocate, add, merge, close; record queue
+     - flops
+   * - Centroid and shape
+     - ``clenc_centroid``
+     - Quarter-pixel centroid by two pipelined dividers, 8-bit shape index
+     - flops
+   * - Code select
+     - ``clenc_code_select``
+     - Shape counts, frame-gap halving and costing, code choice
+     - 256x32 two-port, 256x64
+   * - Configuration
+     - ``clenc_config``
+     - Eligible bits, code-table writes, refused-write count
+     - flops
+   * - Packer
+     - ``clenc_packer``
+     - Code look-up, record build, pointer-and-shift into 64-bit words, header and trailer
+     - flops
+   * - Output FIFO
+     - ``clenc_out_fifo``
+     - 256 x 64 bits, flop skid and output register
+     - 2 x 256x32 two-port
+
+The wrappers ``clenc_sram_64x64``, ``clenc_sram_2p_256x32``,
+``clenc_sram_256x64``, ``clenc_clock_gate``, ``clenc_clock_mux`` and
+``clenc_reset`` hold every kit cell and macro that the RTL names.
+
+Configuration packets travel with the segments. The input stage passes them
+to the labeler in stream order, they cross the join stage, and they leave the
+open-cluster table in the record stream between the records of the clusters
+that closed before them and those that close after them. The code select
+hands them to ``clenc_config``. This keeps every write in stream order
+without draining the pipeline.
+
+Record stream
+~~~~~~~~~~~~~
+
+The open-cluster table and the back end are joined by a valid/ready stream
+of tokens (``clenc_pkg::record_t``): frame start with the frame number,
+cluster figures, configuration packets, and frame end with the frame number
+and the dropped-hit count. A frame's tokens are its start, its clusters and
+packets in stream order, and its end.
+
+Pipeline
+--------
+
+Labeler
+~~~~~~~
+
+A segment occupies two cycles, one for each 16-pixel half. The previous
+row's two words for the segment are read, one a cycle, registered at the
+macro, and the segment is joined once both are in, in two register stages.
+The join is split so that no path chains more than the resolution of one
+16-pixel run in one cycle.
+
+The join of a 32-pixel segment needs 34 previous-row tags, and one row set
+delivers 32 in the segment's two cycles. The first and last tag of every
+segment of both row sets are therefore also kept in flops (2 sets x 32
+segments x 2 tags x 8 bits = 1,024 bits), written with the word and read for
+the neighbouring segments.
+
+A word is written back about four cycles after its read. The last words
+written in a row are held in flops with their addresses, and the next row's
+reads take them from there by address, so they never compete with the next
+row's reads for the single port.
+
+Set A of the line buffers holds even rows and set B odd rows, one 128-bit
+word (16 tags of 8 bits) per address and 64 addresses per row. The set of
+row ``r - 1`` is read while the set of row ``r`` is written. Only non-empty
+segments are written, so each set has a valid bit per word, cleared with its
+edge tags at the start of each row that the set receives, after any pending
+write to that set. A word read with its valid bit clear is empty.
+
+A row that is not exactly one more than the previous row of the same frame
+sees an empty previous row, and every open cluster closes. Both sets' valid
+bits, edge tags and bypass words are then cleared after the pending writes,
+as at frame start. Without that clear, tags of closed clusters would stay
+valid in the idle set and their entries could never be freed.
+
+Open-cluster table
+~~~~~~~~~~~~~~~~~~
+
+Each entry holds size, seed, bounding box, x and y sums and its state (free,
+open, alias with its target, or closed with its record waiting). A cluster
+that row ``r`` did not extend closes when row ``r`` ends. A closed entry is
+freed once its record is queued, an alias made in row ``r`` once row
+``r + 1`` ends, and every entry at a gap or a frame end. While a closed
+entry waits for room in the record queue, the labeler stalls rather than
+dropping a new cluster. A new cluster is dropped only when every entry is
+open or an alias. Each entry's registers sit behind their own clock gate.
+
+Why these release times are safe: an entry that closes at the end of row
+``r`` was last written in row ``r - 1``, whose set is read only by row ``r``.
+An absorbed entry can still hold tags in row ``r``'s set, which row ``r + 1``
+reads, so its alias must last until row ``r + 1`` ends.
+
+Centroid, code select and packer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Centroid: quarter-pixel x and y from the sums and the size by two
+  pipelined restoring dividers of 12 quotient bits, one cluster per cycle.
+  The divider stages are clock-gated.
+- Count increment: a read-modify-write in the two-port count macro. The add
+  and write take one cycle, and the result is forwarded to every later
+  cluster of the same shape whose read was issued before the write (the two
+  following clusters, as in the shape sequence k, j, k).
+- Frame gap: the 256 counts are read, halved and written back, while the
+  four candidate codes are read and each eligible code's cost is
+  accumulated.
+- Packer: one record per cycle. The pointer and shift update into the 64-bit
+  word takes one cycle, and the word register is clock-gated.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Size (um)
+     - Use
+   * - ``u_lb_a0``, ``u_lb_a1``, ``u_lb_b0``, ``u_lb_b1``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784 x 64
+     - Tag line buffers; a0 and b0 hold pixels 0 to 7 of each word, a1 and b1 pixels 8 to 15
+   * - ``u_count``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 703 x 137
+     - Shape counts, port A reads, port B writes
+   * - ``u_codes``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784 x 119
+     - Four candidate codes per shape, 16 bits each
+   * - ``u_fifo_lo``, ``u_fifo_hi``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 703 x 137
+     - Output FIFO, low and high halves of each word
+
+The read access is about 5.2 ns at the slow corner, so every macro output
+goes through at most one 2:1 mux into a register placed beside the macro,
+and every macro input comes from a register. BIST inputs are tied inactive,
+``A_DLY`` and ``B_DLY`` are tied to 1, and bit masks are all ones unless the
+unit uses them. After reset a 256-cycle sweep clears the count macro and
+writes the default code into all four candidates, and ``seg_ready`` stays
+low until it is done.
+
+Clocks, reset and test
+----------------------
+
+- ``clk`` and ``scan_clk`` enter on the south edge and meet in
+  ``clenc_clock_mux``, selected by ``scan_mode``. Every flop and macro is on
+  its output, in one tree with leaves of at most 8 sinks.
+- Macro input hold is 0.8 to 1.0 ns at the slow corner and 0.3 to 0.4 ns at
+  the fast one. The macro clock pins are taken from an earlier branch of the
+  tree, about 0.5 ns ahead of their registers, which eases both that hold
+  and the read path. Remaining hold is fixed with delay cells, which the
+  channel sizing counts.
+- Clock gates are ``sg13g2_slgcp_1`` in ``clenc_clock_gate``, with the test
+  enable on ``scan_en``.
+- Full scan: every flop becomes ``sg13g2_sdfrbpq_1`` after the floorplan and
+  is stitched by location after global placement into 8 chains, balanced
+  within one flop. ``scan_en`` gets a buffer tree.
+
+Reset
+~~~~~
+
+There is one reset domain, ``clk``. ``rst_n`` is synchronous to ``clk``
+(3.8 ns budget) and ``clenc_reset`` registers it twice. The first register
+clears ``seg_ready`` and ``pk_valid`` synchronously. The second drives the
+asynchronous clear of every other register, timed by recovery and removal,
+one cycle later. Because the handshake flops fall one edge ahead of the
+clear, neither bus completes a transfer while the logic behind it is in
+reset, and ``pk_data`` never clears under a valid word. Clear-to-output arcs
+are not timed by the sign-off, so this ordering is what makes reset entry
+safe.
+
+``rst_n`` must be low for at least 2 cycles. One cycle is enough for both
+registers to pass the reset on, and the second cycle gives margin for the
+asynchronous clear to settle before release. The memory sweep that follows
+takes 256 cycles and ends the reset's effect on the ports. ``scan_mode``
+holds the asynchronous clear inactive, so that shifting is not disturbed.
+``scan_clk`` has no reset and shifts only.
+
+Timing budget at the slow corner
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Macro read to register
+     - 5.3 ns access, one mux, setup, 0.225 ns uncertainty and 5% derate leave about 1 ns
+   * - Segment input to register
+     - 7.5 - 3.0 - 0.225 = 4.28 ns
+   * - Register to packed output
+     - 7.5 - 3.4 - 0.225 = 3.88 ns
+   * - Control input to register
+     - 7.5 - 3.8 - 0.225 = 3.48 ns
+   * - ``pk_ready`` to output register enable
+     - 7.5 - 3.4 - 0.225 = 3.88 ns
+   * - Register to register
+     - 7.5 - 0.225, less derates and the scan mux (about 0.18 ns)
+
+Floorplan
+---------
+
+The floorplan is derived in the floorplan note. Its outline is three times
+as wide as tall, at 52% starting utilization (cells with scan and macros
+over the core).
+
+- The line buffers form a column on the west edge, in two face-to-face
+  pairs. Their pins are on each macro's long bottom edge, so ``MX`` macros
+  face up and ``R0`` macros face down into a shared channel. Channel L
+  carries pixels 0 to 7 of both sets and channel H pixels 8 to 15, so each
+  channel holds its own read mux and registers.
+- The count and code macros face each other in a pair on the south edge,
+  with the code-select logic in their channel. The FIFO pair does the same at
+  the south-east corner, under the packer and the ``pk_*`` pins. A vertical
+  escape channel of at least 60 um between the two pairs carries the FIFO
+  channel's nets north.
+- The south pins (clocks, reset, frame strobe, scan) sit in the free stretch
+  of the south edge between the line-buffer column and the count macro.
+- No macro stands in the north strip, which carries both wide ports. The
+  ``seg_*`` pins sit above the input stage in the north-west and the
+  ``pk_*`` pins above the output registers in the north-east, each in the
+  column order of the matrix periphery (the pin-order file).
+- Power: Metal1 rails, TopMetal1 vertical straps over the whole core, and
+  Metal5 horizontal straps over every macro crossing its Metal4 supply pins.
+  Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
+
+Functional ECO provision
+------------------------
+
+The base revision is 8-connected. A later revision adds one ``CTRL`` bit
+that removes the diagonal terms from the labeler's join. In the base the
+address is reserved and the bit has no storage. Configuration tokens cross
+registers of the join stage, so the new flop, its address decode and its
+gating stand beside the join. The diagonal terms stay distinct signals in
+the join. The labeler region beside the line-buffer column is placed at lower
+density, so that up to 150 added cells fit with at most 300 moved, and a
+clock leaf beside the join keeps a free sink on one of the short scan chains.
