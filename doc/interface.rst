@@ -287,7 +287,8 @@ pixel, to the y sum, and widens the bounding box. The cluster counts as
 extended by this row.
 
 Size, x sum and y sum are 16, 26 and 25 bits wide and saturate at their
-largest value, each on its own, both on a join and on a merge.
+largest value, each on its own, both on a join and on a merge. A cluster
+always holds at least one pixel.
 
 Frame end
 ~~~~~~~~~
@@ -396,7 +397,7 @@ When a frame ends, after the counts of all its records:
 3. The eligible candidate of least cost serves the next frame; on equal cost
    the lower index wins.
 
-The frame gap computation takes about 260 cycles after the frame's last
+The frame gap computation takes about 270 cycles after the frame's last
 record. Segments of the next frame are accepted meanwhile, until the record
 queue and the labeler are full.
 

@@ -52,7 +52,7 @@ Data flows in one direction and back-pressure in the other:
      - flops
    * - Output FIFO
      - ``clenc_out_fifo``
-     - 256 x 64 bits, flop skid and output register
+     - 256 x 64 bits, four-word flop skid and output register
      - 2 x 256x32 two-port
 
 The wrappers ``clenc_sram_64x64``, ``clenc_sram_2p_256x32``,
@@ -136,8 +136,15 @@ Centroid, code select and packer
   The divider stages are clock-gated.
 - Count increment: a read-modify-write in the two-port count macro. The add
   and write take one cycle, and the result is forwarded to every later
-  cluster of the same shape whose read was issued before the write (the two
-  following clusters, as in the shape sequence k, j, k).
+  cluster of the same shape whose read was issued before the write. Because
+  macro inputs come from registers, the write lands four edges after its
+  read, so that covers the three following clusters (shape sequences k, k, k
+  and k, j, k). A read that would meet the write of its own address on the
+  same edge is not issued, and the forwarded value is used, because the
+  two-port macro does not resolve that collision.
+- Dividers: each of the six stages after a seed stage takes one radix-4
+  restoring step (a compare with n, 2n and 3n at once). Two chained radix-2
+  steps a stage did not fit the cycle.
 - Frame gap: the 256 counts are read, halved and written back, while the
   four candidate codes are read and each eligible code's cost is
   accumulated.

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, on the requirements and the plan
+alone. Each finding below is a case that breaks the plan as first written,
+with the fix that the plan or the interface specification now carries and
+the run that covers it. Runs are those of the top-level testbench
+(``+test=NAME``), listed in the verification plan.
+
+Severity: high breaks function or the throughput target; medium breaks a
+target in common operation or blocks a later step; low costs margin or
+rework.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The join of a segment needs 34 previous-row tags, but one row set
+       gives 32 in the segment's two cycles. Row 10 hit at pixel 31, row 11
+       hit only at pixel 32: the diagonal link is lost, or the segment takes
+       three cycles.
+     - high
+     - First and last tag of every segment of both sets kept in flops
+       (1,024 bits), written with the word.
+     - ``joins``; ``workload`` for the rate
+   * - DR-2
+     - Write-back lands about four cycles after the read. A vertical track
+       in rows 100 to 102 at full rate: row 101 reads row 100's word before
+       it is written and one cluster leaves as three. The late write also
+       meets the next row's reads on the single port, and after a row gap it
+       can re-validate a cleared word.
+     - high
+     - Row-tail bypass in flops, read by address; valid bits cleared only
+       after the pending writes to that set.
+     - ``joins``
+   * - DR-3
+     - ``pk_ready`` registered at the port: after back-pressure is released a
+       word is sent twice or lost, or ``pk_valid`` drops every other cycle.
+     - high
+     - ``pk_ready`` drives the output register's load enable directly, with
+       a flop skid after the FIFO.
+     - ``stalls`` (burst check), every run (held-word check)
+   * - DR-4
+     - Frame n ends at row 200 and frame n + 1 starts at row 201, or 511 is
+       followed by 0: the new frame joins the old frame's tags.
+     - high
+     - Both sets cleared at frame start; row 0 never follows 511; entries
+       freed at frame end once their records are queued; a non-adjacent row
+       sees an empty previous row.
+     - ``frames``
+   * - DR-5
+     - After reset the code table holds power-up contents, so frame 0's
+       lengths are unknown; a write to the serving code mid-frame changes
+       codewords that the header already named.
+     - medium
+     - Reset sweep writes the default code into all four candidates; writes
+       to the serving candidate are refused and counted; the packer latches
+       the code index for the frame.
+     - ``config``, ``resets``; four-state reset simulation
+   * - DR-6
+     - ``pk_ready`` low fills the record queue while 12 clusters close; the
+       next row finds the table "full" and drops runs that would fit a few
+       cycles later.
+     - medium
+     - The labeler stalls while a closed entry waits for the queue; a run is
+       dropped only when every entry is open or an alias.
+     - ``stalls``
+   * - DR-7
+     - The FIFO pair flush with the east edge beside the code pair leaves
+       about 150 channel nets no way north; south pins under flush macros
+       have no access.
+     - medium
+     - Escape channel of at least 60 um between the pairs; south pins only
+       in the free stretch of the south edge.
+     - Floorplan check in CI; routing-demand map; global-route overflow
+   * - DR-8
+     - The ECO flop placed with the configuration logic falls outside the
+       labeler; a full leaf and balanced chains leave no room for a new sink.
+     - medium
+     - Configuration tokens cross the join stage's registers, so the new
+       flop and its decode stand beside the join; a leaf there keeps a free
+       sink on a short chain.
+     - Floorplan and scan check; ECO sign-off
+   * - DR-9
+     - Macro input hold is 0.8 to 1.0 ns at slow; about 380 macro input nets
+       need delay cells that a channel sized before hold repair cannot hold.
+     - low
+     - Macro clocks taken about 0.5 ns early; channels sized after hold
+       repair.
+     - Hold slack at slow and fast in sign-off; demand map after hold repair
+   * - DR-10
+     - Forwarding only from the last increment misses the shape sequence
+       k, j, k, whose third read lands on the first write's edge.
+     - low
+     - Forward from every increment whose write follows the read.
+     - ``shapes``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Row 5 (set B) closes 20 clusters and row 8 (set A) opens 8, which
+       fills a 28-entry table. Row 10 brings a new hit. Row 5's tags stay
+       valid in set B, which only an odd row clears, so its entries never
+       free, the new cluster may not be dropped, and ``seg_ready`` stays low.
+     - high
+     - A closed entry is freed once its record is queued, because no later
+       row reads its tags; at a row gap every cluster closes and both sets
+       are cleared.
+     - ``stalls``, ``table`` (case a)
+   * - SR-2
+     - Two flag bits must mark body, first, last, first-and-last and a
+       configuration packet. With 11 meaning configuration, an empty frame
+       decodes as a write.
+     - high
+     - 11 is reserved for configuration; every frame sends separate first
+       and last transfers.
+     - ``frames`` (case b)
+   * - SR-3
+     - A candidate half loaded when a frame ends is costed with a mixture of
+       old and new lengths, may be chosen, and then refuses the rest of its
+       load; the next frame cannot be decoded.
+     - high
+     - Eligible bit per candidate, cleared by a code write and set by
+       ``COMMIT``; only eligible candidates are costed.
+     - ``config`` (case c)
+   * - SR-4
+     - The frame counter moves on ``frame_strobe`` while the header of a
+       short frame waits behind the frame-gap computation, so two frames
+       carry the same number.
+     - medium
+     - The number is sampled when the frame's first transfer is accepted and
+       travels with the frame.
+     - ``frames`` (case d)
+   * - SR-5
+     - The asynchronous clear reaches ``seg_ready`` late within the recovery
+       window, so a segment is accepted into flops that are already in reset;
+       ``pk_data`` clears while ``pk_valid`` is still sampled high.
+     - medium
+     - ``seg_ready`` and ``pk_valid`` are cleared synchronously by the first
+       reset register, and the asynchronous clear follows one cycle later
+       from the second.
+     - ``resets`` (case e, reset check)
