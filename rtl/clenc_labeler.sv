@@ -1,0 +1,739 @@
+// Labeler: line buffers of previous-row tags and the sequencing of the join stage.
+module clenc_labeler
+  import clenc_front_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                test_en,
+  // commands from the input stage
+  input  logic                                cmd_valid,
+  output logic                                cmd_ready,
+  input  logic [47:0]                         cmd_data,
+  input  logic [15:0]                         cmd_frame,
+  input  logic                                cmd_config,
+  input  logic                                cmd_close_before,
+  input  logic                                cmd_open,
+  input  logic                                cmd_new_row,
+  input  logic                                cmd_row_end,
+  input  logic                                cmd_adjacent,
+  input  logic                                cmd_close_after,
+  // join stage towards the cluster table
+  output logic                                step_valid,
+  output step_t                               step,
+  output logic [TAG_BITS-1:0]                 step_current_tag,
+  output logic                                run_valid,
+  output logic [WINDOW-1:0]                   run_window,
+  output logic [3:0]                          run_first,
+  output logic [3:0]                          run_last,
+  input  logic                                step_accept,
+  input  logic [TAG_BITS-1:0]                 run_tag
+);
+
+  localparam int TAIL_WORDS = 5;  // halves of a row still unwritten when the next row starts reading
+
+  typedef logic [HALF_PIXELS-1:0][TAG_BITS-1:0] word_t;
+
+  typedef struct packed {
+    logic configuration;
+    logic close_before;
+    logic open;
+    logic new_row;
+    logic row_end;
+    logic adjacent;
+    logic close_after;
+    logic previous_empty;
+    logic [1:0] sequence_number;
+    logic [15:0] frame;
+    logic [47:0] data;
+  } job_t;
+
+  // Phases of the head job
+  localparam logic [2:0] PHASE_CLOSE_ROW = 3'd0;
+  localparam logic [2:0] PHASE_CLOSE_FRAME = 3'd1;
+  localparam logic [2:0] PHASE_OPEN = 3'd2;
+  localparam logic [2:0] PHASE_ROW_END = 3'd3;
+  localparam logic [2:0] PHASE_MAIN = 3'd4;
+
+  // ISSUE STAGE
+  logic       issue_second_q;    // the second word of the last job is read this cycle
+  logic       issue_slot_q;
+  logic       issue_set_q;
+  logic [4:0] issue_segment_q;
+  logic [1:0] issue_sequence_q;  // row sequence number of the last job taken
+  logic       row_previous_empty_q;
+
+  logic       job_count_free;
+  logic       take;
+  logic       releasing;
+  logic [1:0] job_count_q;
+  logic       job_head_q;
+  logic       job_tail;
+  job_t       job_in;
+  logic       job_reads;         // previous-row words are read for this job
+  logic [1:0] sequence_now;
+
+  // A job may use the slot that the head job leaves in the same cycle, except
+  // the first job of a row: that would leave six words of the old row unwritten.
+  assign job_tail = job_head_q ^ job_count_q[0];
+  assign job_count_free = (job_count_q - {1'b0, releasing & ~(cmd_new_row & ~cmd_config)}) != 2'd2;
+  assign take = cmd_valid & ~issue_second_q & job_count_free;
+  assign cmd_ready = take;
+
+  always_comb begin
+    job_in.configuration = cmd_config;
+    job_in.close_before = cmd_close_before;
+    job_in.open = cmd_open;
+    job_in.new_row = cmd_new_row;
+    job_in.row_end = cmd_row_end;
+    job_in.adjacent = cmd_adjacent;
+    job_in.close_after = cmd_close_after;
+    job_in.previous_empty = cmd_new_row ? ~cmd_adjacent : row_previous_empty_q;
+    job_in.sequence_number = (cmd_new_row & ~cmd_config) ? issue_sequence_q + 2'd1 : issue_sequence_q;
+    job_in.frame = cmd_frame;
+    job_in.data = cmd_data;
+  end
+
+  assign job_reads = ~cmd_config & ~job_in.previous_empty & (cmd_data[31:0] != 32'd0);
+  assign sequence_now = take ? job_in.sequence_number : issue_sequence_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_second_q <= 1'b0;
+      issue_slot_q <= 1'b0;
+      issue_set_q <= 1'b0;
+      issue_segment_q <= '0;
+      issue_sequence_q <= '0;
+      row_previous_empty_q <= 1'b1;
+    end else begin
+      issue_second_q <= take & job_reads;
+      if (take) begin
+        issue_slot_q <= job_tail;
+        issue_set_q <= ~cmd_data[37];
+        issue_segment_q <= cmd_data[36:32];
+        issue_sequence_q <= job_in.sequence_number;
+        if (~cmd_config) begin
+          row_previous_empty_q <= job_in.previous_empty;
+        end
+      end
+    end
+  end
+
+  // READ REQUEST
+  logic       read_request;
+  logic       read_set;
+  logic [5:0] read_address;
+  logic       read_slot;
+  logic       read_half;
+
+  assign read_request = issue_second_q | (take & job_reads);
+  assign read_set = issue_second_q ? issue_set_q : ~cmd_data[37];
+  assign read_address = issue_second_q ? {issue_segment_q, 1'b1} : {cmd_data[36:32], 1'b0};
+  assign read_slot = issue_second_q ? issue_slot_q : job_tail;
+  assign read_half = issue_second_q;
+
+  // JOB QUEUE
+  job_t  job_q [2];
+  logic  word_ready_q [2][2];
+  word_t word_q [2][2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_count_q <= '0;
+      job_head_q <= 1'b0;
+      job_q[0] <= '0;
+      job_q[1] <= '0;
+    end else begin
+      job_count_q <= job_count_q + {1'b0, take} - {1'b0, releasing};
+      if (releasing) begin
+        job_head_q <= ~job_head_q;
+      end
+      if (take) begin
+        job_q[job_tail] <= job_in;
+      end
+    end
+  end
+
+  // Words arrive three edges after their read: the port registers, the macro, then here.
+  logic track_valid_q [2];
+  logic track_slot_q [2];
+  logic track_half_q [2];
+  logic track_set_q [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        track_valid_q[s] <= 1'b0;
+        track_slot_q[s] <= 1'b0;
+        track_half_q[s] <= 1'b0;
+        track_set_q[s] <= 1'b0;
+      end
+    end else begin
+      track_valid_q[0] <= read_request;
+      track_slot_q[0] <= read_slot;
+      track_half_q[0] <= read_half;
+      track_set_q[0] <= read_set;
+      track_valid_q[1] <= track_valid_q[0];
+      track_slot_q[1] <= track_slot_q[0];
+      track_half_q[1] <= track_half_q[0];
+      track_set_q[1] <= track_set_q[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int h = 0; h < 2; h++) begin
+          word_ready_q[s][h] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int h = 0; h < 2; h++) begin
+          if (take & (job_tail == s[0])) begin
+            word_ready_q[s][h] <= ~job_reads;
+          end else if (track_valid_q[1] & (track_slot_q[1] == s[0]) & (track_half_q[1] == h[0])) begin
+            word_ready_q[s][h] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Macro outputs pass one 2:1 mux into word registers that are clocked only on arrival.
+  logic [1:0][127:0] macro_read;
+  word_t arriving;
+
+  always_comb begin
+    for (int p = 0; p < HALF_PIXELS; p++) begin
+      arriving[p] = macro_read[track_set_q[1]][8 * p +: TAG_BITS];
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_word_slot
+    for (genvar h = 0; h < 2; h++) begin : g_word_half
+      logic word_clock;
+
+      clenc_clock_gate u_word_gate (
+        .clk(clk),
+        .enable(track_valid_q[1] & (track_slot_q[1] == s) & (track_half_q[1] == h)),
+        .test_en(test_en),
+        .gated_clk(word_clock)
+      );
+
+      always_ff @(posedge word_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          word_q[s][h] <= '0;
+        end else begin
+          word_q[s][h] <= arriving;
+        end
+      end
+    end
+  end
+
+  // ROW STORE
+  // Valid bits, segment edge tags and tail words of both row sets. The result
+  // register is forwarded as well, because it is written one edge after the join.
+  logic [1:0][63:0]                 word_valid_q;
+  logic [1:0][31:0]                 edge_valid_q;
+  logic [1:0][31:0][TAG_BITS-1:0]   edge_first_q;
+  logic [1:0][31:0][TAG_BITS-1:0]   edge_last_q;
+  logic [1:0][TAIL_WORDS-1:0]       tail_valid_q;
+  logic [1:0][TAIL_WORDS-1:0][5:0]  tail_address_q;
+  word_t                            tail_word_q [2][TAIL_WORDS];
+  logic [1:0][2:0]                  tail_count_q;
+
+  logic                  result_valid_q;
+  logic                  result_set_q;
+  logic [5:0]            result_address_q;
+  logic [1:0]            result_sequence_q;
+  logic                  result_filled_q;
+  word_t                 result_word_q;
+
+  // ASSEMBLY
+  job_t   head;
+  logic   head_set;
+  logic [4:0] head_segment;
+  word_t  assembled [2];
+  logic [TAG_BITS-1:0] left_edge;
+  logic [TAG_BITS-1:0] right_edge;
+
+  assign head = job_q[job_head_q];
+  assign head_set = ~head.data[37];
+  assign head_segment = head.data[36:32];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [5:0] address;
+      logic       tail_hit;
+      word_t      tail_data;
+      address = {head_segment, h[0]};
+      tail_hit = 1'b0;
+      tail_data = '0;
+      for (int e = 0; e < TAIL_WORDS; e++) begin
+        if (tail_valid_q[head_set][e] & (tail_address_q[head_set][e] == address)) begin
+          tail_hit = 1'b1;
+          tail_data = tail_data | tail_word_q[head_set][e];
+        end
+      end
+      if (head.previous_empty) begin
+        assembled[h] = '0;
+      end else if (result_valid_q & (result_set_q == head_set) & (result_address_q == address)) begin
+        assembled[h] = result_word_q;
+      end else if (tail_hit) begin
+        assembled[h] = tail_data;
+      end else if (word_valid_q[head_set][address]) begin
+        assembled[h] = word_q[job_head_q][h];
+      end else begin
+        assembled[h] = '0;
+      end
+    end
+  end
+
+  always_comb begin
+    left_edge = '0;
+    right_edge = '0;
+    if (~head.previous_empty & (head_segment != 5'd0)) begin
+      if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment - 5'd1, 1'b1})) begin
+        left_edge = result_word_q[HALF_PIXELS - 1];
+      end else if (edge_valid_q[head_set][head_segment - 5'd1]) begin
+        left_edge = edge_last_q[head_set][head_segment - 5'd1];
+      end
+    end
+    if (~head.previous_empty & (head_segment != 5'd31)) begin
+      if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment + 5'd1, 1'b0})) begin
+        right_edge = result_word_q[0];
+      end else if (edge_valid_q[head_set][head_segment + 5'd1]) begin
+        right_edge = edge_first_q[head_set][head_segment + 5'd1];
+      end
+    end
+  end
+
+  // SEQUENCER
+  // The head job gives its event steps and its main step (first half, empty
+  // segment or configuration); it leaves the queue with the main step, and
+  // the rest (second half, closing events) waits in the rest register.
+  logic       step_valid_q;
+  step_t      step_q;
+  logic       step_clear_q;      // clear the row set of this step's row when it is taken
+  logic [1:0] step_sequence_q;
+
+  logic       rest_second_q;
+  step_t      rest_step_q;
+  logic [1:0] rest_close_q;      // closing steps still due: row end, then frame end
+  logic [8:0] rest_row_q;
+  logic [1:0] rest_sequence_q;
+
+  logic [2:0] phase_q;
+  logic [2:0] phase;
+  logic       load;
+  logic       next_valid;
+  step_t      next_step;
+  logic       next_clear;
+  logic [1:0] next_sequence;
+  logic       from_rest;
+  step_t      second_step;
+
+  // A half takes one cycle for each run; a step ends with its last run.
+  logic                   step_done;
+  logic [HALF_PIXELS-1:0] remaining_q;
+  logic [HALF_PIXELS-1:0] run_pixels;
+  word_t                  half_tags_q;
+  word_t                  word_done;
+
+  assign step_done = step_accept & ((step_q.kind != STEP_HALF) | ((remaining_q & ~run_pixels) == '0));
+  assign load = ~step_valid_q | step_done;
+
+  always_comb begin
+    if (head.close_before & (phase_q <= PHASE_CLOSE_ROW)) begin
+      phase = PHASE_CLOSE_ROW;
+    end else if (head.close_before & (phase_q <= PHASE_CLOSE_FRAME)) begin
+      phase = PHASE_CLOSE_FRAME;
+    end else if (head.open & (phase_q <= PHASE_OPEN)) begin
+      phase = PHASE_OPEN;
+    end else if (head.row_end & (phase_q <= PHASE_ROW_END)) begin
+      phase = PHASE_ROW_END;
+    end else begin
+      phase = PHASE_MAIN;
+    end
+  end
+
+  always_comb begin
+    second_step.kind = STEP_HALF;
+    second_step.gap = 1'b0;
+    second_step.row = head.data[45:37];
+    second_step.half = {head_segment, 1'b1};
+    second_step.hits = head.data[31:16];
+    second_step.tags = {right_edge, assembled[1], assembled[0][HALF_PIXELS - 1]};
+    second_step.payload = '0;
+  end
+
+  always_comb begin
+    from_rest = rest_second_q | (rest_close_q != 2'd0);
+    next_step.kind = STEP_HALF;
+    next_step.gap = 1'b0;
+    next_step.row = head.data[45:37];
+    next_step.half = {head_segment, 1'b0};
+    next_step.hits = head.data[15:0];
+    next_step.tags = {assembled[1][0], assembled[0], left_edge};
+    next_step.payload = '0;
+    next_clear = 1'b0;
+    next_sequence = head.sequence_number;
+    next_valid = 1'b0;
+    if (rest_second_q) begin
+      next_valid = 1'b1;
+      next_step = rest_step_q;
+      next_sequence = rest_sequence_q;
+    end else if (rest_close_q != 2'd0) begin
+      next_valid = 1'b1;
+      next_step.kind = (rest_close_q == 2'd2) ? STEP_ROW_END : STEP_FRAME_END;
+      next_step.gap = 1'b1;
+      next_step.row = rest_row_q;
+      next_step.hits = '0;
+      next_step.tags = '0;
+      next_sequence = rest_sequence_q;
+    end else if (job_count_q != 2'd0) begin
+      next_valid = 1'b1;
+      case (phase)
+        PHASE_CLOSE_ROW: begin
+          next_step.kind = STEP_ROW_END;
+          next_step.gap = 1'b1;
+        end
+        PHASE_CLOSE_FRAME: begin
+          next_step.kind = STEP_FRAME_END;
+        end
+        PHASE_OPEN: begin
+          next_step.kind = STEP_FRAME_START;
+          next_step.payload = {30'd0, head.frame};
+        end
+        PHASE_ROW_END: begin
+          next_step.kind = STEP_ROW_END;
+          next_step.gap = ~head.adjacent;
+        end
+        default: begin
+          if (head.configuration) begin
+            next_step.kind = STEP_CONFIG;
+            next_step.payload = {head.data[31:0], head.data[45:32]};
+          end else if (head.data[31:0] == 32'd0) begin
+            next_step.kind = STEP_EMPTY;
+            next_step.half = {head_segment, 1'b1};
+            next_clear = head.new_row;
+          end else begin
+            next_valid = word_ready_q[job_head_q][0] & word_ready_q[job_head_q][1];
+            next_clear = head.new_row;
+          end
+        end
+      endcase
+      if (phase != PHASE_MAIN | head.configuration | (head.data[31:0] == 32'd0)) begin
+        next_step.hits = '0;
+        next_step.tags = '0;
+      end
+    end
+  end
+
+  assign releasing = load & next_valid & ~from_rest & (phase == PHASE_MAIN);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid_q <= 1'b0;
+      step_q <= '0;
+      step_clear_q <= 1'b0;
+      step_sequence_q <= '0;
+      phase_q <= PHASE_CLOSE_ROW;
+      rest_second_q <= 1'b0;
+      rest_step_q <= '0;
+      rest_close_q <= '0;
+      rest_row_q <= '0;
+      rest_sequence_q <= '0;
+    end else if (load) begin
+      step_valid_q <= next_valid;
+      step_q <= next_step;
+      step_clear_q <= next_clear;
+      step_sequence_q <= next_sequence;
+      if (next_valid) begin
+        if (rest_second_q) begin
+          rest_second_q <= 1'b0;
+        end else if (rest_close_q != 2'd0) begin
+          rest_close_q <= rest_close_q - 2'd1;
+        end else if (phase == PHASE_MAIN) begin
+          phase_q <= PHASE_CLOSE_ROW;
+          rest_second_q <= ~head.configuration & (head.data[31:0] != 32'd0);
+          rest_step_q <= second_step;
+          rest_close_q <= head.close_after ? 2'd2 : 2'd0;
+          rest_row_q <= head.data[45:37];
+          rest_sequence_q <= head.sequence_number;
+        end else begin
+          phase_q <= phase + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign step_valid = step_valid_q;
+  assign step = step_q;
+
+  // RUNS
+  // The next run is found one cycle ahead, from the hits that remain after
+  // the run that is being joined, and is registered.
+  logic [HALF_PIXELS-1:0] remaining_next;
+  logic                   next_run_valid;
+  logic [HALF_PIXELS-1:0] next_run_pixels;
+  logic [WINDOW-1:0]      next_run_window;
+  logic [3:0]             next_run_first;
+  logic [3:0]             next_run_last;
+
+  assign remaining_next = load ? (next_valid ? next_step.hits : '0) : (remaining_q & ~run_pixels);
+
+  clenc_runs u_runs (
+    .hits(remaining_next),
+    .run_valid(next_run_valid),
+    .run_pixels(next_run_pixels),
+    .run_window(next_run_window),
+    .run_first(next_run_first),
+    .run_last(next_run_last)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+      run_pixels <= '0;
+      run_window <= '0;
+      run_first <= '0;
+      run_last <= '0;
+    end else if (load | (step_valid_q & step_accept)) begin
+      run_valid <= next_run_valid;
+      run_pixels <= next_run_pixels;
+      run_window <= next_run_window;
+      run_first <= next_run_first;
+      run_last <= next_run_last;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < HALF_PIXELS; p++) begin
+      word_done[p] = run_pixels[p] ? run_tag : half_tags_q[p];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining_q <= '0;
+      half_tags_q <= '0;
+    end else if (load) begin
+      remaining_q <= remaining_next;
+      half_tags_q <= '0;
+    end else if (step_valid_q & step_accept) begin
+      remaining_q <= remaining_next;
+      half_tags_q <= word_done;
+    end
+  end
+
+  // CURRENT-ROW NEIGHBOUR
+  // Tag of the last pixel of the previous half, when that half was the last one taken in this row.
+  logic                 last_valid_q;
+  logic [1:0]           last_sequence_q;
+  logic [5:0]           last_half_q;
+  logic [TAG_BITS-1:0]  last_tag_q;
+  logic                 taken;
+
+  assign taken = step_valid_q & step_done;
+  assign step_current_tag = (run_pixels[0] & last_valid_q & (last_sequence_q == step_sequence_q) & (last_half_q + 6'd1 == step_q.half)) ? last_tag_q : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_valid_q <= 1'b0;
+      last_sequence_q <= '0;
+      last_half_q <= '0;
+      last_tag_q <= '0;
+    end else if (taken & ((step_q.kind == STEP_HALF) | (step_q.kind == STEP_EMPTY))) begin
+      last_valid_q <= 1'b1;
+      last_sequence_q <= step_sequence_q;
+      last_half_q <= step_q.half;
+      last_tag_q <= (step_q.kind == STEP_HALF) ? word_done[HALF_PIXELS - 1] : '0;
+    end
+  end
+
+  // RESULT AND WRITE-BACK
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid_q <= 1'b0;
+      result_set_q <= 1'b0;
+      result_address_q <= '0;
+      result_sequence_q <= '0;
+      result_filled_q <= 1'b0;
+      result_word_q <= '0;
+    end else begin
+      result_valid_q <= taken & (step_q.kind == STEP_HALF);
+      if (taken & (step_q.kind == STEP_HALF)) begin
+        result_set_q <= step_q.row[0];
+        result_address_q <= step_q.half;
+        result_sequence_q <= step_sequence_q;
+        result_filled_q <= step_q.hits != '0;
+        result_word_q <= word_done;
+      end
+    end
+  end
+
+  // A word of a row whose next row has started reading is kept in the tail
+  // instead, because the reads own the port from then on.
+  logic divert;
+  logic write_request;
+  logic tail_push;
+  logic clear;
+  logic clear_set;
+
+  assign divert = result_sequence_q != sequence_now;
+  assign write_request = result_valid_q & result_filled_q & ~divert;
+  assign tail_push = result_valid_q & result_filled_q & divert;
+  assign clear = taken & step_clear_q;
+  assign clear_set = step_q.row[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid_q <= '0;
+      edge_valid_q <= '0;
+      tail_valid_q <= '0;
+      tail_count_q <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (clear & (clear_set == s[0])) begin
+          word_valid_q[s] <= '0;
+          edge_valid_q[s] <= '0;
+          tail_valid_q[s] <= '0;
+          tail_count_q[s] <= '0;
+        end else begin
+          if (write_request & (result_set_q == s[0])) begin
+            word_valid_q[s][result_address_q] <= 1'b1;
+          end
+          if (result_valid_q & (result_set_q == s[0]) & ~result_address_q[0]) begin
+            edge_valid_q[s][result_address_q[5:1]] <= 1'b1;
+          end
+          if (tail_push & (result_set_q == s[0])) begin
+            tail_valid_q[s][tail_count_q[s]] <= 1'b1;
+            tail_count_q[s] <= tail_count_q[s] + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_first_q <= '0;
+      edge_last_q <= '0;
+      tail_address_q <= '0;
+      for (int s = 0; s < 2; s++) begin
+        for (int e = 0; e < TAIL_WORDS; e++) begin
+          tail_word_q[s][e] <= '0;
+        end
+      end
+    end else begin
+      if (result_valid_q & ~result_address_q[0]) begin
+        edge_first_q[result_set_q][result_address_q[5:1]] <= result_word_q[0];
+      end
+      if (result_valid_q & result_address_q[0]) begin
+        edge_last_q[result_set_q][result_address_q[5:1]] <= result_word_q[HALF_PIXELS - 1];
+      end
+      if (tail_push) begin
+        tail_address_q[result_set_q][tail_count_q[result_set_q]] <= result_address_q;
+        tail_word_q[result_set_q][tail_count_q[result_set_q]] <= result_word_q;
+      end
+    end
+  end
+
+  // MACRO PORTS
+  logic [1:0]       port_enable_q;
+  logic [1:0]       port_read_q;
+  logic [1:0]       port_write_q;
+  logic [1:0][5:0]  port_address_q;
+  word_t            port_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_enable_q <= '0;
+      port_read_q <= '0;
+      port_write_q <= '0;
+      port_address_q <= '0;
+      port_data_q <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        logic reading;
+        logic writing;
+        reading = read_request & (read_set == s[0]);
+        writing = write_request & (result_set_q == s[0]);
+        port_enable_q[s] <= reading | writing;
+        port_read_q[s] <= reading;
+        port_write_q[s] <= writing;
+        if (reading) begin
+          port_address_q[s] <= read_address;
+        end else if (writing) begin
+          port_address_q[s] <= result_address_q;
+        end
+      end
+      if (write_request) begin
+        port_data_q <= result_word_q;
+      end
+    end
+  end
+
+  logic [127:0] port_bits;
+
+  always_comb begin
+    port_bits = '0;
+    for (int p = 0; p < HALF_PIXELS; p++) begin
+      port_bits[8 * p +: TAG_BITS] = port_data_q[p];
+    end
+  end
+
+  clenc_sram_64x64 u_lb_a0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(port_enable_q[0]),
+    .read(port_read_q[0]),
+    .write(port_write_q[0]),
+    .address(port_address_q[0]),
+    .write_data(port_bits[63:0]),
+    .read_data(macro_read[0][63:0])
+  );
+
+  clenc_sram_64x64 u_lb_a1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(port_enable_q[0]),
+    .read(port_read_q[0]),
+    .write(port_write_q[0]),
+    .address(port_address_q[0]),
+    .write_data(port_bits[127:64]),
+    .read_data(macro_read[0][127:64])
+  );
+
+  clenc_sram_64x64 u_lb_b0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(port_enable_q[1]),
+    .read(port_read_q[1]),
+    .write(port_write_q[1]),
+    .address(port_address_q[1]),
+    .write_data(port_bits[63:0]),
+    .read_data(macro_read[1][63:0])
+  );
+
+  clenc_sram_64x64 u_lb_b1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enable(port_enable_q[1]),
+    .read(port_read_q[1]),
+    .write(port_write_q[1]),
+    .address(port_address_q[1]),
+    .write_data(port_bits[127:64]),
+    .read_data(macro_read[1][127:64])
+  );
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(read_request & write_request & (read_set == result_set_q)));
+      assert (!(tail_push & (tail_count_q[result_set_q] == TAIL_WORDS[2:0])));
+    end
+  end
+
+endmodule

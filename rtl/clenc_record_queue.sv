@@ -1,0 +1,53 @@
+// Record queue between the cluster table and the back end.
+module clenc_record_queue
+  import clenc_pkg::*;
+(
+  input  logic    clk,
+  input  logic    rst_n,
+  input  logic    push,
+  input  record_t push_record,
+  output logic    full,
+  output logic    rec_valid,
+  input  logic    rec_ready,
+  output record_t rec
+);
+
+  localparam int DEPTH = 2;
+
+  record_t    slot_q [DEPTH];
+  logic       head_q;
+  logic [1:0] count_q;
+  logic       pop;
+  logic       tail;
+
+  assign full = count_q == 2'(DEPTH);
+  assign rec_valid = count_q != 2'd0;
+  assign rec = slot_q[head_q];
+  assign pop = rec_valid & rec_ready;
+  assign tail = head_q ^ count_q[0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      count_q <= '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_q[i] <= '0;
+      end
+    end else begin
+      count_q <= count_q + {1'b0, push} - {1'b0, pop};
+      if (pop) begin
+        head_q <= ~head_q;
+      end
+      if (push) begin
+        slot_q[tail] <= push_record;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push & full));
+    end
+  end
+
+endmodule
