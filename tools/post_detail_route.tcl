@@ -1,0 +1,19 @@
+# Timing is repaired once more on extracted wires. These are priced at the
+# nominal capacitance, so the margins cover the 12% that sign-off adds at the
+# slow corner and takes off at the fast one.
+set routed_setup_margin 0.4
+set routed_hold_margin 0.05
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $rcx_rules]
+
+# Markers left by the route are mended by the router's finishing pass, and
+# the report is written again from a fresh check.
+detailed_route -check_only -output_drc $reports/detail_route.drc.rpt
+set file [open $reports/detail_route.drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $file]]
+close $file
+if {$markers > 0} {
+  puts "finishing $markers router violations"
+  finish_route
+  detailed_route -check_only -output_drc $reports/detail_route.drc.rpt
+}

@@ -1,0 +1,30 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+read_liberty $cell_lib
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+
+set_dont_use $dont_use
+set_tie_cells -per_port
+
+# Registers keep their names and polarity, so that the equivalence check and
+# the scan swap can pair them with the RTL.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $design -parameter CT_ENTRIES=$ct_entries {*}$::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff constraints/clenc_func.sdc
+
+set results $::env(FLOW_RESULTS)
+synthesize -stages $results/stages
+report_results
+report_cell_usage > $::env(FLOW_REPORTS)/synth_cells.rpt
+write_netlist $results/clenc.v
