@@ -1,0 +1,85 @@
+BUILD := build/flow
+RESULTS := $(BUILD)/results
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+THREADS := $(shell sed -n 's/^set threads //p' flow/settings.tcl)
+CT_ENTRIES := $(shell sed -n 's/^set ct_entries //p' flow/settings.tcl)
+LIMIT := timeout 3600
+
+include tools/flow.mk
+
+RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/clenc_func.sdc constraints/clenc_shift.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(TOOL_FILES)
+
+export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
+export FLOW_RESULTS := $(abspath $(RESULTS))
+export FLOW_REPORTS := $(abspath $(REPORTS))
+
+.PHONY: all synth layout ci check demand image equiv clean FORCE
+all: layout check demand image
+
+synth: $(RESULTS)/clenc.v
+layout: $(RESULTS)/detail_place.odb
+ci: check equiv
+
+# STAMPS
+# A stamp holds the hashes of a step's inputs and is rewritten only when they
+# change, so that a step is redone on new content and never on a new date.
+define stamp
+@mkdir -p $(@D); new=$@.$$$$; \
+  { echo "$(TOOL_VERSIONS) $(CT_ENTRIES) $(THREADS)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+endef
+
+# SYNTHESIS
+$(STAMPS)/synth.sum: FORCE $(RTL) $(FLOW_COMMON)
+	$(stamp)
+
+$(RESULTS)/clenc.v: $(STAMPS)/synth.sum
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	rm -rf $(RESULTS)/stages
+	RTL_FILES="$(RTL)" $(LIMIT) $(SYNTHESIZE) > $(LOGS)/synth.log 2>&1 || { tail -30 $(LOGS)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(LOGS)/synth.log
+
+# LAYOUT
+define layout_stage
+$(STAMPS)/$(1).sum: FORCE $(2) flow/$(1).tcl $(FLOW_COMMON)
+	$$(stamp)
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
+	NETLIST=$(RESULTS)/clenc.v STAGE_SCRIPT=flow/$(1).tcl $(LIMIT) $(PLACE_AND_ROUTE) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@grep -h "worst slack max" $(LOGS)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,floorplan,$(RESULTS)/clenc.v flow/pins_north.txt))
+$(eval $(call layout_stage,power_grid,$(RESULTS)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(RESULTS)/power_grid.odb))
+$(eval $(call layout_stage,global_place,$(RESULTS)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(RESULTS)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb))
+
+# CHECKS AND PICTURES
+# The placed DEF is written with the detailed placement database.
+check: $(RESULTS)/detail_place.odb
+	python3 scripts/check_floorplan.py $(RESULTS)/detail_place.def flow/settings.tcl flow/pins_north.txt
+
+demand: $(REPORTS)/routing_demand.png
+
+$(REPORTS)/routing_demand.png: $(RESULTS)/detail_place.odb flow/settings.tcl scripts/routing_demand.py
+	python3 scripts/routing_demand.py $(RESULTS)/detail_place.def flow/settings.tcl $(REPORTS)/routing_demand.tsv $@
+
+image: $(REPORTS)/layout.png
+
+$(REPORTS)/layout.png: $(RESULTS)/detail_place.odb scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/detail_place.def LAYOUT_IMAGE=$(abspath $@) IMAGE_WIDTH=1600 \
+	  $(LIMIT) openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+
+# EQUIVALENCE
+equiv: $(RESULTS)/scan_stitch.odb $(RTL)
+	$(CHECK_EQUIVALENCE)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,126 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+set_thread_count $threads
+
+# LOADING
+proc read_kit {} {
+  global tech_lef cell_lef cell_lib macro_lefs macro_libs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  read_liberty $cell_lib
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_constraints {} {
+  global flow_dir platform
+  read_sdc [file dirname $flow_dir]/constraints/clenc_func.sdc
+  source $platform/setRC.tcl
+}
+
+proc load_stage {stage} {
+  global results
+  read_kit
+  read_db $results/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global results
+  write_db $results/$stage.odb
+}
+
+# CHECKS
+proc fail {message} {
+  puts stderr "FAIL: $message"
+  exit 1
+}
+
+# Every endpoint must be timed and every port must have its budget.
+proc check_constraints {stage} {
+  global reports
+  set report $reports/$stage.check_setup.rpt
+  check_setup -verbose > $report
+  set file [open $report]
+  set text [string trim [read $file]]
+  close $file
+  if {$text ne ""} {
+    puts $text
+    fail "check_setup found gaps in the constraints, see $report"
+  }
+}
+
+# Macros stay in R0 or MX, on the manufacturing grid, inside the core and
+# clear of one another.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "$name is not fixed"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      fail "$name has orientation [$inst getOrient]"
+    }
+    set box [$inst getBBox]
+    foreach value [list [$box xMin] [$box yMin]] {
+      if {$value % $grid != 0} { fail "$name is off the manufacturing grid" }
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "$name lies outside the core"
+    }
+    foreach {other x0 y0 x1 y1} $boxes {
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        fail "$name overlaps $other"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {[llength $boxes] != 40} {
+    fail "expected 8 macros, found [expr {[llength $boxes] / 5}]"
+  }
+}
+
+# Every supply pin must sit on its net, and each net must form one grid.
+# Before legal placement the cells do not touch the rails yet, so only the
+# grid itself is checked then.
+proc check_supplies {{legal 0}} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      }
+    }
+  }
+  set stage [expr {$legal ? {} : {-floorplanning}}]
+  check_power_grid -net VDD {*}$stage
+  check_power_grid -net VSS {*}$stage
+}
+
+# REPORTS
+proc report_stage_timing {stage} {
+  global reports
+  set report $reports/$stage.timing.rpt
+  report_worst_slack -max > $report
+  report_tns >> $report
+  report_worst_slack -min >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+  report_checks -path_delay max -format end -group_path_count 20 >> $report
+  report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+  report_worst_slack -max
+  report_tns
+}
+

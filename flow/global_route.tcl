@@ -1,0 +1,81 @@
+source [file join [file dirname [info script]] common.tcl]
+# From the tree on, results depend on the thread count, so it is pinned.
+set_thread_count 4
+
+# LOADING
+set corner_libraries {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+define_corners {*}[dict keys $corner_libraries]
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+dict for {name views} $corner_libraries {
+  lassign $views cell_corner macro_corner
+  read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach macro $macro_masters {
+    set lib $platform/lib/${macro}_$macro_corner.lib
+    if {![file exists $lib]} {
+      set lib $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+    }
+    read_liberty -corner $name $lib
+  }
+}
+read_db $results/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# LAYERS
+# TopMetal1 carries the supply straps and TopMetal2 is left to the chip.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+# Crowding Metal2 and Metal3 slows the detailed router most, so global
+# routing leaves them more room than the upper layers.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$signal_layer_max 0.15
+
+# ROUTE
+global_route -congestion_report_file $reports/global_route.congestion.rpt
+estimate_parasitics -global_routing
+puts "before repair:"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR
+# Setup repair keeps the logic as it is here: cones rebuilt on global routes
+# came out up to 3 ns slower once timed in full.
+set hold_margin 0.1
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route.congestion.rpt
+
+# ANTENNAS
+set diode_cell sg13g2_antennanp
+set antenna_margin 10
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+set antenna_nets [check_antennas -report_file $reports/global_route.antennas.rpt]
+puts "antenna violations left for the detailed router: $antenna_nets"
+
+# CHECKS
+estimate_parasitics -global_routing
+report_stage_timing global_route
+foreach corner [dict keys $corner_libraries] {
+  foreach {check delay} {setup max hold min} {
+    puts "$corner $check:"
+    report_checks -scenes $corner -path_delay $delay -format slack_only
+  }
+}
+check_constraints global_route
+check_macros
+check_supplies
+save_stage global_route

@@ -1,0 +1,104 @@
+# DESIGN
+set design clenc
+set ct_entries 28
+set threads 3
+set corner slow_1p08V_125C
+set macro_masters {
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+# KIT VIEWS
+# Views come from the kit as the sign-off platform carries it, and from the
+# kit itself where the platform lacks one, so that sign-off reads the layout
+# with the same technology LEF and via rules.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_lib $platform/lib/sg13g2_stdcell_$corner.lib
+set macro_lefs {}
+set macro_libs {}
+foreach macro $macro_masters {
+  set lef $platform/lef/$macro.lef
+  lappend macro_lefs [expr {[file exists $lef] ? $lef : "$kit/sg13g2_sram/lef/$macro.lef"}]
+  set lib $platform/lib/${macro}_$corner.lib
+  lappend macro_libs [expr {[file exists $lib] ? $lib : "$kit/sg13g2_sram/lib/${macro}_$corner.lib"}]
+}
+
+# SYNTHESIS
+# Flops map to sg13g2_dfrbpq_1 alone, the one flop whose scan twin keeps its
+# pins. Latches and clock gates come only from the RTL wrappers.
+set dont_use {
+  sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1
+  sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_*
+}
+
+# FLOORPLAN
+# Cells with scan from synthesis, in um2 (Floorplan, section Outline).
+set outline_cell_area 938500
+set core_utilization 0.52
+set core_aspect 3.0
+set site CoreSite
+set core_margin_x 10.08                 ;# 21 sites
+set core_margin_y 11.34                 ;# 3 rows
+set macro_halo 6.0
+set channel_low 48.0                    ;# line buffers, pixels 0 to 7
+set channel_high 48.0                   ;# line buffers, pixels 8 to 15
+set channel_code 42.0                   ;# count and code macros
+set channel_fifo 42.0                   ;# FIFO macros
+set channel_escape 72.0                 ;# between the code and FIFO pairs
+set escape_overhang 30.0                ;# escape channel reach above fifo_hi
+set channel_density 50                  ;# percent of the channel open to cells
+set escape_density 25
+set labeler_cells u_labeler.*
+set labeler_width 240.0
+set labeler_density 45
+set north_strip 60.0                    ;# kept free of macros under the wide ports
+
+# PINS
+set pin_layer_vertical Metal2
+set pin_pitch 4.8
+set north_pin_order [file join [file dirname [info script]] pins_north.txt]
+set north_west_start 40.0               ;# first seg_* pin from the west core edge
+set north_east_end 40.0                 ;# last pk_* pin from the east core edge
+set south_pins {
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_mode scan_en scan_clk clk rst_n frame_strobe
+  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+}
+
+# ROUTING LAYERS
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 4.0
+set strap_pitch 60.0
+set strap_offset 20.0
+set macro_strap_layer Metal5
+set macro_strap_width 2.0
+set macro_strap_pitch 12.0
+set macro_strap_offset 4.0
+
+# SCAN
+set plain_flop sg13g2_dfrbpq_1
+set scan_flop sg13g2_sdfrbpq_1
+set scan_flops sg13g2_sdfrbpq_*         ;# any drive that repair may choose
+set scan_chains 8
+set scan_band 100.0                     ;# serpentine band height for stitching, um
+# First stages of the reset registers, which must never close a chain.
+set scan_chain_tail_bar {u_reset.sample_q*}
+set scan_short_chain {u_labeler.*}      ;# flops whose chain is kept short
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
+
+# CHECKS
+set placed_utilization_max 60           ;# percent, cells after repair and macros
