@@ -62,7 +62,8 @@
       "+test=random +seed=9 +gap=15 +stall=25 +long=200",
       "+test=random +seed=11",
       "+test=random_dense +seed=10 +stall=50 +long=600"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/clenc_model.py",

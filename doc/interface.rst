@@ -147,14 +147,16 @@ any other segment. For example, a frame whose hits all lie in row 7, segment
 3 may be sent as a first transfer with those hits and a last transfer for
 row 7, segment 3 with an empty hit map. A stream that sends a row or segment out of
 this order gives unspecified records, but the block keeps running and the
-frame structure of the output stays intact.
+frame structure of the output stays intact. A row number lower than the one
+before it is not out of order in this sense: it ends the row as a skipped row
+does (section Rows).
 
 The block recovers from a broken frame structure as follows:
 
 - A first transfer while a frame is open ends that frame, as a last transfer
   with an empty hit map would, and then opens the new one.
 - A body or last transfer while no frame is open opens a frame, as a first
-  transfer would.
+  transfer would. A last transfer then also ends the frame that it opened.
 
 Frame number
 ~~~~~~~~~~~~
@@ -165,6 +167,8 @@ is sampled, including a pulse in the same cycle, and carried with the frame
 to its header and trailer. This holds too for a first transfer that ends an
 open frame: its pulse counts for the frame that it opens. Chip control must not pulse ``frame_strobe`` for
 frame ``n + 1`` before the first transfer of frame ``n`` has been accepted.
+Pulses sampled while ``rst_n`` is low, and at the first two edges at which it
+is high again, are not counted.
 Later pulses are allowed at any time, so a frame that waits at the input or
 in the pipeline keeps its own number.
 
@@ -235,7 +239,7 @@ Pixel tags
 
 Every hit of the current and the previous row carries a tag: 0 for no
 cluster, else the number ``e + 1`` of its entry ``e`` in the open-cluster
-table, which holds ``CT_ENTRIES`` entries (28 in this revision). An entry is
+table, which holds ``CT_ENTRIES`` entries (20 in this revision). An entry is
 free, open or an alias of another entry.
 
 Rows

@@ -3,7 +3,7 @@ module clenc
   import clenc_pkg::*;
   import clenc_front_pkg::*;
 #(
-  parameter int CT_ENTRIES = 28
+  parameter int CT_ENTRIES = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,
