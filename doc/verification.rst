@@ -160,6 +160,48 @@ The bench samples the outputs at the falling edge of ``clk`` and drives its
 inputs there, so every check at the rising edge sees exactly what the design
 samples, in every simulator and on netlists without delays.
 
+Scan and reset simulations
+--------------------------
+
+Two short simulations of our own cover what the bench and sign-off do not:
+shifting through the scan chains of the final netlist, and the reset from an
+unknown start. The simulator commands are in ``tools/``.
+
+The scan run takes the newest of ``final.v`` and the stage databases from scan
+stitching on. It first checks the chain report against the netlist: every scan
+flop on exactly one chain, no register without scan, the chains balanced
+within one flop and one chain for each bit of ``scan_in``. The simulation then
+holds ``scan_mode`` and ``scan_en`` at 1, ``clk`` still and ``rst_n`` low, and
+shifts random bits into every chain at 40 ns. A chain passes when
+``scan_out`` repeats its input, with every bit known, after exactly the
+number of cycles that the report gives for it.
+
+The reset run starts the RTL from an unknown state with every input known,
+holds ``rst_n`` low for 2 cycles, and sends two frames with output stalls.
+From the second reset edge on, ``seg_ready``, ``pk_valid``, ``scan_out`` and
+``pk_data`` (while ``pk_valid`` is 1) must never be X or Z. The run also fails
+when the outputs were known before reset, since the check would then prove
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Passes when
+   * - ``scan-sim``
+     - every chain returns the pattern after its reported length
+   * - ``scan-sim-fault``
+     - a copy with two scan inputs of chain 3 swapped, and one with a flop of
+       chain 3 fed from itself, each fail on chain 3 alone
+   * - ``reset-sim``
+     - no control output is unknown, and at least four words are taken
+   * - ``reset-sim-fault``
+     - the RTL with ``tests/faults/out_fifo_skid_reset.patch`` applied reports
+       an unknown ``pk_valid``
+
+Both runs are without delays. Shift timing belongs to sign-off's shift mode,
+and the capture cycle is not simulated.
+
 Plusargs
 --------
 

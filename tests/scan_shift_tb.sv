@@ -7,6 +7,7 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
   localparam int MAX_CYCLES = 16384;
   localparam realtime HALF_PERIOD = 20ns;
+  localparam int SHORTEST_MATCH = 64; // output bits that must agree for a length to count
 
   // DESIGN PORTS
   // Shift mode with the functional clock held and rst_n low, so that any
@@ -70,14 +71,14 @@ module scan_shift_tb;
   // The first delay at which the rest of the output repeats the input,
   // with every bit known, or 0 where none does.
   function automatic int measured_length(input int chain);
-    for (int delay = 1; delay < cycles - pattern_bits; delay++) begin
-      bit matches;
-      matches = 1'b1;
-      for (int index = delay; index <= cycles && matches; index++) begin
+    for (int delay = 1; delay <= cycles - SHORTEST_MATCH; delay++) begin
+      bit agrees;
+      agrees = 1'b1;
+      for (int index = delay; index <= cycles && agrees; index++) begin
         if (shifted_out[chain][index] !== shifted_in[chain][index - delay])
-          matches = 1'b0;
+          agrees = 1'b0;
       end
-      if (matches)
+      if (agrees)
         return delay;
     end
     return 0;
