@@ -442,7 +442,9 @@ Reset
 -----
 
 ``rst_n`` is sampled by ``clk``. It must be held low for at least 2 cycles
-of ``clk``. The block then behaves the same from any prior state:
+of ``clk``. From power-up the outputs are undefined until the second edge at
+which ``rst_n`` is sampled low. The block then behaves the same from any prior
+state:
 
 - At the first edge after the one at which ``rst_n`` is sampled low,
   ``seg_ready`` and ``pk_valid`` fall. Every other register is cleared just
