@@ -51,7 +51,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1 +stall=3",
+      "+test=workload +seed=1 +stall=3 +frame_gap=400",
       "+test=joins +seed=2 +stall=10",
       "+test=stalls +seed=3 +gap=20 +stall=40 +long=800 +long_rate=3",
       "+test=frames +seed=4 +gap=30 +stall=20 +long=300",

@@ -473,7 +473,7 @@ take one cycle.
 
 The code choice at a frame end takes about 270 cycles, during which the next
 frame's records cannot be counted. The readout is expected to leave a frame
-gap of at least 300 cycles between the last transfer of one frame and the
+gap of at least 400 cycles between the last transfer of one frame and the
 first transfer of the next. With a shorter gap the next frame's segments are
 still accepted until the record queue and the labeler are full, and then
 wait, so the rate within that frame falls below the figure above.

@@ -66,6 +66,7 @@ module clenc_cluster_table
 
   logic [E-1:0]        open;
   logic [E-1:0]        free;
+  logic [E-1:0]        aliased;
   logic [E-1:0]        closed;
   logic [E-1:0][E-1:0] leads;            // leads[e][t]: entry e resolves to entry t
 
@@ -73,6 +74,7 @@ module clenc_cluster_table
     for (int e = 0; e < E; e++) begin
       open[e] = state_q[e] == OPEN;
       free[e] = state_q[e] == FREE;
+      aliased[e] = state_q[e] == ALIAS;
       closed[e] = state_q[e] == CLOSED;
       leads[e] = one_hot(target_q[e]);
     end
@@ -128,6 +130,37 @@ module clenc_cluster_table
     absorbed = touched & ~survivor;
   end
 
+  // ROW END
+  // The first step of a row carries the end of the row before it. The end is
+  // taken with the step's first run, so the run allocates from the entries as
+  // they stand after it: freed aliases are free, and closing entries wait for
+  // their records like closed ones.
+  logic         row_end_done_q;  // taken, while the step's run waits for an entry
+  logic         closed_any;
+  logic         pending_any;
+  logic         hold_valid_q;
+  logic         row_end_due;
+  logic         row_end_ready;
+  logic [E-1:0] closing;
+  logic [E-1:0] freeing;
+  logic [E-1:0] free_after;
+  logic [E-1:0] closed_after;
+  logic [E-1:0] drained;           // the entry whose record is queued this cycle is free for a new run
+
+  assign closed_any = closed != '0;
+  assign pending_any = pending_q != '0;
+  assign row_end_due = (step.kind == STEP_ROW_END) | (step.row_end & ~row_end_done_q);
+  assign row_end_ready = ~closed_any & ~pending_any & ~hold_valid_q;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      closing[e] = open[e] & (step.gap | ~extended_q[e]);
+      freeing[e] = aliased[e] & (step.gap | ~young_q[e]);
+    end
+    free_after = row_end_due ? (free | freeing) : (free | drained);
+    closed_after = row_end_due ? (closed | closing) : (closed & ~drained);
+  end
+
   // NEW CLUSTER
   // A new run takes the lowest free entry. If the lowest entry that will be
   // free is still waiting for its record, the run waits instead; the test on
@@ -139,41 +172,35 @@ module clenc_cluster_table
   logic [E-1:0] first_available;
 
   assign starts = run_valid & (touched == '0);
-  assign allocated = starts ? lowest(free) : '0;
-  assign dropped = starts & (free == '0);
+  assign allocated = starts ? lowest(free_after) : '0;
+  assign dropped = starts & (free_after == '0);
 
   // The dropped-hit count takes a run from its raw tags, which is the same
   // for every stream in order and keeps the count off the join path.
   logic drop_count;
-  assign drop_count = (named == '0) & (current == '0) & (free == '0);
-  assign first_available = lowest(free | closed);
-  assign wait_for_entry = run_valid & (named == '0) & (current == '0) & ((first_available & closed) != '0);
+  assign drop_count = (named == '0) & (current == '0) & (free_after == '0);
+  assign first_available = lowest(free_after | closed_after);
+  assign wait_for_entry = run_valid & (named == '0) & (current == '0) & ((first_available & closed_after) != '0);
   assign run_tag = (touched != '0) ? survivor_index + 5'd1 : ((allocated != '0) ? encode(allocated) + 5'd1 : 5'd0);
 
   // STEP CONTROL
-  logic    closed_any;
-  logic    pending_any;
   logic    queue_full;
-  logic    hold_valid_q;
   logic    take_run;
   logic    take_half;
   logic    take_row_end;
   logic    take_token;
   record_t token;
 
-  assign closed_any = closed != '0;
-  assign pending_any = pending_q != '0;
-
   always_comb begin
     case (step.kind)
       STEP_HALF: begin
-        step_accept = ~wait_for_entry;
+        step_accept = ~wait_for_entry & (~row_end_due | row_end_ready);
       end
       STEP_EMPTY: begin
-        step_accept = 1'b1;
+        step_accept = ~row_end_due | row_end_ready;
       end
       STEP_ROW_END: begin
-        step_accept = ~closed_any & ~pending_any & ~hold_valid_q;
+        step_accept = row_end_ready;
       end
       default: begin
         step_accept = ~closed_any & ~queue_full;
@@ -183,8 +210,18 @@ module clenc_cluster_table
 
   assign take_half = step_valid & step_accept & (step.kind == STEP_HALF) & run_valid;
   assign take_run = take_half & ~dropped;
-  assign take_row_end = step_valid & step_accept & (step.kind == STEP_ROW_END);
+  assign take_row_end = step_valid & row_end_due & row_end_ready;
   assign take_token = step_valid & step_accept & ((step.kind == STEP_FRAME_START) | (step.kind == STEP_FRAME_END) | (step.kind == STEP_CONFIG));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_end_done_q <= 1'b0;
+    end else if (step_valid & step_accept) begin
+      row_end_done_q <= 1'b0;
+    end else if (take_row_end) begin
+      row_end_done_q <= 1'b1;
+    end
+  end
 
   // FRAME FIGURES
   logic [15:0] frame_q;
@@ -193,9 +230,13 @@ module clenc_cluster_table
   logic [8:0]  end_row_q;
   logic [4:0]  run_count;
   logic [16:0] dropped_sum;
+  logic        drop_add_q;     // a dropped run, added one cycle late
+  logic [4:0]  drop_amount_q;
 
+  // A frame end comes two steps after the last half at the earliest, so the
+  // late add is always in the count that it reads.
   assign run_count = {1'b0, run_last} - {1'b0, run_first} + 5'd1;
-  assign dropped_sum = {1'b0, dropped_q} + {12'd0, run_count};
+  assign dropped_sum = {1'b0, dropped_q} + {12'd0, drop_amount_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,11 +244,15 @@ module clenc_cluster_table
       dropped_q <= '0;
       row_q <= '0;
       end_row_q <= '0;
+      drop_add_q <= 1'b0;
+      drop_amount_q <= '0;
     end else begin
+      drop_add_q <= take_half & drop_count;
+      drop_amount_q <= run_count;
       if (take_token & (step.kind == STEP_FRAME_START)) begin
         frame_q <= step.payload[15:0];
         dropped_q <= '0;
-      end else if (take_half & drop_count) begin
+      end else if (drop_add_q) begin
         dropped_q <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
       end
       if (step_valid & step_accept & ((step.kind == STEP_HALF) | (step.kind == STEP_EMPTY))) begin
@@ -238,7 +283,6 @@ module clenc_cluster_table
   end
 
   // ENTRY STATE UPDATE
-  logic [E-1:0] drained;
   logic [E-1:0] fetched;
   logic [E-1:0] redirected;
 
@@ -260,12 +304,25 @@ module clenc_cluster_table
       close_extended_q <= '0;
     end else begin
       for (int e = 0; e < E; e++) begin
+        if (take_row_end) begin
+          extended_q[e] <= 1'b0;
+          young_q[e] <= 1'b0;
+          if (closing[e]) begin
+            state_q[e] <= CLOSED;
+            close_extended_q[e] <= extended_q[e];
+          end else if (freeing[e]) begin
+            state_q[e] <= FREE;
+          end
+        end
+        if (drained[e]) begin
+          state_q[e] <= FREE;
+        end
         if (take_run) begin
           if (allocated[e]) begin
             state_q[e] <= OPEN;
             target_q[e] <= 5'(e);
             extended_q[e] <= 1'b1;
-          end else if (open[e] | (state_q[e] == ALIAS)) begin
+          end else if (open[e] | aliased[e]) begin
             if (redirected[e]) begin
               target_q[e] <= survivor_index;
             end
@@ -278,18 +335,6 @@ module clenc_cluster_table
               extended_q[e] <= 1'b1;
             end
           end
-        end else if (take_row_end) begin
-          extended_q[e] <= 1'b0;
-          young_q[e] <= 1'b0;
-          if (open[e] & (step.gap | ~extended_q[e])) begin
-            state_q[e] <= CLOSED;
-            close_extended_q[e] <= extended_q[e];
-          end else if ((state_q[e] == ALIAS) & (step.gap | ~young_q[e])) begin
-            state_q[e] <= FREE;
-          end
-        end
-        if (drained[e]) begin
-          state_q[e] <= FREE;
         end
         if (fetched[e]) begin
           pending_q[e] <= 1'b0;
@@ -322,20 +367,17 @@ module clenc_cluster_table
   logic [8:0]  span;
   logic [10:0] count_half;
   logic [14:0] column_sum;
-  logic [13:0] row_sum;
 
   assign count = run_count;
   assign span = ({5'd0, run_first} + {5'd0, run_last}) * {4'd0, count};
   assign count_half = count * step.half;
   assign column_sum = {count_half, 4'd0} + {7'd0, span[8:1]};
-  assign row_sum = count * step.row;
 
   logic        figure_valid_q;
   logic [4:0]  figure_entry_q;
   logic        figure_fresh_q;
   logic [4:0]  figure_count_q;
   logic [14:0] figure_column_sum_q;
-  logic [13:0] figure_row_sum_q;
   logic [9:0]  figure_low_q;
   logic [9:0]  figure_high_q;
   logic [8:0]  figure_row_q;
@@ -347,7 +389,6 @@ module clenc_cluster_table
       figure_fresh_q <= 1'b0;
       figure_count_q <= '0;
       figure_column_sum_q <= '0;
-      figure_row_sum_q <= '0;
       figure_low_q <= '0;
       figure_high_q <= '0;
       figure_row_q <= '0;
@@ -358,7 +399,6 @@ module clenc_cluster_table
         figure_fresh_q <= allocated != '0;
         figure_count_q <= count;
         figure_column_sum_q <= column_sum;
-        figure_row_sum_q <= row_sum;
         figure_low_q <= {step.half, run_first};
         figure_high_q <= {step.half, run_last};
         figure_row_q <= step.row;
@@ -368,8 +408,8 @@ module clenc_cluster_table
 
   // READ PORT
   // In order of precedence: the figures of a run, the move of held alias
-  // figures to the survivor, the drain of a closed entry into the record
-  // queue, and the fetch of a pending alias into the hold register.
+  // figures to the survivor, and the fetch of a pending alias into the hold
+  // register. Closed entries drain through a port of their own.
   logic [19:0] size [E];
   logic [28:0] sum_x [E];
   logic [27:0] sum_y [E];
@@ -388,6 +428,7 @@ module clenc_cluster_table
   logic [4:0]  move_target_q;     // survivor of the held alias, one cycle behind
   logic        drain_valid_q;
   logic [4:0]  drain_index_q;     // lowest closed entry
+  logic [E-1:0] drain_select_q;   // the same entry, decoded
 
   logic        move;
   logic        drain;
@@ -404,14 +445,14 @@ module clenc_cluster_table
   logic        load;
 
   assign move = ~figure_valid_q & hold_valid_q;
-  assign drain = ~figure_valid_q & ~move & drain_valid_q & ~queue_full;
-  assign fetch = ~figure_valid_q & ~move & ~drain & ~hold_valid_q & candidate_valid_q & pending_q[candidate_q];
+  assign drain = drain_valid_q & ~queue_full;
+  assign fetch = ~figure_valid_q & ~move & ~hold_valid_q & candidate_valid_q & pending_q[candidate_q];
   assign drain_index = drain_index_q;
-  assign read_index = figure_valid_q ? figure_entry_q : (move ? move_target : (drain ? drain_index : candidate_q));
+  assign read_index = figure_valid_q ? figure_entry_q : (move ? move_target : candidate_q);
   assign write = figure_valid_q | move;
   assign write_index = figure_valid_q ? figure_entry_q : move_target;
   assign load = figure_valid_q & figure_fresh_q;
-  assign drained = drain ? one_hot(drain_index) : '0;
+  assign drained = drain ? drain_select_q : '0;
   assign fetched = fetch ? one_hot(candidate_q) : '0;
 
   // The entry read is forwarded from the write register, which lands one
@@ -441,8 +482,12 @@ module clenc_cluster_table
   assign read_x_max = forward ? write_x_max_q : x_max[read_index];
   assign read_y_min = forward ? write_y_min_q : y_min[read_index];
 
-  logic [9:0] low;
-  logic [9:0] high;
+  logic [9:0]  low;
+  logic [9:0]  high;
+  logic [13:0] row_sum;
+
+  // The row sum is formed here, beside the entry read, to keep it off the join.
+  assign row_sum = figure_count_q * figure_row_q;
 
   assign low = figure_valid_q ? figure_low_q : hold_x_min_q;
   assign high = figure_valid_q ? figure_high_q : hold_x_max_q;
@@ -463,7 +508,7 @@ module clenc_cluster_table
         write_index_q <= write_index;
         write_size_q <= (load ? 20'd0 : read_size) + (figure_valid_q ? {15'd0, figure_count_q} : hold_size_q);
         write_sum_x_q <= (load ? 29'd0 : read_sum_x) + (figure_valid_q ? {14'd0, figure_column_sum_q} : hold_sum_x_q);
-        write_sum_y_q <= (load ? 28'd0 : read_sum_y) + (figure_valid_q ? {14'd0, figure_row_sum_q} : hold_sum_y_q);
+        write_sum_y_q <= (load ? 28'd0 : read_sum_y) + (figure_valid_q ? {14'd0, row_sum} : hold_sum_y_q);
         write_x_min_q <= (load | (low < read_x_min)) ? low : read_x_min;
         write_x_max_q <= (load | (high > read_x_max)) ? high : read_x_max;
         write_y_min_q <= load ? figure_row_q : read_y_min;
@@ -525,9 +570,15 @@ module clenc_cluster_table
     if (!rst_n) begin
       drain_valid_q <= 1'b0;
       drain_index_q <= '0;
+      drain_select_q <= '0;
+    end else if (take_row_end) begin
+      drain_valid_q <= closing != '0;
+      drain_index_q <= encode(lowest(closing));
+      drain_select_q <= lowest(closing);
     end else begin
       drain_valid_q <= (closed & ~drained) != '0;
       drain_index_q <= encode(lowest(closed & ~drained));
+      drain_select_q <= lowest(closed & ~drained);
     end
   end
 
@@ -541,18 +592,35 @@ module clenc_cluster_table
     end
   end
 
+  // DRAIN PORT
+  logic [19:0] drain_size;
+  logic [28:0] drain_sum_x;
+  logic [27:0] drain_sum_y;
+  logic [9:0]  drain_x_min;
+  logic [9:0]  drain_x_max;
+  logic [8:0]  drain_y_min;
+  logic        drain_forward;
+
+  assign drain_forward = write_q & (write_index_q == drain_index);
+  assign drain_size = drain_forward ? write_size_q : size[drain_index];
+  assign drain_sum_x = drain_forward ? write_sum_x_q : sum_x[drain_index];
+  assign drain_sum_y = drain_forward ? write_sum_y_q : sum_y[drain_index];
+  assign drain_x_min = drain_forward ? write_x_min_q : x_min[drain_index];
+  assign drain_x_max = drain_forward ? write_x_max_q : x_max[drain_index];
+  assign drain_y_min = drain_forward ? write_y_min_q : y_min[drain_index];
+
   // RECORDS
   cluster_t figures;
   record_t  cluster_record;
 
   always_comb begin
-    figures.size = (read_size > 20'hFFFF) ? 16'hFFFF : read_size[15:0];
-    figures.sum_x = (read_sum_x > 29'h3FF_FFFF) ? 26'h3FF_FFFF : read_sum_x[25:0];
-    figures.sum_y = (read_sum_y > 28'h1FF_FFFF) ? 25'h1FF_FFFF : read_sum_y[24:0];
-    figures.x_min = read_x_min;
-    figures.x_max = read_x_max;
-    figures.y_min = read_y_min;
-    figures.y_max = close_extended_q[read_index] ? end_row_q : end_row_q - 9'd1;
+    figures.size = (drain_size > 20'hFFFF) ? 16'hFFFF : drain_size[15:0];
+    figures.sum_x = (drain_sum_x > 29'h3FF_FFFF) ? 26'h3FF_FFFF : drain_sum_x[25:0];
+    figures.sum_y = (drain_sum_y > 28'h1FF_FFFF) ? 25'h1FF_FFFF : drain_sum_y[24:0];
+    figures.x_min = drain_x_min;
+    figures.x_max = drain_x_max;
+    figures.y_min = drain_y_min;
+    figures.y_max = close_extended_q[drain_index] ? end_row_q : end_row_q - 9'd1;
     cluster_record.kind = REC_CLUSTER;
     cluster_record.payload = figures;
   end
@@ -572,6 +640,7 @@ module clenc_cluster_table
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(drain & take_token));
+      assert (!(drop_add_q & take_token & (step.kind != STEP_CONFIG)));
       assert (!(figure_valid_q & figure_fresh_q & ~free[figure_entry_q] & ~open[figure_entry_q]));
     end
   end

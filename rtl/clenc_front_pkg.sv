@@ -17,6 +17,7 @@ package clenc_front_pkg;
   // One step of the join stage: a half segment, or an event of the stream.
   typedef struct packed {
     logic [2:0] kind;
+    logic row_end;                           // the row before this step ends first
     logic gap;                               // the row end closes every cluster
     logic [8:0] row;
     logic [5:0] half;                        // segment and half

@@ -29,6 +29,7 @@ module clenc_labeler
   input  logic [TAG_BITS-1:0]                 run_tag
 );
 
+  localparam int JOBS = 4;
   localparam int TAIL_WORDS = 5;  // halves of a row still unwritten when the next row starts reading
 
   typedef logic [HALF_PIXELS-1:0][TAG_BITS-1:0] word_t;
@@ -42,41 +43,49 @@ module clenc_labeler
     logic adjacent;
     logic close_after;
     logic previous_empty;
-    logic [1:0] sequence_number;
+    logic [2:0] sequence_number;
     logic [15:0] frame;
     logic [47:0] data;
   } job_t;
 
   // Phases of the head job
-  localparam logic [2:0] PHASE_CLOSE_ROW = 3'd0;
-  localparam logic [2:0] PHASE_CLOSE_FRAME = 3'd1;
-  localparam logic [2:0] PHASE_OPEN = 3'd2;
-  localparam logic [2:0] PHASE_ROW_END = 3'd3;
-  localparam logic [2:0] PHASE_MAIN = 3'd4;
+  localparam logic [1:0] PHASE_CLOSE_ROW = 2'd0;
+  localparam logic [1:0] PHASE_CLOSE_FRAME = 2'd1;
+  localparam logic [1:0] PHASE_OPEN = 2'd2;
+  localparam logic [1:0] PHASE_MAIN = 2'd3;
+
+  // ROW STORE VALID BITS
+  logic [1:0][63:0] word_valid_q;
 
   // ISSUE STAGE
   logic       issue_second_q;    // the second word of the last job is read this cycle
-  logic       issue_slot_q;
+  logic [1:0] issue_slot_q;
   logic       issue_set_q;
   logic [4:0] issue_segment_q;
-  logic [1:0] issue_sequence_q;  // row sequence number of the last job taken
+  logic [2:0] issue_sequence_q;  // row sequence number of the last job taken
   logic       row_previous_empty_q;
+  logic [3:0] outstanding_q;     // filled halves taken and not yet written back
 
-  logic       job_count_free;
+  logic       room;
   logic       take;
   logic       releasing;
-  logic [1:0] job_count_q;
-  logic       job_head_q;
-  logic       job_tail;
+  logic       first_of_row;
+  logic [2:0] job_count_q;
+  logic [1:0] job_head_q;
+  logic [1:0] job_tail;
   job_t       job_in;
-  logic       job_reads;         // previous-row words are read for this job
-  logic [1:0] sequence_now;
+  logic [1:0] filled;            // halves of the command with hits
+  logic [1:0] reads;             // previous-row words read for this job
+  logic       read_set_in;
+  logic [2:0] sequence_now;
+  logic       written;
 
-  // A job may use the slot that the head job leaves in the same cycle, except
-  // the first job of a row: that would leave six words of the old row unwritten.
-  assign job_tail = job_head_q ^ job_count_q[0];
-  assign job_count_free = (job_count_q - {1'b0, releasing & ~(cmd_new_row & ~cmd_config)}) != 2'd2;
-  assign take = cmd_valid & ~issue_second_q & job_count_free;
+  // The first job of a row makes every later word of the row before it go
+  // to the tail, so it waits until those words fit there.
+  assign job_tail = job_head_q + job_count_q[1:0];
+  assign first_of_row = cmd_new_row & ~cmd_config;
+  assign room = (job_count_q != 3'(JOBS)) & (~first_of_row | (outstanding_q <= 4'(TAIL_WORDS)));
+  assign take = cmd_valid & ~issue_second_q & room;
   assign cmd_ready = take;
 
   always_comb begin
@@ -88,24 +97,37 @@ module clenc_labeler
     job_in.adjacent = cmd_adjacent;
     job_in.close_after = cmd_close_after;
     job_in.previous_empty = cmd_new_row ? ~cmd_adjacent : row_previous_empty_q;
-    job_in.sequence_number = (cmd_new_row & ~cmd_config) ? issue_sequence_q + 2'd1 : issue_sequence_q;
+    job_in.sequence_number = first_of_row ? issue_sequence_q + 3'd1 : issue_sequence_q;
     job_in.frame = cmd_frame;
     job_in.data = cmd_data;
   end
 
-  assign job_reads = ~cmd_config & ~job_in.previous_empty & (cmd_data[31:0] != 32'd0);
+  // Only the words that the previous row wrote are read; the others are
+  // empty, or still in the tail or the result register.
+  assign filled[0] = ~cmd_config & (cmd_data[15:0] != 16'd0);
+  assign filled[1] = ~cmd_config & (cmd_data[31:16] != 16'd0);
+  assign read_set_in = ~cmd_data[37];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      reads[h] = (filled != 2'b00) & ~job_in.previous_empty & word_valid_q[read_set_in][{cmd_data[36:32], h[0]}];
+    end
+  end
+
   assign sequence_now = take ? job_in.sequence_number : issue_sequence_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_second_q <= 1'b0;
-      issue_slot_q <= 1'b0;
+      issue_slot_q <= '0;
       issue_set_q <= 1'b0;
       issue_segment_q <= '0;
       issue_sequence_q <= '0;
       row_previous_empty_q <= 1'b1;
+      outstanding_q <= '0;
     end else begin
-      issue_second_q <= take & job_reads;
+      issue_second_q <= take & (reads == 2'b11);
+      outstanding_q <= outstanding_q + (take ? 4'(filled[0]) + 4'(filled[1]) : 4'd0) - 4'(written);
       if (take) begin
         issue_slot_q <= job_tail;
         issue_set_q <= ~cmd_data[37];
@@ -122,30 +144,32 @@ module clenc_labeler
   logic       read_request;
   logic       read_set;
   logic [5:0] read_address;
-  logic       read_slot;
+  logic [1:0] read_slot;
   logic       read_half;
 
-  assign read_request = issue_second_q | (take & job_reads);
-  assign read_set = issue_second_q ? issue_set_q : ~cmd_data[37];
-  assign read_address = issue_second_q ? {issue_segment_q, 1'b1} : {cmd_data[36:32], 1'b0};
+
+  assign read_request = issue_second_q | (take & (reads != 2'b00));
+  assign read_set = issue_second_q ? issue_set_q : read_set_in;
+  assign read_half = issue_second_q | ~reads[0];
+  assign read_address = {issue_second_q ? issue_segment_q : cmd_data[36:32], read_half};
   assign read_slot = issue_second_q ? issue_slot_q : job_tail;
-  assign read_half = issue_second_q;
 
   // JOB QUEUE
-  job_t  job_q [2];
-  logic  word_ready_q [2][2];
-  word_t word_q [2][2];
+  job_t  job_q [JOBS];
+  logic  word_ready_q [JOBS][2];
+  word_t word_q [JOBS][2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_count_q <= '0;
-      job_head_q <= 1'b0;
-      job_q[0] <= '0;
-      job_q[1] <= '0;
+      job_head_q <= '0;
+      for (int j = 0; j < JOBS; j++) begin
+        job_q[j] <= '0;
+      end
     end else begin
-      job_count_q <= job_count_q + {1'b0, take} - {1'b0, releasing};
+      job_count_q <= job_count_q + {2'd0, take} - {2'd0, releasing};
       if (releasing) begin
-        job_head_q <= ~job_head_q;
+        job_head_q <= job_head_q + 2'd1;
       end
       if (take) begin
         job_q[job_tail] <= job_in;
@@ -154,16 +178,16 @@ module clenc_labeler
   end
 
   // Words arrive three edges after their read: the port registers, the macro, then here.
-  logic track_valid_q [2];
-  logic track_slot_q [2];
-  logic track_half_q [2];
-  logic track_set_q [2];
+  logic       track_valid_q [2];
+  logic [1:0] track_slot_q [2];
+  logic       track_half_q [2];
+  logic       track_set_q [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         track_valid_q[s] <= 1'b0;
-        track_slot_q[s] <= 1'b0;
+        track_slot_q[s] <= '0;
         track_half_q[s] <= 1'b0;
         track_set_q[s] <= 1'b0;
       end
@@ -181,17 +205,17 @@ module clenc_labeler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < JOBS; s++) begin
         for (int h = 0; h < 2; h++) begin
           word_ready_q[s][h] <= 1'b0;
         end
       end
     end else begin
-      for (int s = 0; s < 2; s++) begin
+      for (int s = 0; s < JOBS; s++) begin
         for (int h = 0; h < 2; h++) begin
-          if (take & (job_tail == s[0])) begin
-            word_ready_q[s][h] <= ~job_reads;
-          end else if (track_valid_q[1] & (track_slot_q[1] == s[0]) & (track_half_q[1] == h[0])) begin
+          if (take & (job_tail == s[1:0])) begin
+            word_ready_q[s][h] <= ~reads[h];
+          end else if (track_valid_q[1] & (track_slot_q[1] == s[1:0]) & (track_half_q[1] == h[0])) begin
             word_ready_q[s][h] <= 1'b1;
           end
         end
@@ -209,7 +233,7 @@ module clenc_labeler
     end
   end
 
-  for (genvar s = 0; s < 2; s++) begin : g_word_slot
+  for (genvar s = 0; s < JOBS; s++) begin : g_word_slot
     for (genvar h = 0; h < 2; h++) begin : g_word_half
       logic word_clock;
 
@@ -233,8 +257,8 @@ module clenc_labeler
   // ROW STORE
   // Valid bits, segment edge tags and tail words of both row sets. The result
   // register is forwarded as well, because it is written one edge after the join.
-  logic [1:0][63:0]                 word_valid_q;
-  logic [1:0][31:0]                 edge_valid_q;
+  logic [1:0][31:0]                 edge_first_valid_q;
+  logic [1:0][31:0]                 edge_last_valid_q;
   logic [1:0][31:0][TAG_BITS-1:0]   edge_first_q;
   logic [1:0][31:0][TAG_BITS-1:0]   edge_last_q;
   logic [1:0][TAIL_WORDS-1:0]       tail_valid_q;
@@ -245,8 +269,7 @@ module clenc_labeler
   logic                  result_valid_q;
   logic                  result_set_q;
   logic [5:0]            result_address_q;
-  logic [1:0]            result_sequence_q;
-  logic                  result_filled_q;
+  logic [2:0]            result_sequence_q;
   word_t                 result_word_q;
 
   // ASSEMBLY
@@ -295,42 +318,46 @@ module clenc_labeler
     if (~head.previous_empty & (head_segment != 5'd0)) begin
       if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment - 5'd1, 1'b1})) begin
         left_edge = result_word_q[HALF_PIXELS - 1];
-      end else if (edge_valid_q[head_set][head_segment - 5'd1]) begin
+      end else if (edge_last_valid_q[head_set][head_segment - 5'd1]) begin
         left_edge = edge_last_q[head_set][head_segment - 5'd1];
       end
     end
     if (~head.previous_empty & (head_segment != 5'd31)) begin
       if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment + 5'd1, 1'b0})) begin
         right_edge = result_word_q[0];
-      end else if (edge_valid_q[head_set][head_segment + 5'd1]) begin
+      end else if (edge_first_valid_q[head_set][head_segment + 5'd1]) begin
         right_edge = edge_first_q[head_set][head_segment + 5'd1];
       end
     end
   end
 
   // SEQUENCER
-  // The head job gives its event steps and its main step (first half, empty
-  // segment or configuration); it leaves the queue with the main step, and
-  // the rest (second half, closing events) waits in the rest register.
+  // The head job gives its event steps and its main step (first half with
+  // hits, empty segment or configuration); it leaves the queue with the main
+  // step, and the rest (second half, closing events) waits in the rest
+  // register. A half without hits takes no step. The main step of a row's
+  // first job also ends the row before it.
   logic       step_valid_q;
   step_t      step_q;
   logic       step_clear_q;      // clear the row set of this step's row when it is taken
-  logic [1:0] step_sequence_q;
+  logic [2:0] step_sequence_q;
 
   logic       rest_second_q;
   step_t      rest_step_q;
   logic [1:0] rest_close_q;      // closing steps still due: row end, then frame end
   logic [8:0] rest_row_q;
-  logic [1:0] rest_sequence_q;
+  logic [2:0] rest_sequence_q;
 
-  logic [2:0] phase_q;
-  logic [2:0] phase;
+  logic [1:0] phase_q;
+  logic [1:0] phase;
   logic       load;
   logic       next_valid;
   step_t      next_step;
   logic       next_clear;
-  logic [1:0] next_sequence;
+  logic [2:0] next_sequence;
   logic       from_rest;
+  logic [1:0] head_filled;
+  step_t      first_step;
   step_t      second_step;
 
   // A half takes one cycle for each run; a step ends with its last run.
@@ -350,15 +377,37 @@ module clenc_labeler
       phase = PHASE_CLOSE_FRAME;
     end else if (head.open & (phase_q <= PHASE_OPEN)) begin
       phase = PHASE_OPEN;
-    end else if (head.row_end & (phase_q <= PHASE_ROW_END)) begin
-      phase = PHASE_ROW_END;
     end else begin
       phase = PHASE_MAIN;
     end
   end
 
+  assign head_filled[0] = head.data[15:0] != 16'd0;
+  assign head_filled[1] = head.data[31:16] != 16'd0;
+
+  // A half of the row above that is still being joined reaches the result
+  // register one edge after it is taken, and the first step of that row
+  // clears its set only as it is taken. A main step that borders the half,
+  // or follows that first step, waits a cycle.
+  logic       above;
+  logic [4:0] above_segment;
+  logic       hazard;
+
+  assign above = step_valid_q & (step_sequence_q + 3'd1 == head.sequence_number) & ~head.previous_empty;
+  assign above_segment = step_q.half[5:1];
+  assign hazard = above & (step_clear_q | ((step_q.kind == STEP_HALF) & ((above_segment == head_segment) | ((above_segment + 5'd1 == head_segment) & step_q.half[0]) | ((above_segment == head_segment + 5'd1) & ~step_q.half[0]))));
+
   always_comb begin
+    first_step.kind = STEP_HALF;
+    first_step.row_end = 1'b0;
+    first_step.gap = 1'b0;
+    first_step.row = head.data[45:37];
+    first_step.half = {head_segment, 1'b0};
+    first_step.hits = head.data[15:0];
+    first_step.tags = {assembled[1][0], assembled[0], left_edge};
+    first_step.payload = '0;
     second_step.kind = STEP_HALF;
+    second_step.row_end = 1'b0;
     second_step.gap = 1'b0;
     second_step.row = head.data[45:37];
     second_step.half = {head_segment, 1'b1};
@@ -369,13 +418,7 @@ module clenc_labeler
 
   always_comb begin
     from_rest = rest_second_q | (rest_close_q != 2'd0);
-    next_step.kind = STEP_HALF;
-    next_step.gap = 1'b0;
-    next_step.row = head.data[45:37];
-    next_step.half = {head_segment, 1'b0};
-    next_step.hits = head.data[15:0];
-    next_step.tags = {assembled[1][0], assembled[0], left_edge};
-    next_step.payload = '0;
+    next_step = head_filled[0] ? first_step : second_step;
     next_clear = 1'b0;
     next_sequence = head.sequence_number;
     next_valid = 1'b0;
@@ -391,7 +434,7 @@ module clenc_labeler
       next_step.hits = '0;
       next_step.tags = '0;
       next_sequence = rest_sequence_q;
-    end else if (job_count_q != 2'd0) begin
+    end else if (job_count_q != 3'd0) begin
       next_valid = 1'b1;
       case (phase)
         PHASE_CLOSE_ROW: begin
@@ -405,25 +448,23 @@ module clenc_labeler
           next_step.kind = STEP_FRAME_START;
           next_step.payload = {30'd0, head.frame};
         end
-        PHASE_ROW_END: begin
-          next_step.kind = STEP_ROW_END;
-          next_step.gap = ~head.adjacent;
-        end
         default: begin
+          next_step.row_end = head.row_end;
+          next_step.gap = ~head.adjacent;
           if (head.configuration) begin
             next_step.kind = STEP_CONFIG;
             next_step.payload = {head.data[31:0], head.data[45:32]};
-          end else if (head.data[31:0] == 32'd0) begin
+          end else if (head_filled == 2'b00) begin
             next_step.kind = STEP_EMPTY;
             next_step.half = {head_segment, 1'b1};
             next_clear = head.new_row;
           end else begin
-            next_valid = word_ready_q[job_head_q][0] & word_ready_q[job_head_q][1];
+            next_valid = word_ready_q[job_head_q][0] & word_ready_q[job_head_q][1] & ~hazard;
             next_clear = head.new_row;
           end
         end
       endcase
-      if (phase != PHASE_MAIN | head.configuration | (head.data[31:0] == 32'd0)) begin
+      if (phase != PHASE_MAIN | head.configuration | (head_filled == 2'b00)) begin
         next_step.hits = '0;
         next_step.tags = '0;
       end
@@ -456,15 +497,18 @@ module clenc_labeler
           rest_close_q <= rest_close_q - 2'd1;
         end else if (phase == PHASE_MAIN) begin
           phase_q <= PHASE_CLOSE_ROW;
-          rest_second_q <= ~head.configuration & (head.data[31:0] != 32'd0);
+          rest_second_q <= ~head.configuration & (head_filled == 2'b11);
           rest_step_q <= second_step;
           rest_close_q <= head.close_after ? 2'd2 : 2'd0;
           rest_row_q <= head.data[45:37];
           rest_sequence_q <= head.sequence_number;
         end else begin
-          phase_q <= phase + 3'd1;
+          phase_q <= phase + 2'd1;
         end
       end
+    end else if (step_valid_q & step_accept) begin
+      // The row end goes with the first run of a half that has several.
+      step_q.row_end <= 1'b0;
     end
   end
 
@@ -528,9 +572,11 @@ module clenc_labeler
   end
 
   // CURRENT-ROW NEIGHBOUR
-  // Tag of the last pixel of the previous half, when that half was the last one taken in this row.
+  // Tag of the last pixel of the previous half, when that half was the last
+  // one taken in this row. An empty transfer changes nothing, except as the
+  // first of its row.
   logic                 last_valid_q;
-  logic [1:0]           last_sequence_q;
+  logic [2:0]           last_sequence_q;
   logic [5:0]           last_half_q;
   logic [TAG_BITS-1:0]  last_tag_q;
   logic                 taken;
@@ -544,11 +590,13 @@ module clenc_labeler
       last_sequence_q <= '0;
       last_half_q <= '0;
       last_tag_q <= '0;
-    end else if (taken & ((step_q.kind == STEP_HALF) | (step_q.kind == STEP_EMPTY))) begin
+    end else if (taken & (step_q.kind == STEP_HALF)) begin
       last_valid_q <= 1'b1;
       last_sequence_q <= step_sequence_q;
       last_half_q <= step_q.half;
-      last_tag_q <= (step_q.kind == STEP_HALF) ? word_done[HALF_PIXELS - 1] : '0;
+      last_tag_q <= word_done[HALF_PIXELS - 1];
+    end else if (taken & (step_q.kind == STEP_EMPTY) & step_clear_q) begin
+      last_valid_q <= 1'b0;
     end
   end
 
@@ -559,7 +607,6 @@ module clenc_labeler
       result_set_q <= 1'b0;
       result_address_q <= '0;
       result_sequence_q <= '0;
-      result_filled_q <= 1'b0;
       result_word_q <= '0;
     end else begin
       result_valid_q <= taken & (step_q.kind == STEP_HALF);
@@ -567,14 +614,14 @@ module clenc_labeler
         result_set_q <= step_q.row[0];
         result_address_q <= step_q.half;
         result_sequence_q <= step_sequence_q;
-        result_filled_q <= step_q.hits != '0;
         result_word_q <= word_done;
       end
     end
   end
 
   // A word of a row whose next row has started reading is kept in the tail
-  // instead, because the reads own the port from then on.
+  // instead, because the reads own the port from then on. Every half taken
+  // has hits, so every result is written.
   logic divert;
   logic write_request;
   logic tail_push;
@@ -582,22 +629,25 @@ module clenc_labeler
   logic clear_set;
 
   assign divert = result_sequence_q != sequence_now;
-  assign write_request = result_valid_q & result_filled_q & ~divert;
-  assign tail_push = result_valid_q & result_filled_q & divert;
+  assign write_request = result_valid_q & ~divert;
+  assign tail_push = result_valid_q & divert;
+  assign written = result_valid_q;
   assign clear = taken & step_clear_q;
   assign clear_set = step_q.row[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid_q <= '0;
-      edge_valid_q <= '0;
+      edge_first_valid_q <= '0;
+      edge_last_valid_q <= '0;
       tail_valid_q <= '0;
       tail_count_q <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (clear & (clear_set == s[0])) begin
           word_valid_q[s] <= '0;
-          edge_valid_q[s] <= '0;
+          edge_first_valid_q[s] <= '0;
+          edge_last_valid_q[s] <= '0;
           tail_valid_q[s] <= '0;
           tail_count_q[s] <= '0;
         end else begin
@@ -605,7 +655,10 @@ module clenc_labeler
             word_valid_q[s][result_address_q] <= 1'b1;
           end
           if (result_valid_q & (result_set_q == s[0]) & ~result_address_q[0]) begin
-            edge_valid_q[s][result_address_q[5:1]] <= 1'b1;
+            edge_first_valid_q[s][result_address_q[5:1]] <= 1'b1;
+          end
+          if (result_valid_q & (result_set_q == s[0]) & result_address_q[0]) begin
+            edge_last_valid_q[s][result_address_q[5:1]] <= 1'b1;
           end
           if (tail_push & (result_set_q == s[0])) begin
             tail_valid_q[s][tail_count_q[s]] <= 1'b1;

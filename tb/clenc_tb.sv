@@ -57,6 +57,7 @@ module clenc_tb;
   int seed = 1;
   int gap_pct = 0;       // chance of an idle gap before an offer
   int gap_max = 6;
+  int frame_gap = 0;     // idle cycles ahead of a frame's first transfer
   int stall_pct = 0;     // chance of pk_ready low in a cycle
   int long_stall = 0;    // longest pk_ready stall, 0 for none
   int long_rate = 2;     // long stalls per thousand cycles
@@ -209,6 +210,16 @@ module clenc_tb;
     end
   endtask
 
+  // The readout leaves a frame gap for the code choice of the frame before.
+  task automatic frame_pause();
+    seg_valid = 1'b0;
+    frame_strobe = 1'b0;
+    repeat (frame_gap) begin
+      seg_data = 48'({next_random(), next_random()});
+      tick();
+    end
+  endtask
+
   task automatic offer(input logic [51:0] line);
     seg_valid = 1'b1;
     seg_data = line[47:0];
@@ -327,6 +338,7 @@ module clenc_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("gap=%d", gap_pct));
     void'($value$plusargs("gap_max=%d", gap_max));
+    void'($value$plusargs("frame_gap=%d", frame_gap));
     void'($value$plusargs("stall=%d", stall_pct));
     void'($value$plusargs("long=%d", long_stall));
     void'($value$plusargs("long_rate=%d", long_rate));
@@ -352,6 +364,8 @@ module clenc_tb;
           reset_block(stimulus[line]);
         else if (gap_pct > 0 && chance(gap_pct))
           idle_gap();
+        if (frame_gap > 0 && stimulus[line][47:46] == 2'b01)
+          frame_pause();
         if (resets_done % 2 == 1 && reset_ahead(line)) force_left = 64;
         offer(stimulus[line]);
       end
