@@ -58,10 +58,11 @@
       "+test=config +seed=5 +gap=10 +stall=20",
       "+test=table +seed=6 +stall=30 +long=400",
       "+test=shapes +seed=7 +stall=5",
-      "+test=resets +seed=8 +gap=20 +stall=30 +long=300",
+      "+test=resets +seed=8 +gap=20 +stall=30 +long=300 +stream_resets",
       "+test=random +seed=9 +gap=15 +stall=25 +long=200",
       "+test=random +seed=11",
-      "+test=random_dense +seed=10 +stall=50 +long=600"
+      "+test=random_dense +seed=10 +stall=50 +long=600",
+      "+test=costs +seed=12 +stall=5"
     ],
     "timescale": "1ns/1ps"
   },

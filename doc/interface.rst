@@ -94,7 +94,8 @@ ready are 1. On the segment bus the source keeps ``seg_data`` stable while
 ``seg_valid`` is 1 and ``seg_ready`` is 0, and ``seg_ready`` does not depend
 on ``seg_valid``. On the packed output ``pk_valid`` does not depend on
 ``pk_ready``, and once ``pk_valid`` is 1 it stays 1, with ``pk_data``
-unchanged, until the word is taken. A word is never sent twice and never
+unchanged, until the word is taken. While ``pk_valid`` is 0, ``pk_data`` keeps
+the last word sent, or 0 after reset. A word is never sent twice and never
 lost.
 
 ``seg_ready`` is 0 during reset and until the memory initialisation that

@@ -41,8 +41,9 @@ timing only, and repeat exactly for a given seed.
    * - Run
      - Traffic
      - What it covers
-   * - ``+test=workload +seed=1 +stall=3``
-     - ``seg_valid`` held, ``pk_ready`` 97% high
+   * - ``+test=workload +seed=1 +stall=3 +frame_gap=400``
+     - ``seg_valid`` held inside frames, 400 idle cycles ahead of each first
+       transfer, ``pk_ready`` 97% high
      - Seven heavy-ion frames: long thick tracks over many rows and segments,
        wide blobs, delta-ray branches and scattered single pixels. Throughput
        figure, and the activity for power
@@ -85,11 +86,13 @@ timing only, and repeat exactly for a given seed.
        lengths of shapes k (9) and j (7), so the next header shows whether
        count k is below count j. Rows close k, k, k and k, j, k runs at one
        record per cycle
-   * - ``+test=resets +seed=8 +gap=20 +stall=30 +long=300``
-     - gaps and stalls
+   * - ``+test=resets +seed=8 +gap=20 +stall=30 +long=300 +stream_resets``
+     - gaps and stalls, resets on a streaming output
      - Ten sections. Resets in a frame, right after a last transfer, in a code
        load, back to back and in the frame gap. Case (e). Sections that open
-       with a first transfer, a refused write, a packet and a body transfer
+       with a first transfer, a refused write, a packet and a body transfer.
+       Two of the resets land while words leave at one per cycle, each some
+       70 cycles after the last transfer of a frame
    * - ``+test=random +seed=9 +gap=15 +stall=25 +long=200``
      - gaps and stalls
      - Random frames, packets with random lengths and masks, frames left open
@@ -100,6 +103,14 @@ timing only, and repeat exactly for a given seed.
    * - ``+test=random_dense +seed=10 +stall=50 +long=600``
      - full input rate, heavy stalls
      - Random frames three times as dense, with table pressure
+   * - ``+test=costs +seed=12 +stall=5``
+     - full input rate
+     - Three frames of 5,120 single-pixel clusters, ten per row with the rows
+       alternating between two segments, so the table holds exactly its 20
+       entries. Candidate 1 differs from the default code only in a 7-bit
+       codeword for shape 0. The third costing compares 71,680 for candidate 0
+       with 62,720 for candidate 1, so the header of the fourth frame shows
+       that costs above 16 bits are compared in full
 
 Every reset holds ``rst_n`` low for exactly two cycles in mid-traffic. The
 first reset of a run, at power-on, clears the random start state. After that,
@@ -108,8 +119,12 @@ until a word is waiting (case e), and offers the next transfer while
 ``rst_n`` is low. A transfer taken in those two edges is lost with the rest of
 the traffic, so it is offered again. The other resets come right after a
 transfer is taken, and offer the next transfer in the first cycle after
-``rst_n`` rises. The bench never judges words before the first reset has
-acted.
+``rst_n`` rises. With ``+stream_resets`` every fourth reset instead holds
+``pk_ready`` at 0 for 64 cycles, so that words back up in the output FIFO,
+then holds it at 1 and asserts ``rst_n`` once two to five words have been
+taken on successive cycles. ``pk_ready`` stays 1 through the reset edges, so
+the FIFO's read side, skid and output register are all busy when the clear
+arrives. The bench never judges words before the first reset has acted.
 
 Checks
 ------
@@ -129,6 +144,10 @@ Checks
        holds for as long as ``pk_valid`` stays 1. The reset clears
        ``pk_data`` just after the edge at which ``pk_valid`` falls, so both
        are seen to change together
+   * - Idle data
+     - While ``pk_valid`` = 0, ``pk_data`` keeps the last word sent, except at
+       the reset, which clears it. A copy of the RTL whose output register
+       loads on every free cycle fails this check in every run
    * - Reset
      - At the second edge after ``rst_n`` is sampled low, and while it stays
        low, ``seg_ready`` and ``pk_valid`` are 0, so nothing is taken
@@ -240,6 +259,12 @@ Plusargs
    * - ``+period_ns=T``
      - 7.5
      - ``clk`` period. ``scan_clk`` runs at 40 ns with scan held off
+   * - ``+frame_gap=N``
+     - 0
+     - Idle cycles ahead of every first transfer
+   * - ``+stream_resets``
+     - off
+     - Every fourth reset lands on a full-rate output stream
    * - ``+trace``
      - off
      - Prints every word taken, with its section, for decoding
@@ -257,13 +282,61 @@ bursts were checked and the fewest words seen in one.
 Status
 ------
 
-On the RTL of this revision every run passes, in Verilator and in the
-event-driven simulator. The runs together cover 99.8% of the RTL's lines and
-99.6% of its branches. The workload run measures 3.274 cycles per segment
-against the 2.0 that the specification requires, which stands on the pending
-list. Most row changes take three to five cycles, a third of the segments
-inside a row take three or more, and six waits of 160 to 269 cycles fall
-inside frames.
+On the RTL of this revision every run passes in Verilator. The twelve runs
+take about 1 s of simulation together and cover 99.8% of the RTL's lines and
+99.6% of its branches. The workload run measures 1.726 cycles per segment
+against the 2.0 that the specification requires.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. The
+table gives the draw on this revision, before and after the ``costs`` run
+and the streaming resets were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - All modules
+     - 26 of 30
+     - 25
+     - 25
+   * - Control logic
+     - 14 of 20
+     - 19
+     - 19
+
+The survivors of the draw over all modules are the following. None of them
+failed any of the runs, nor 32 further random cases with and without
+stalls, and we found no stimulus within the specification that shows them.
+
+- ``count_write_data[26]`` stuck at 0 on the forwarding path of the shape
+  counts. It needs a count of 2^26 records of one shape, about 67 million
+  records, far beyond any run.
+- The clock of the write port of the upper output FIFO memory inverted. A
+  write then lands half a cycle early. A word is read no sooner than two
+  edges after its write, and the FIFO never fills to the point where a read
+  meets a write on one address, so no read sees the difference.
+- ``read_enable`` of the output FIFO without reset. It adds one read of
+  address 255 while the block is in reset, and the skid loads only data
+  that a read after the reset has returned.
+- ``step`` of the labeler without reset. Every consumer of it is qualified
+  by ``step_valid``, which is reset, and ``step`` is reloaded in every
+  cycle in which ``step_valid`` is 0.
+- ``edge_first_valid`` of the labeler marked in both row sets. The extra
+  mark lands in the set that the current row reads, at a segment that the
+  row has already passed, and the next row of that parity clears the set
+  before any row reads it again.
+
+Sign-off found no proof for these within its time limit, so they count as
+survivors, and the draw over all modules stays one below its bar. The one
+survivor in control logic, ``take_run`` stuck at 0 in the ``older_q`` logic
+of the cluster table, has not been analysed. The ``costs`` run was written for ``best_cost[16]`` stuck at 0,
+a survivor of an earlier draw, and fails on the RTL with that fault.
 
 Known limits
 ------------
@@ -274,17 +347,20 @@ Known limits
   input buffering arms it less often.
 - The DR-10 candidate codes are loaded partially, so they are not prefix-free.
   The block does not check this, and the words are compared bit for bit.
-- The frame counter does not wrap in any run, and no record count saturates.
+- The frame counter does not wrap in any run, and no record count or shape
+  count saturates. Shape counts reach about 9,000 and costs about 72,000,
+  so the upper bits of both are not exercised.
 
-Open questions
---------------
+Cases not yet sent
+------------------
 
-- Whether a ``frame_strobe`` pulse in the first cycle after a reset counts.
-- Whether a last transfer while no frame is open also ends the frame it
-  opens. No case sends one.
-- Whether a ``COMMIT`` with bit k clear makes candidate k ineligible. Every
-  ``COMMIT`` in the cases sets the bits of all candidates that are already
-  eligible, so both readings give the same words.
-- Whether a row number lower than the last one within a frame gives
-  unspecified records (section Frames) or closes every cluster (section
-  Rows). Only frame changes lower the row in the cases.
+The specification now settles the earlier open questions (section Frames of
+the interface specification), but no case exercises these rules yet:
+
+- ``frame_strobe`` pulses at the first two edges after a reset, which are not
+  counted.
+- A last transfer while no frame is open, which opens and ends a frame.
+- A ``COMMIT`` with a bit clear for an eligible candidate, which leaves it
+  eligible.
+- A row number lower than the one before it within a frame, which ends the
+  row as a skipped row does.

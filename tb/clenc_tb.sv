@@ -12,6 +12,8 @@ module clenc_tb;
   localparam int BURST_CYCLES = 16;
   localparam int BURST_STALL = 320;
   localparam int BURST_BLOCKED = 300;
+  localparam int STREAM_FILL = 64;
+  localparam int STREAM_WAIT = 400;
   localparam int ERROR_LIMIT = 10;
   localparam logic [51:0] STIM_EMPTY = {4'hE, 48'hFFFF_FFFF_FFFF};
   localparam logic [67:0] EXPECT_EMPTY = {4'hE, 64'hFFFF_FFFF_FFFF_FFFF};
@@ -63,6 +65,7 @@ module clenc_tb;
   int long_rate = 2;     // long stalls per thousand cycles
   longint max_cycles = 400000;
   bit trace = 1'b0;      // print every word taken
+  bit stream_resets = 1'b0;  // every fourth reset lands while words stream out
 
   // CASE FILES
   logic [51:0] stimulus [STIM_DEPTH];
@@ -78,6 +81,7 @@ module clenc_tb;
   logic first_reset_done = 1'b0;
   logic seg_taken = 1'b0;
   int held_edges = 0;
+  int pk_streak = 0;             // words taken on successive edges
   int expect_index = 0;
   int section = 0;
 
@@ -169,11 +173,15 @@ module clenc_tb;
 
   // PK_READY PATTERN
   int force_left = 0;            // cycles of pk_ready held at 0
+  int high_left = 0;             // cycles of pk_ready held at 1
   int stall_left = 0;
   int burst_left = 0;
 
   task automatic update_ready();
-    if (force_left > 0) begin
+    if (high_left > 0) begin
+      pk_ready = 1'b1;
+      high_left--;
+    end else if (force_left > 0) begin
       pk_ready = 1'b0;
       force_left--;
     end else if (stall_left > 0) begin
@@ -200,6 +208,7 @@ module clenc_tb;
   int resets_done = 0;
   int held_resets = 0;
   int early_offers = 0;
+  int streamed_resets = 0;
 
   task automatic idle_gap();
     seg_valid = 1'b0;
@@ -236,6 +245,7 @@ module clenc_tb;
   task automatic reset_block(input logic [51:0] line);
     bit hold;
     bit early;
+    int goal;
     hold = resets_done % 2 == 1;
     if (resets_done == 0) begin
       // Power-on: rst_n has been low since time 0.
@@ -254,6 +264,17 @@ module clenc_tb;
       while (force_left > 0 && held_edges < 2) tick();
       if (held_edges >= 2) held_resets++;
       force_left = 3;
+    end else if (stream_resets && resets_done % 4 == 0) begin
+      // Words pile up behind pk_ready = 0 and then leave at one per cycle, so
+      // the reset lands on a full-rate stream with the FIFO read side busy.
+      force_left = STREAM_FILL;
+      pk_ready = 1'b0;
+      while (force_left > 0) tick();
+      goal = 2 + int'(next_random() % 4);
+      high_left = STREAM_WAIT;
+      while (high_left > 0 && pk_streak < goal) tick();
+      if (pk_streak >= goal) streamed_resets++;
+      high_left = 3;
     end
     rst_n = 1'b0;
     if (early) begin
@@ -345,6 +366,7 @@ module clenc_tb;
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
     trace = $test$plusargs("trace");
+    stream_resets = $test$plusargs("stream_resets");
     if (gap_max < 1) gap_max = 1;
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h6F);
     if (rng_state == 0) rng_state = 1;
@@ -441,6 +463,7 @@ module clenc_tb;
     pk_fire = pk_valid_s && pk_ready;
     seg_taken = seg_fire;
     held_edges = pk_valid_s && !pk_ready ? held_edges + 1 : 0;
+    pk_streak = pk_fire ? pk_streak + 1 : 0;
 
     // Words
     if (first_reset_done && pk_fire) check_word();
@@ -519,6 +542,11 @@ module clenc_tb;
 
   // HANDSHAKE ASSERTIONS
   // pk_valid may fall only at a reset, and pk_data may change only once it has.
+  // Between words pk_data keeps the last word sent, and the reset clears it.
+  a_idle_data: assert property (@(posedge clk) disable iff (!judging)
+      !pk_valid_s && rst_n && $past(rst_n) && $past(rst_n, 2) |-> pk_data_s == $past(pk_data_s))
+    else fail($sformatf("pk_data changed from %016h to %016h with no word", $past(pk_data_s), pk_data_s));
+
   a_word_held: assert property (@(posedge clk) disable iff (!judging)
       pk_valid_s && !pk_ready |=> pk_valid_s ? pk_data_s == $past(pk_data_s) : !$past(rst_n))
     else fail($sformatf("held word %016h became %016h with pk_valid %b", pk_data_last, pk_data_s,
@@ -545,6 +573,8 @@ module clenc_tb;
     $display("checked %0d words in %0d sections over %0d cycles", words_checked, section, cycle);
     $display("%0d resets, %0d on a held word, %0d with the next transfer offered in reset",
              resets_done, held_resets, early_offers);
+    if (stream_resets)
+      $display("%0d resets while words streamed out", streamed_resets);
     $display("longest wait for seg_ready after reset: %0d cycles", ready_wait_max);
     if (bursts > 0)
       $display("%0d bursts after long stalls, fewest words %0d", bursts, burst_fewest);

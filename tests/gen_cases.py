@@ -598,6 +598,33 @@ def case_shapes():
     return stream
 
 
+def full_singles():
+    # Rows alternate between two segments, so each row's singles close at the
+    # end of the next row and the table holds exactly CT_ENTRIES entries.
+    per_row = CT_ENTRIES // 2
+    pixels = set()
+    for y in range(ROWS):
+        left = 32 * (y % 2)
+        pixels |= {(left + 2 * index, y) for index in range(per_row)}
+    return pixels
+
+
+def case_costs():
+    stream = Stream("costs")
+    stream.note("costs above 16 bits: candidate 1 is shorter on singles and wins")
+    stream.reset()
+    stream.code_entry(1, 0, 7, 0x00)
+    stream.commit(ALL_CANDIDATES)
+    first = True
+    for _ in range(3):
+        stream.frame(full_singles(), strobe=not first)
+        first = False
+    stream.note("the header shows the candidate chosen on costs of 71,680 and 62,720")
+    stream.frame(singles_rows([100], (5, 600)))
+    stream.frame(singles_rows([200], (7,)))
+    return stream
+
+
 def case_resets():
     stream = Stream("resets")
     rng = random.Random(808)
@@ -738,6 +765,7 @@ CASE_LIST = {
     "table": case_table,
     "shapes": case_shapes,
     "resets": case_resets,
+    "costs": case_costs,
     "random": lambda: case_random("random", 909, 40, 0.4),
     "random_dense": lambda: case_random("random_dense", 910, 30, 1.5),
 }
