@@ -6,6 +6,13 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # or a value taken by default stops it.
 PLACE_AND_ROUTE = laypnr --no-guess -threads $(THREADS) -exit tools/stage.tcl
 
+# The stages from the clock tree on run in a wrapper whose end checks cover
+# the tree and the routing, with the hooks that carry the router's own
+# options and commands.
+ROUTE_STAGE = laypnr --no-guess -threads $(THREADS) -exit tools/post_stage.tcl
+ROUTE_HOOKS = PRE_CTS_TCL=tools/post_cts.tcl POST_DETAIL_ROUTE_TCL=tools/post_detail_route.tcl
+ROUTE_TOOL_FILES = tools/post_stage.tcl tools/post_cts.tcl tools/post_detail_route.tcl
+
 # EQUIVALENCE
 KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts "$$cell_lib $$macro_libs"' | tclsh)
 REFERENCE = gatesyn ref --top clenc -G CT_ENTRIES=$(CT_ENTRIES) --remove-port scan_out $(addprefix --lib ,$(KIT_LIBS))
