@@ -17,12 +17,17 @@ export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth layout ci check demand image equiv clean FORCE
-all: layout check demand image
+.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks clean FORCE
+all: gds check demand image route_image
 
 synth: $(RESULTS)/clenc.v
 layout: $(RESULTS)/detail_place.odb
-ci: check equiv
+ci-flow: check equiv
+
+# CI
+# Every step runs even after a failure; the last line counts them.
+ci:
+	scripts/ci.sh
 
 # STAMPS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they
@@ -61,6 +66,9 @@ $(eval $(call layout_stage,global_place,$(RESULTS)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(RESULTS)/global_place.odb))
 $(eval $(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb))
 
+include flow/backend.mk
+include tests/tests.mk
+
 # CHECKS AND PICTURES
 # The placed DEF is written with the detailed placement database.
 check: $(RESULTS)/detail_place.odb
@@ -80,6 +88,29 @@ $(REPORTS)/layout.png: $(RESULTS)/detail_place.odb scripts/layout_image.tcl
 # EQUIVALENCE
 equiv: $(RESULTS)/scan_stitch.odb $(RTL)
 	$(CHECK_EQUIVALENCE)
+
+# SIGN-OFF
+# The drop analysis is fed where the chip's straps cross the block's, so its
+# feed points follow the routed straps. After a change of the outline,
+# make feed-points writes them into the configuration.
+FEED_POINTS = python3 scripts/feed_points.py $(RESULTS)/final.def flow/settings.tcl signoff/clenc.toml
+
+feed-points: $(RESULTS)/final.def scripts/feed_points.py
+	$(FEED_POINTS) --write
+
+# One whole run at a time, on eight threads, into build/signoff/clenc.
+SIGNOFF_THREADS := 8
+SIGNOFF_LIMIT := timeout 7200
+
+signoff: $(RESULTS)/final.gds
+	$(FEED_POINTS)
+	$(SIGNOFF_LIMIT) signoff run signoff/clenc.toml -j $(SIGNOFF_THREADS)
+	$(MAKE) own-checks
+
+# Our own checks, beside the sign-off: floorplan and scan targets, the scan
+# shift through the final netlist, the four-state reset, each with its fault.
+own-checks: check
+	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault
 
 clean:
 	rm -rf $(BUILD)

@@ -25,29 +25,29 @@ It is three times as wide as tall, in whole rows (3.78 um) and sites
      - Value
      - Source
    * - Cells, synthesis
-     - 801,362 um2 (46,927 cells, 9,446 flops)
+     - 770,604 um2 (45,831 cells, 8,869 flops)
      - synthesis cell report
    * - Scan growth
-     - 137,111 um2
-     - 9,446 x (63.50 - 48.99) um2, ``sg13g2_sdfrbpq_1`` over ``sg13g2_dfrbpq_1``
+     - 128,742 um2
+     - 8,869 x (63.50 - 48.99) um2, ``sg13g2_sdfrbpq_1`` over ``sg13g2_dfrbpq_1``
    * - Cells with scan (``outline_cell_area``)
-     - 938,500 um2
+     - 899,400 um2
      -
    * - Macros
      - 583,937 um2
      - 4 x 784.48 x 64.36, 3 x 702.83 x 136.97, 784.48 x 118.78
    * - Core
-     - 2,967.36 x 986.58 um (2.928 mm2)
-     - (cells + macros) / 0.52, then 261 rows and 6,182 sites
+     - 2,925.12 x 975.24 um (2.853 mm2)
+     - (cells + macros) / 0.52, then 258 rows and 6,094 sites
    * - Die
-     - 2,987.52 x 1,009.26 um
+     - 2,945.28 x 997.92 um
      - core plus 10.08 um (21 sites) and 11.34 um (3 rows) on each side
 
 The planning figures were 600,000 um2 of cells and a core of about
-2,740 x 913 um. The RTL came in at 938,500 um2 with scan, so the core is
-8% wider and taller than planned. An earlier synthesis, taken while the
-cluster table was still being written, gave 1,577,100 um2 and a core of
-3,535 x 1,176 um. The outline follows ``outline_cell_area`` alone, and the
+2,740 x 913 um. The RTL that raises the front end to the specified rate
+came in at 899,400 um2 with scan, so the core is 7% wider and taller than
+planned. Earlier syntheses gave 938,500 um2 before that change and
+1,577,100 um2 while the cluster table was still being written. The outline follows ``outline_cell_area`` alone, and the
 macro positions and pins follow the core edges, so the figure must be set
 once more, and then frozen, when the RTL is frozen.
 
@@ -90,7 +90,7 @@ and fixed. Each SRAM has all its signal pins on its long bottom edge, so an
      - above the FIFO channel, flush east
 
 The line-buffer column is 353 um tall and the FIFO column 316 um, which
-leaves more than 630 um above them for logic. The north strip of 60 um is
+leaves more than 600 um above them for logic. The north strip of 60 um is
 checked to hold no macro.
 
 Channels and keep-outs
@@ -118,28 +118,28 @@ placement stage lifts the caps once global placement has honoured them.
    * - L (lb_a0 and lb_b0, pixels 0 to 7)
      - 48 um
      - 50%
-     - 18%
-     - 0.05 / 0.10, 0.06 / 0.16
+     - 21%
+     - 0.05 / 0.11, 0.06 / 0.15
    * - H (lb_a1 and lb_b1, pixels 8 to 15)
      - 48 um
      - 50%
-     - 25%
-     - 0.09 / 0.17, 0.10 / 0.26
+     - 26%
+     - 0.11 / 0.16, 0.10 / 0.25
    * - code (count and codes)
      - 42 um
      - 50%
-     - 28%
-     - 0.22 / 0.39, 0.10 / 0.28
+     - 27%
+     - 0.22 / 0.39, 0.10 / 0.26
    * - FIFO (fifo_lo and fifo_hi)
      - 42 um
      - 50%
      - 23%
-     - 0.05 / 0.13, 0.11 / 0.33
+     - 0.04 / 0.13, 0.11 / 0.31
    * - escape (code pair to FIFO pair)
      - 72 um
      - 25%
-     - 6%
-     - 0.04 / 0.09, 0.06 / 0.12
+     - 7%
+     - 0.04 / 0.05, 0.08 / 0.10
 
 The first widths come from the channels' own needs:
 
@@ -161,10 +161,12 @@ Nets". It spreads each net's half-perimeter evenly over its bounding box
 (RUDY), compares the horizontal and vertical demand in 20 um bins with the
 tracks of Metal2 to Metal5 less macro obstructions and supply wires, and
 counts pins. Every channel stays under 0.4 of its capacity in its worst bin,
-and the whole core under 0.85 (0.72 horizontal, 0.82 vertical), so the first
-widths stand. The map is taken after detailed placement, because hold repair
-does not exist yet. It must be taken again after hold repair, since the
-delay cells at the macro inputs land in these channels.
+and the whole core under 0.65 (0.56 horizontal, 0.61 vertical), so the first
+widths stand. The map is taken after detailed placement, ahead of hold
+repair. Global routing after hold repair confirms it: no gcell edge needs
+more tracks than it has, and the only edges over the adjusted capacity lie
+at the mouths of the escape and code channels, where the count macro's write
+bus turns north.
 
 Labeler region
 --------------
@@ -172,12 +174,12 @@ Labeler region
 A strip of 240 um beside the line-buffer column, from the south edge up to
 the north strip, is capped at 45% density, against the global target of 62%.
 A later change of the labeler's join adds up to 150 cells (about 1,500 um2).
-The strip covers 222,400 um2, and at this cap at least 122,000 um2 of it
+The strip covers 219,700 um2, and at this cap at least 120,000 um2 of it
 stays free, so the cells fit beside the join with few moves. Most of the
 labeler's registers sit above the line-buffer column, west of the strip,
 where its channels and the input stage pull them. Of the registers in the
-strip, 80% are the labeler's, a share that the check reports. The strip was
-placed at 18%.
+strip, 95% are the labeler's, a share that the check reports. The strip was
+placed at 21%.
 
 Pins
 ----
@@ -200,6 +202,13 @@ The south edge carries the scan inputs, ``scan_mode``, ``scan_en``,
 ``scan_clk``, ``clk``, ``rst_n``, ``frame_strobe`` and the scan outputs,
 centred on the free stretch between the line-buffer column and the count
 macro, so no pin lies under a macro that is flush with the edge.
+
+Detailed placement puts a buffer on every port but ``clk``, so that the
+chip sees one buffer at each pin. ``scan_clk`` is a plain input in the
+functional constraints, which the placement stages read, so it gets one too. ``scan_mode`` and
+``scan_en``, which every mode holds by case analysis, are buffered by name,
+and the repair then builds the buffer tree of ``scan_en`` behind its port
+buffer.
 
 Power grid
 ----------
@@ -226,13 +235,13 @@ Power grid
      - 12 um, from 4 um
 
 Signals use Metal2 to Metal5, and TopMetal2 stays empty for the chip. The
-limit on static drop is 3% on each rail. A first estimate on the placed
-design, at an activity of 0.1 (74 mW) and with every strap fed at its top,
-stays under 0.8% on both rails except at the clock mux, which still drives
-the whole unbuffered clock net (1.2% on VDD and 9.5% on VSS). The next worst
-cells are the clock gates, for the same reason. This is optimistic, because
-the chip feeds the straps only where its TopMetal2 crosses them, and it must
-be repeated after the clock tree.
+limit on static drop is 3% on each rail. The chip feeds the block only where
+its TopMetal2 straps cross the TopMetal1 straps, so the sign-off takes its
+feed points there, on the crossings that the integration notes assume (one
+TopMetal2 strap of each net every 200 um). On the routed block, with the
+workload's 47.5 mW at the typical corner, the worst drop is 0.40 mV (0.033%)
+on VDD and 0.38 mV (0.032%) on VSS. The rails and straps are far from the
+limit, which leaves room for a sparser chip grid.
 
 Scan
 ----
@@ -269,32 +278,61 @@ constraints, when a macro is illegal, or when a supply pin has no net or
 Results
 -------
 
-Timing is in the functional mode at the slow corner, with ideal clocks, the
-scan flops and clock gates, 5% derates and 225 ps of setup uncertainty. The
-reports stand in ``build/flow/reports/<stage>.timing.rpt``.
+Up to detailed placement, timing is in the functional mode at the slow
+corner with ideal clocks. From the clock tree on, the clocks are propagated,
+and both the slow and the fast corner are loaded. The figures are those of
+the committed RTL (45,831 cells), with the scan flops and clock gates, 5%
+derates and 225 ps of setup uncertainty. Utilization counts cells and macros
+over the core, as the legalizer does, and the sign-off counts them without
+fill. The reports stand in
+``build/flow/reports/<stage>.timing.rpt``.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Utilization
-     - Worst setup slack
+     - Worst setup slack (slow)
      - Total negative slack
      - Worst hold slack
    * - Global placement
-     - 53.7%
-     - +0.30 ns
+     - 52.1%
+     - +0.44 ns
      - 0
-     - -0.70 ns
+     - -0.69 ns (ideal clocks)
    * - Detailed placement
-     - 54.2%
-     - +0.21 ns
+     - 54.9%
+     - +0.40 ns
      - 0
-     - -0.63 ns
+     - -0.62 ns (ideal clocks)
+   * - Clock tree and repair
+     - 55.9%
+     - +0.56 ns
+     - 0
+     - +0.10 ns (fast)
+   * - Global route and repair
+     - 56.2%
+     - +0.52 ns
+     - 0
+     - +0.10 ns (fast)
+   * - Detailed route, extracted
+     - 56.2%
+     - +0.22 ns
+     - 0
+     - +0.10 ns (fast)
+   * - Sign-off, extracted afresh
+     - 55.5%
+     - +0.29 ns
+     - 0
+     - +0.07 ns (fast, shift mode)
 
-The closest setup paths run from the labeler's step registers into the
-cluster table's alias targets (``u_cluster_table.target_q``) and into the
-count registers of the code select. The placer's repairs added 62,800 um2
-(6.8%) and detailed placement 561 buffers. Hold is not repaired before the
-clock tree. Its worst ends are the SRAM inputs, whose library hold is 0.9 ns
-at this corner (``u_code_select/u_codes/u_sram`` ``A_DIN``).
+The closest setup paths after routing run inside the labeler, from its step
+registers to the half-tag registers (``u_labeler.step_q`` to
+``u_labeler.half_tags_q``). Before the clock tree, the worst hold ends are
+the SRAM inputs, whose library hold is 0.9 ns at the slow corner. The clock
+tree stage takes the SRAM clocks 0.50 to 0.58 ns ahead of the registers
+(``cts.macro_clock.rpt``) and repairs hold with a margin of 0.1 ns at both
+corners, which inserted 222 hold buffers. Global routing adds 208 buffers in
+its repair and no gcell edge overflows its real capacity. The detailed
+router leaves no violation, and the antenna repair adds five diodes and
+jumpers on about a hundred nets.

@@ -1,9 +1,5 @@
 # STAGES AFTER PLACEMENT
-# These stages run in a wrapper of their own, whose end checks cover the tree
-# and the routing.
-ROUTE_STAGE = $(subst tools/stage.tcl,tools/post_stage.tcl,$(PLACE_AND_ROUTE))
-BACKEND_HOOKS := PRE_CTS_TCL=tools/post_cts.tcl POST_DETAIL_ROUTE_TCL=tools/post_detail_route.tcl
-BACKEND_COMMON := $(FLOW_COMMON) tools/post_stage.tcl tools/post_cts.tcl tools/post_detail_route.tcl
+BACKEND_COMMON := $(FLOW_COMMON) $(ROUTE_TOOL_FILES)
 
 .PHONY: backend route gds route_image
 backend: gds route_image
@@ -18,7 +14,7 @@ $(STAMPS)/$(1).sum: FORCE $(3) flow/$(2).tcl $(BACKEND_COMMON)
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(RESULTS) $(REPORTS) $(LOGS)
-	STAGE_SCRIPT=flow/$(2).tcl $(BACKEND_HOOKS) $(LIMIT) $(ROUTE_STAGE) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
+	STAGE_SCRIPT=flow/$(2).tcl $(ROUTE_HOOKS) $(LIMIT) $(ROUTE_STAGE) > $(LOGS)/$(2).log 2>&1 || { tail -30 $(LOGS)/$(2).log; exit 1; }
 	@grep -h "worst slack" $(LOGS)/$(2).log || true
 endef
 

@@ -31,6 +31,25 @@ proc load_stage {stage} {
   read_constraints
 }
 
+# From the clock tree on, a stage reads both timing corners.
+proc load_corners {stage} {
+  global tech_lef cell_lef macro_lefs macro_masters platform kit timing_corners results
+  define_corners {*}[dict keys $timing_corners]
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  dict for {name views} $timing_corners {
+    lassign $views cell_corner macro_corner
+    read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach macro $macro_masters {
+      read_liberty -corner $name $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
+    }
+  }
+  read_db $results/$stage.odb
+}
+
 proc save_stage {stage} {
   global results
   write_db $results/$stage.odb
@@ -124,3 +143,32 @@ proc report_stage_timing {stage} {
   report_tns
 }
 
+proc report_corner_slack {} {
+  global timing_corners
+  foreach corner [dict keys $timing_corners] {
+    foreach {check delay} {setup max hold min} {
+      puts "$corner $check:"
+      report_checks -scenes $corner -path_delay $delay -format slack_only
+    }
+  }
+}
+
+# Slow timing takes the extracted capacitance 12% up and fast timing 12%
+# down, the spread of the kit's other extraction rules.
+proc report_extracted_timing {stage} {
+  global results rcx_rules
+  set rc_spread {slow 1.12 fast 0.88}
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $results/$stage.spef
+  set file [open $results/$stage.spef]
+  set parasitics [read $file]
+  close $file
+  dict for {corner scale} $rc_spread {
+    set file [open $results/$stage.$corner.spef w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $parasitics]
+    close $file
+    read_spef -corner $corner $results/$stage.$corner.spef
+  }
+  report_stage_timing $stage
+  report_corner_slack
+}

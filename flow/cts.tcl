@@ -1,31 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-# From the tree on, results depend on the thread count, so it is pinned.
-set_thread_count 4
 
-# LOADING
-# Repair sees both corners at once, so each library is read for its own.
-set corner_libraries {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-define_corners {*}[dict keys $corner_libraries]
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-dict for {name views} $corner_libraries {
-  lassign $views cell_corner macro_corner
-  read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cell_corner.lib
-  foreach macro $macro_masters {
-    set lib $platform/lib/${macro}_$macro_corner.lib
-    if {![file exists $lib]} {
-      set lib $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
-    }
-    read_liberty -corner $name $lib
-  }
-}
-read_db $results/detail_place.odb
+load_corners detail_place
 read_constraints
 
 set block [ord::get_db_block]
@@ -351,12 +326,7 @@ report_cts -out_file $reports/cts.tree.rpt
 report_clock_skew > $reports/cts.skew.rpt
 report_clock_skew -hold >> $reports/cts.skew.rpt
 report_stage_timing cts
-foreach corner [dict keys $corner_libraries] {
-  foreach {check delay} {setup max hold min} {
-    puts "$corner $check:"
-    report_checks -scenes $corner -path_delay $delay -format slack_only
-  }
-}
+report_corner_slack
 check_constraints cts
 check_macros
 check_supplies

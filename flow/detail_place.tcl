@@ -2,6 +2,17 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage scan_stitch
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own. buffer_ports leaves out
+# the inputs that the constraints hold by case analysis, so scan_mode and
+# scan_en get theirs by hand.
+buffer_ports -buffer_cell $port_buffer
+foreach port $case_ports {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

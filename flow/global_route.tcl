@@ -1,30 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
-# From the tree on, results depend on the thread count, so it is pinned.
-set_thread_count 4
 
-# LOADING
-set corner_libraries {
-  slow {slow_1p08V_125C slow_1p08V_125C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-define_corners {*}[dict keys $corner_libraries]
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-dict for {name views} $corner_libraries {
-  lassign $views cell_corner macro_corner
-  read_liberty -corner $name $platform/lib/sg13g2_stdcell_$cell_corner.lib
-  foreach macro $macro_masters {
-    set lib $platform/lib/${macro}_$macro_corner.lib
-    if {![file exists $lib]} {
-      set lib $kit/sg13g2_sram/lib/${macro}_$macro_corner.lib
-    }
-    read_liberty -corner $name $lib
-  }
-}
-read_db $results/cts.odb
+load_corners cts
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -69,12 +45,7 @@ puts "antenna violations left for the detailed router: $antenna_nets"
 # CHECKS
 estimate_parasitics -global_routing
 report_stage_timing global_route
-foreach corner [dict keys $corner_libraries] {
-  foreach {check delay} {setup max hold min} {
-    puts "$corner $check:"
-    report_checks -scenes $corner -path_delay $delay -format slack_only
-  }
-}
+report_corner_slack
 check_constraints global_route
 check_macros
 check_supplies

@@ -1,7 +1,7 @@
 # DESIGN
 set design clenc
-set ct_entries 28
-set threads 3
+set ct_entries 20
+set threads 4
 set corner slow_1p08V_125C
 set macro_masters {
   RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -10,21 +10,28 @@ set macro_masters {
 }
 
 # KIT VIEWS
-# Views come from the kit as the sign-off platform carries it, and from the
-# kit itself where the platform lacks one, so that sign-off reads the layout
-# with the same technology LEF and via rules.
+# Cells and macro abstracts come from the kit as the sign-off platform
+# carries it, so that sign-off reads the layout with the same technology LEF
+# and via rules. The SRAM Liberty comes from the kit itself: the platform's
+# copies give the read data a max_capacitance of 6.4e-14 in a library counted
+# in pF, which sign-off mends to the kit's 0.064 before timing.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set cell_lib $platform/lib/sg13g2_stdcell_$corner.lib
 set macro_lefs {}
-set macro_libs {}
 foreach macro $macro_masters {
   set lef $platform/lef/$macro.lef
   lappend macro_lefs [expr {[file exists $lef] ? $lef : "$kit/sg13g2_sram/lef/$macro.lef"}]
-  set lib $platform/lib/${macro}_$corner.lib
-  lappend macro_libs [expr {[file exists $lib] ? $lib : "$kit/sg13g2_sram/lib/${macro}_$corner.lib"}]
+}
+set macro_libs [lmap macro $macro_masters { string cat $kit/sg13g2_sram/lib/${macro}_$corner.lib }]
+
+# Repair and timing from the clock tree on see the slow and the fast corner
+# at once, each as cells and macros. The SRAMs' fast views are at -55 C.
+set timing_corners {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
 # SYNTHESIS
@@ -37,7 +44,7 @@ set dont_use {
 
 # FLOORPLAN
 # Cells with scan from synthesis, in um2 (Floorplan, section Outline).
-set outline_cell_area 938500
+set outline_cell_area 899400
 set core_utilization 0.52
 set core_aspect 3.0
 set site CoreSite
@@ -69,6 +76,9 @@ set south_pins {
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
 }
 
+# EXTRACTION
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
 # ROUTING LAYERS
 set signal_layer_min Metal2
 set signal_layer_max Metal5
@@ -85,6 +95,11 @@ set macro_strap_layer Metal5
 set macro_strap_width 2.0
 set macro_strap_pitch 12.0
 set macro_strap_offset 4.0
+# The chip's TopMetal2 straps are taken to cross the block every 200 um for
+# each net (Integration, section Supply), and sign-off feeds the grid there.
+set chip_strap_pitch 200.0
+set chip_vdd_offset 50.0
+set chip_vss_offset 150.0
 
 # SCAN
 set plain_flop sg13g2_dfrbpq_1
@@ -99,6 +114,8 @@ set scan_short_chain {u_labeler.*}      ;# flops whose chain is kept short
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+set port_buffer sg13g2_buf_4
+set case_ports {scan_mode scan_en}
 
 # CHECKS
 set placed_utilization_max 60           ;# percent, cells after repair and macros

@@ -1,0 +1,201 @@
+Integration
+===========
+
+The block ``clenc`` is delivered as one hard macro on IHP SG13G2. It uses
+Metal1 to Metal5 for signals and TopMetal1 for its supply straps, which are
+also its supply pins. TopMetal2 carries nothing of the block and belongs to
+the chip, which routes over the block freely on that layer.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 2,945.28 x 997.92 um (2.939 mm2)
+   * - Core
+     - 2,925.12 x 975.24 um, 10.08 um inside the die on the west and east
+       edges and 11.34 um on the south and north edges
+   * - Signal pins
+     - Metal2, 0.2 x 0.72 um, on the north and south die edges
+   * - Supply pins
+     - TopMetal1 straps, 4 um wide, over the full core height
+
+The outline follows the cell area of the synthesis (Floorplan, section
+Outline). A change of the RTL that moves the cell area by more than a few
+percent changes the die, the strap positions and the pin positions below, so
+the chip must take the outline from the abstract of each delivery
+(``final.lef``) and never from this table alone.
+
+Pins
+----
+
+The wide buses sit on the north edge at a pitch of 4.8 um, in the order of
+the pin-order file ``flow/pins_north.txt``. The chip's matrix readout should
+abut the west half of that edge and its frame builder the east half. Control,
+clock and scan pins sit on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Order
+     - Position (pin centre)
+   * - Segment input
+     - north
+     - ``seg_data[0]`` to ``seg_data[47]``, ``seg_valid``, ``seg_ready``
+     - x = 49.92 to 285.12 um
+   * - Packed output
+     - north
+     - ``pk_valid``, ``pk_ready``, ``pk_data[63]`` down to ``pk_data[0]``
+     - x = 2,583.36 to 2,895.36 um
+   * - Control and scan
+     - south
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_mode``, ``scan_en``,
+       ``scan_clk``, ``clk``, ``rst_n``, ``frame_strobe``, ``scan_out[0]``
+       to ``scan_out[7]``
+     - x = 1,075.68 to 1,176.48 um
+
+Every signal port but ``clk`` has a buffer of its own, so the chip sees one
+buffer input or output on each port. ``clk`` enters the clock multiplexer of
+the block directly.
+
+Timing budgets
+--------------
+
+``clk`` runs at 133 MHz (7.5 ns) and ``scan_clk`` at 25 MHz (40 ns), shift
+only. The budgets below are the time that the chip may use outside the
+block. They count from the mean arrival of ``clk`` at the block's registers,
+so the chip must balance its own registers on these ports against that
+arrival, not against the ``clk`` pin. The block's clock latency is given
+under Figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block, max
+     - Outside the block, min
+     - Driver assumed
+     - Load assumed
+   * - ``seg_valid``, ``seg_data``, ``seg_ready``
+     - 3.0 ns
+     - 0.0 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - ``pk_ready``, ``pk_valid``, ``pk_data``
+     - 3.4 ns
+     - 0.0 ns
+     - ``sg13g2_buf_4``
+     - 25 fF
+   * - ``rst_n``, ``frame_strobe``
+     - 3.8 ns
+     - 0.0 ns
+     - ``sg13g2_buf_4``
+     -
+   * - Scan ports in functional mode
+     - 1.875 ns (25%)
+     - 0.0 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+   * - Every port in shift mode
+     - 10 ns (25% of ``scan_clk``)
+     - 0.0 ns
+     - ``sg13g2_buf_4``
+     - 10 fF
+
+Both clocks are driven by an ``sg13g2_buf_8`` or stronger. Functional mode
+holds ``scan_mode`` and ``scan_en`` at 0, and shift mode holds both at 1.
+Neither may change while ``clk`` runs in functional mode.
+
+Supply
+------
+
+The block has one supply, VDD (1.2 V nominal, 1.08 V to 1.32 V over the
+signed-off corners), and VSS. The TopMetal1 straps run north to south, from
+y = 11.1 um to y = 986.8 um, alternating between the nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres
+     - Straps
+   * - VDD
+     - x = 60.08 + 60 k um, up to 2,880.08 um
+     - 48
+   * - VSS
+     - x = 30.08 + 60 k um, up to 2,910.08 um
+     - 49
+
+The chip must feed the block from TopMetal2 straps that cross these straps,
+with TopVia2 at every crossing of its own net. The static drop was signed off
+with horizontal TopMetal2 straps crossing every strap of the block at these
+heights:
+
+- VDD at y = 50, 250, 450, 650 and 850 um,
+- VSS at y = 150, 350, 550, 750 and 950 um.
+
+That is one strap of each net every 200 um, which we take as the chip's
+grid. A chip whose straps are sparser, or lie more than about 50 um from
+these heights, must repeat the drop analysis with its own crossings. The
+pitch and the two heights are settings of the flow (``chip_strap_pitch``,
+``chip_vdd_offset`` and ``chip_vss_offset``), and ``make feed-points``
+writes the feed points of the sign-off from them and the routed straps. The
+limit on static drop is 3% of the supply on each net, inside the block.
+
+Operation
+---------
+
+The rules below come from the interface specification and bind the chip's
+control logic:
+
+- ``rst_n`` is synchronous to ``clk`` and must be held low for at least two
+  cycles. After its release ``seg_ready`` rises within 270 cycles, once the
+  code tables are initialised.
+- The readout must leave a frame gap of at least 300 cycles of ``clk``
+  between the last transfer of one frame and the first transfer of the next,
+  or the next frame is accepted more slowly (Throughput).
+- ``frame_strobe`` for frame ``n + 1`` must not come before the first
+  transfer of frame ``n`` has been accepted (Frame number).
+- Scan shift runs with ``scan_mode`` and ``scan_en`` at 1 and ``scan_clk``
+  toggling, through eight chains from ``scan_in[i]`` to ``scan_out[i]``. A
+  functional reset must follow a shift before traffic.
+
+Figures
+-------
+
+These are the sign-off figures of the delivered layout (commit 41f59aa).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - Mean ``clk`` arrival at the registers, from the pin
+     - 1.70 ns
+     - 1.07 ns
+     - 0.71 ns
+   * - Mean ``scan_clk`` arrival at the registers, from the pin
+     - 2.45 ns
+     - 1.49 ns
+     - 0.95 ns
+   * - Setup slack, functional mode
+     - +0.29 ns
+     - +1.96 ns
+     - +2.64 ns
+   * - Hold slack, functional mode
+     - +0.34 ns
+     - +0.19 ns
+     - +0.10 ns
+
+On the workload of the testbench at 7.5 ns the block takes 47.5 mW at the
+typical corner (12.0 mW of it in the clock network, 1.2 mW in the macros).
+The static drop with the feed points above is 0.40 mV on VDD and 0.38 mV on
+VSS, 0.03% of the supply.

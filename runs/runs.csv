@@ -1,0 +1,8 @@
+run,date,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC,area (mm2),cells
+head,2026-12-23 05:56,24c4fdc,GDS; sign-off slack and electrical,0.28,0,0.10,0,0,2.928,46927
+wip1,2026-12-23 05:58,24c4fdc + rtl/clenc_cluster_table.sv rtl/clenc_front_pkg.sv rtl/clenc_labeler.sv,GDS,0.13,0,0.09,0,0,3.103,52396
+wip2,2026-12-23 06:03,24c4fdc + rtl/clenc_cluster_table.sv rtl/clenc_front_pkg.sv rtl/clenc_labeler.sv,GDS,0.44,0,0.10,0,0,2.894,46764
+so1,2026-12-23 06:05,24c4fdc + rtl/clenc_cluster_table.sv rtl/clenc_front_pkg.sv rtl/clenc_labeler.sv,full sign-off,0.61,0,0.09,0,0,2.894,46559
+commit1,2026-12-23 06:41,41f59aa,clock tree (stopped in global route),0.72,0,0.10,,,2.894,45831
+so2,2026-12-23 06:43,41f59aa,full sign-off,0.22,0,0.10,0,0,2.853,45831
+so2r,2026-12-23 06:59,41f59aa,full sign-off (--record),0.22,0,0.10,0,0,2.853,45831
