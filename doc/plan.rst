@@ -271,6 +271,33 @@ over the core).
   Metal5 horizontal straps over every macro crossing its Metal4 supply pins.
   Signals use Metal1 to Metal5, and TopMetal2 is left to the chip.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 32d03b2, with the open-cluster table at 20
+entries. The first full synthesis, with 28 entries and a join of every run
+of a half in one cycle, gave 112,415 cells and missed the clock by about
+3 ns. The front end was then rebuilt to join one run per cycle. With that
+front end, 28 entries give 46,927 cells and 20 give 41,436, the nearest to
+the estimate of 31,000, so the table has 20. The faster front end that meets
+the throughput target added about 4,400 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL
+   * - Standard cells of the trial netlist
+     - 45,831 cells, 8,869 flops, 770,604 um2
+   * - Cells with every flop counted as its scan twin
+     - 899,400 um2
+   * - Macros
+     - 583,937 um2
+   * - Core at 52% and 3:1
+     - 2,925.12 x 975.24 um
+   * - Die
+     - 2,945.28 x 997.92 um
+
 Functional ECO provision
 ------------------------
 
