@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks clean FORCE
+.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks readme-image clean FORCE
 all: gds check demand image route_image
 
 synth: $(RESULTS)/clenc.v
@@ -84,6 +84,12 @@ image: $(REPORTS)/layout.png
 $(REPORTS)/layout.png: $(RESULTS)/detail_place.odb scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/detail_place.def LAYOUT_IMAGE=$(abspath $@) IMAGE_WIDTH=1600 \
 	  $(LIMIT) openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+
+# The README's picture of the routed layout, committed with the figures of
+# the run that it shows.
+readme-image: $(RESULTS)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/final.def LAYOUT_IMAGE=$(abspath doc/layout.png) IMAGE_WIDTH=800 \
+	  $(LIMIT) openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/readme_image.log 2>&1 || { tail -20 $(LOGS)/readme_image.log; exit 1; }
 
 # EQUIVALENCE
 equiv: $(RESULTS)/scan_stitch.odb $(RTL)
