@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks readme-image clean FORCE
+.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks check-routed readme-image clean FORCE
 all: gds check demand image route_image
 
 synth: $(RESULTS)/clenc.v
@@ -115,8 +115,12 @@ signoff: $(RESULTS)/final.gds
 
 # Our own checks, beside the sign-off: floorplan and scan targets, the scan
 # shift through the final netlist, the four-state reset, each with its fault.
-own-checks: check
+own-checks: check check-routed
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault
+
+# The routed layout again, with its clock leaves and the spare sink.
+check-routed: $(RESULTS)/final.def
+	python3 scripts/check_floorplan.py $(RESULTS)/final.def flow/settings.tcl flow/pins_north.txt --clock_tree
 
 clean:
 	rm -rf $(BUILD)

@@ -271,6 +271,13 @@ chains (each from its scan input to its scan output, balanced, covering
 every scan flop, not ending on the reset's first stage, the labeler's chain
 short, ``scan_en`` reaching every scan flop uninverted).
 
+``make check-routed`` runs the same script on the routed DEF, without the
+fill cells, and adds the clock tree: every leaf drives at most 8 sinks, and
+a leaf whose driver stands within 100 um of a line buffer keeps a free sink
+and clocks a flop of a short chain, so that the flop of a later change of
+the join joins both without a new buffer or an unbalanced chain. With the
+reach set to 1 um the check fails, as it does on a layout without a tree.
+
 Each layout stage also stops when ``check_setup`` finds a gap in the
 constraints, when a macro is illegal, or when a supply pin has no net or
 ``check_power_grid`` fails.

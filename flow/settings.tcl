@@ -119,3 +119,8 @@ set case_ports {scan_mode scan_en}
 
 # CHECKS
 set placed_utilization_max 60           ;# percent, cells after repair and macros
+
+# CLOCK TREE CHECK
+set leaf_sinks 8                        ;# Liberty fanout limit on the clock tree too
+set spare_leaf_reach 100.0              ;# um from a line buffer to the spare sink's leaf driver
+set labeler_macros {u_labeler.u_lb_*}

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import math
 import os
 import re
 import sys
@@ -108,6 +109,8 @@ def main():
     parser.add_argument("pin_order")
     parser.add_argument("--density_margin", type=float, default=5.0,
                         help="points that legalization may add to a channel's density cap")
+    parser.add_argument("--clock_tree", action="store_true",
+                        help="the layout has its clock tree: check the leaves and the spare sink")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -125,8 +128,10 @@ def main():
     core = (die[0] + dbu(settings["core_margin_x"]), die[1] + dbu(settings["core_margin_y"]),
             die[2] - dbu(settings["core_margin_x"]), die[3] - dbu(settings["core_margin_y"]))
     macros = {name: box_of(name) for name, component in components.items() if masters[component["master"]]["block"]}
+    # Fill cells of a routed layout take no part in the densities.
     cells = {name: box_of(name) for name, component in components.items()
-             if not masters[component["master"]]["block"] and component["x"] is not None}
+             if not masters[component["master"]]["block"] and component["x"] is not None
+             and not fnmatch.fnmatchcase(component["master"], "sg13g2_fill_*")}
 
     # UTILIZATION
     # The outline holds the first synthesis at the starting utilization;
@@ -353,6 +358,44 @@ def main():
     checks.expect(reached == flops and not inverted,
                   f"scan_en reaches every scan flop ({len(reached)} of {len(flops)}, {len(inverted)} inverted)")
     checks.expect(fanout <= 16, f"scan_en tree fans out at most 16 a net ({fanout})")
+
+    # CLOCK LEAVES
+    # Leaves hold at most 8 sinks, and one leaf beside the line buffers keeps
+    # a free sink, on a flop of a short chain, for the flop of a later change
+    # of the labeler's join.
+    if arguments.clock_tree:
+        leaf_limit = int(settings["leaf_sinks"])
+        reach_um = float(settings["spare_leaf_reach"])
+        short_chains = {index for index, members in enumerate(chains) if len(members) == min(lengths)}
+        chain_of = {name: index for index, members in enumerate(chains) for name in members}
+        buffers = {name: macros[name] for name in macros if fnmatch.fnmatchcase(name, settings["labeler_macros"])}
+        leaves = {}
+        for net, terminals in nets.items():
+            drivers = [owner for owner, pin in terminals
+                       if owner in components and fnmatch.fnmatchcase(owner, "clkbuf_leaf_*") and pin == "X"]
+            if drivers:
+                sinks = [(owner, pin) for owner, pin in terminals if owner not in drivers]
+                leaves[net] = (drivers[0], sinks)
+        checks.expect(bool(leaves), f"clock tree leaves found ({len(leaves)})")
+        crowded = [net for net, (driver, sinks) in leaves.items() if len(sinks) > leaf_limit]
+        checks.expect(not crowded, f"every leaf drives at most {leaf_limit} sinks", f"{len(crowded)}, such as {crowded[:3]}")
+
+        def distance_um(name):
+            x, y = components[name]["x"], components[name]["y"]
+            gaps = [math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3])) for box in buffers.values()]
+            return um(min(gaps)) if gaps else float("inf")
+
+        spares = []
+        for net, (driver, sinks) in leaves.items():
+            on_short = any(chain_of.get(owner) in short_chains for owner, pin in sinks)
+            if len(sinks) < leaf_limit and on_short and distance_um(driver) <= reach_um:
+                spares.append((distance_um(driver), net, len(sinks)))
+        spares.sort()
+        checks.expect(bool(spares), f"a leaf within {reach_um:.0f} um of the line buffers has a free sink on a short chain",
+                      "none found")
+        if spares:
+            gap, net, used = spares[0]
+            print(f"      spare sink: {net}, {used} of {leaf_limit} sinks, {gap:.1f} um from a line buffer")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
