@@ -1,4 +1,5 @@
 run,date,commit,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,DRC,area (mm2),cells
+trial,2026-12-23 04:58,62e6f2a + first front end,global placement (detailed: -4.06),-4.61,-5021.82,,,,4.157,112415
 head,2026-12-23 05:56,24c4fdc,GDS; sign-off slack and electrical,0.28,0,0.10,0,0,2.928,46927
 wip1,2026-12-23 05:58,24c4fdc + rtl/clenc_cluster_table.sv rtl/clenc_front_pkg.sv rtl/clenc_labeler.sv,GDS,0.13,0,0.09,0,0,3.103,52396
 wip2,2026-12-23 06:03,24c4fdc + rtl/clenc_cluster_table.sv rtl/clenc_front_pkg.sv rtl/clenc_labeler.sv,GDS,0.44,0,0.10,0,0,2.894,46764
