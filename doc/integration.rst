@@ -157,7 +157,7 @@ control logic:
 - ``rst_n`` is synchronous to ``clk`` and must be held low for at least two
   cycles. After its release ``seg_ready`` rises within 270 cycles, once the
   code tables are initialised.
-- The readout must leave a frame gap of at least 300 cycles of ``clk``
+- The readout must leave a frame gap of at least 400 cycles of ``clk``
   between the last transfer of one frame and the first transfer of the next,
   or the next frame is accepted more slowly (Throughput).
 - ``frame_strobe`` for frame ``n + 1`` must not come before the first

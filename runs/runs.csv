@@ -7,3 +7,4 @@ so1,2026-12-23 06:05,24c4fdc + rtl/clenc_cluster_table.sv rtl/clenc_front_pkg.sv
 commit1,2026-12-23 06:41,41f59aa,clock tree (stopped in global route),0.72,0,0.10,,,2.894,45831
 so2,2026-12-23 06:43,41f59aa,full sign-off,0.22,0,0.10,0,0,2.853,45831
 so2r,2026-12-23 06:59,41f59aa,full sign-off (--record),0.22,0,0.10,0,0,2.853,45831
+so3,2026-12-23 08:03,c8ff632,full sign-off,0.22,0,0.10,0,0,2.853,45831

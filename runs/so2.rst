@@ -67,9 +67,23 @@ Two lists of open items stand in the tree, the empty ``tb/pending`` and
 ``signoff/pending``, and the sign-off stops on that (``SIGNOFF ERROR: there
 are two lists of open items, tb/pending and signoff/pending; keep one``).
 This run and the recorded one were therefore made on a copy of the working
-tree that differs from it only in lacking the empty ``tb/pending``.
+tree that differs from it only in lacking the empty ``tb/pending``. Once
+``tb/pending`` was removed, the layout was rebuilt in the tree itself at
+commit c8ff632 (a new setting of the floorplan check starts the flow from
+synthesis, and the routed DEF came out identical) and signed off there
+(so3), with the feed points checked against the routed straps first:
 
-Not checked: the kit's extra DRC rules (``[decks] extra_rules = false``,
-since they run on one core and would take over an hour on this die), metal
-density, dynamic drop, and the inside of the SRAM macros, which the decks
-take as black boxes.
+.. code-block:: text
+
+   SIGNOFF OPEN clenc (not signed off): 29 passed; open: mutants;
+   not applicable: frozen, rebuilt, levels, faults
+
+Not checked: the kit's extra DRC rules (``[decks] extra_rules = false``).
+A separate ``--only drc`` run with them on the same GDS finished the main
+and well rules in twelve minutes, but the extra deck, which runs on one
+core, had not ended after 57 minutes and was stopped. The raw reports of the
+main decks hold 1,288 ``M2.b`` and 258 ``NW.b1`` markers in both runs, all
+of them inside the kit's SRAM macros, which the sign-off takes as black
+boxes and does not count. Metal density, dynamic
+drop and the inside of the SRAM macros, which the decks take as black boxes,
+are not checked either.

@@ -166,7 +166,7 @@ sources.VSS = [
 ]
 
 # DECKS
-# The extra rules run on one core and would take over an hour on this die,
-# so they are left out, as at a release of over 10,000 cells.
+# The extra rules run on one core and had not finished after 57 minutes on
+# this die, so they are left out, as at a release of over 10,000 cells.
 [decks]
 extra_rules = false
