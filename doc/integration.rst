@@ -155,8 +155,9 @@ The rules below come from the interface specification and bind the chip's
 control logic:
 
 - ``rst_n`` is synchronous to ``clk`` and must be held low for at least two
-  cycles. After its release ``seg_ready`` rises within 270 cycles, once the
-  code tables are initialised.
+  cycles. From power-up the outputs are undefined until the second edge at
+  which ``rst_n`` is sampled low. After its release ``seg_ready`` rises
+  within 270 cycles, once the code tables are initialised.
 - The readout must leave a frame gap of at least 400 cycles of ``clk``
   between the last transfer of one frame and the first transfer of the next,
   or the next frame is accepted more slowly (Throughput).
