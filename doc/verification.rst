@@ -184,7 +184,8 @@ Scan and reset simulations
 
 Two short simulations of our own cover what the bench and sign-off do not:
 shifting through the scan chains of the final netlist, and the reset from an
-unknown start. The simulator commands are in ``tools/``.
+unknown start. The block is flat, so there is no timing across a hierarchy
+to check with a script of our own. The simulator commands are in ``tools/``.
 
 The scan run takes the newest of ``final.v`` and the stage databases from scan
 stitching on. It first checks the chain report against the netlist: every scan
