@@ -76,3 +76,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_segment"   # FIGURE cycles_per_segment, workload run
 max = 2.0
+
+[[goal]]
+figure = "bench_cycles_per_segment_dense"   # FIGURE cycles_per_segment_dense, several runs in every half
+max = 2.0                                   # 16 pixels per cycle whatever the number of runs
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 3:1, 52% starting utilization
+max = 2940000.0                    # die 2,945.28 x 997.92 um
