@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks check-routed readme-image clean FORCE
+.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks check-routed readme-image drc-extra clean FORCE
 all: gds check demand image route_image
 
 synth: $(RESULTS)/clenc.v
@@ -112,6 +112,22 @@ signoff: $(RESULTS)/final.gds
 	$(FEED_POINTS)
 	$(SIGNOFF_LIMIT) signoff run signoff/clenc.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) own-checks
+
+# The kit's extra DRC rules, which a release of this size leaves out and
+# which run on one core for hours: one run to the end, on a copy of the
+# routed layout so that the flow may go on meanwhile, into
+# build/signoff/drc_extra. The configuration is the sign-off's with the
+# extra rules on and a longer time-out.
+DRC_EXTRA := build/drc_extra
+drc-extra: $(RESULTS)/final.gds
+	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
+	cp $(RESULTS)/clenc.v $(RESULTS)/final.def $(RESULTS)/final.gds $(DRC_EXTRA)/
+	sed -e 's|^extra_rules = false|extra_rules = true|' \
+	    -e 's|build/flow/results/|$(DRC_EXTRA)/|' \
+	    -e 's|^design = |patience = 8\ndesign = |' signoff/clenc.toml > $(DRC_EXTRA)/clenc_extra.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA)/clenc_extra.toml
+	signoff run $(DRC_EXTRA)/clenc_extra.toml --only drc --out build/signoff/drc_extra -j 2 \
+	  > $(DRC_EXTRA)/signoff.log 2>&1; tail -40 $(DRC_EXTRA)/signoff.log
 
 # Our own checks, beside the sign-off: floorplan and scan targets, the scan
 # shift through the final netlist, the four-state reset, each with its fault.
