@@ -167,6 +167,47 @@ control logic:
   toggling, through eight chains from ``scan_in[i]`` to ``scan_out[i]``. A
   functional reset must follow a shift before traffic.
 
+Frame gap
+~~~~~~~~~
+
+The frame gap is idle time of the segment bus, so it adds to the readout time
+of every frame. At the specified input rate a frame takes two cycles for each
+segment with hits. The chip's frame length is not fixed here, so the table
+uses the seven heavy-ion frames of the testbench's workload, and a frame with
+hits in every segment as the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Segments with hits
+     - Readout
+     - Readout and gap
+     - Share of the gap
+   * - Lightest workload frame
+     - 312 (1.9%)
+     - 624 cycles, 4.7 us
+     - 1,024 cycles, 7.7 us
+     - 39%
+   * - Workload mean
+     - 406 (2.5%)
+     - 812 cycles, 6.1 us
+     - 1,212 cycles, 9.1 us
+     - 33%
+   * - Heaviest workload frame
+     - 575 (3.5%)
+     - 1,150 cycles, 8.6 us
+     - 1,550 cycles, 11.6 us
+     - 26%
+   * - Every segment
+     - 16,384 (100%)
+     - 32,768 cycles, 245.8 us
+     - 33,168 cycles, 248.8 us
+     - 1.2%
+
+At the workload's occupancy the gap is a third of the readout time, and the
+block takes at most about 110,000 such frames per second.
+
 Figures
 -------
 

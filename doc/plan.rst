@@ -151,6 +151,92 @@ Centroid, code select and packer
 - Packer: one record per cycle. The pointer and shift update into the 64-bit
   word takes one cycle, and the word register is clock-gated.
 
+Frame gap
+~~~~~~~~~
+
+The interface specification asks the readout for a frame gap of at least 400
+cycles. No token of the next frame waits at the code select if its
+frame-start token, which becomes its header, arrives once the code choice of
+the frame before has ended. The gap must therefore cover the time from the
+last transfer of a frame to the first token that the code select takes after
+the choice, less the time that the next frame's first transfer needs to reach
+the code select.
+
+We count the cycles for two frame ends. One is the slowest of the workload
+run. The other is a dense end made for this count, in which the last four rows
+have a hit in every even column, so every half holds eight single-pixel runs,
+and all 20 entries close at the frame end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Workload
+     - Dense end
+   * - Halves queued ahead of the last transfer, its own halves and the
+       frame's last row end, one cycle per run
+     - 13
+     - 111
+   * - Closing entries queued, one a cycle, then the frame-end token
+     - 2
+     - 21
+   * - Record queue and the seven centroid stages
+     - 8
+     - 8
+   * - Last count increments land (stages 1 to 3 and the write)
+     - 4
+     - 4
+   * - Sweep over the 256 shape counts, one a cycle
+     - 256
+     - 256
+   * - Sweep pipeline empties (read, data, value, product)
+     - 5
+     - 5
+   * - Choice among the four candidates, one a cycle
+     - 4
+     - 4
+   * - Ready register of the code select
+     - 1
+     - 1
+   * - Last transfer to the first token taken after the choice
+     - 293
+     - 410
+   * - Less the next frame's header, from the end of the gap to its
+       frame-start token at the code select
+     - -12
+     - -12
+   * - Smallest gap
+     - 281
+     - 398
+
+The last five parts are the code choice, 270 cycles from the frame-end token
+whatever the data. The first two depend on the data, because the frozen join
+takes one cycle per run and up to six transfers wait in the front end (two in
+the input skid buffer and four in the labeler's job queue). The next frame's
+first transfer is taken one cycle after the gap, and its frame-start token
+reaches the code select 11 cycles later, after the port register, the
+labeler, its frame-start step, the table and the seven centroid stages.
+
+So the 400 cycles leave 119 cycles of margin for the workload and 2 for the
+dense end. An end whose last transfers also merge clusters, or hold a row end
+that waits for a full table of closed entries, can need more than 400. We have
+not measured such an end. The next frame is then accepted more slowly for a
+while, as the interface specification allows, and no record is lost. The
+front-end part must be counted again once the join takes a whole half in one
+cycle.
+
+We confirmed the limits in simulation, with the bench's frame gap set below
+400:
+
+- In the workload run the next frame's frame-start token waits at the code
+  select at a gap of 280 (one cycle, at two of six frame ends) and never from
+  281 on. The bench's figure is 2.232 cycles per segment at no gap, 1.814 at
+  200, 1.741 at 250 and 1.726 from 280 on.
+- After the dense end the token waits one cycle at a gap of 397 and not at
+  398.
+- When all 20 entries close at the end of rows of single runs, the smallest
+  gap is 293.
+
 Memories
 --------
 
@@ -297,6 +383,97 @@ the throughput target added about 4,400 cells.
      - 2,925.12 x 975.24 um
    * - Die
      - 2,945.28 x 997.92 um
+
+The flat synthesis has no units, so the cells by unit come from a second
+synthesis of the same RTL with the same script and settings, in which the
+unit modules are kept whole and every module below a unit is flattened into
+it. A report by module of a run that optimizes across the unit borders left
+2,938 cells at the top level with no unit, so we keep the borders instead. The
+figures below are from commit d49edd1, whose RTL is that of 32d03b2.
+Cells are standard cells, without the eight macros that the flat count of
+45,831 above includes. The top level holds the tie cells and the inverters
+and buffers between units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Macros
+   * - Input stage
+     - 851
+     - 208
+     - 15,704
+     - 0
+   * - Labeler
+     - 15,491
+     - 3,417
+     - 272,088
+     - 4
+   * - Open-cluster table
+     - 14,892
+     - 3,112
+     - 261,360
+     - 0
+   * - Centroid and shape
+     - 4,251
+     - 555
+     - 63,208
+     - 0
+   * - Code select
+     - 7,696
+     - 1,054
+     - 112,361
+     - 2
+   * - Configuration
+     - 81
+     - 12
+     - 1,183
+     - 0
+   * - Packer
+     - 1,381
+     - 153
+     - 18,526
+     - 0
+   * - Output FIFO
+     - 1,455
+     - 356
+     - 26,989
+     - 2
+   * - Reset and clock wrappers
+     - 4
+     - 2
+     - 127
+     - 0
+   * - Top level
+     - 52
+     - 0
+     - 334
+     - 0
+   * - Sum
+     - 46,154
+     - 8,869
+     - 771,880
+     - 8
+   * - Flat synthesis
+     - 45,823
+     - 8,869
+     - 770,604
+     - 8
+   * - Sum less flat
+     - +331
+     - +0
+     - +1,276
+     - +0
+
+The kept units add 331 cells (0.7%) and 1,276 um2 (0.2%) to the flat run,
+which shares that logic across the unit borders, and the flops are the same.
+The labeler and the open-cluster table hold 66% of the cells and 69% of the
+area. ``make unit-cells`` redoes both syntheses, writes
+``build/units/units.tsv`` and prints this table, and must be run again after
+every change of the RTL, such as the new join in the labeler and the table.
 
 Functional ECO provision
 ------------------------
