@@ -68,6 +68,7 @@ $(eval $(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb))
 
 include flow/backend.mk
 include tests/tests.mk
+include eco/eco.mk
 include tools/units.mk
 
 # CHECKS AND PICTURES

@@ -190,7 +190,7 @@ ones. It produces no output of its own. There are no shadow copies.
    * - ``0x0000``
      - ``CTRL``
      - ``[7:0]``
-     - Control register, write-only. Bit 0 is reserved for the diagonal-join disable of a later revision. In this revision ``CTRL`` has no storage, reads as 0 wherever it is used, and a write has no effect
+     - Control register, write-only. Bit 0 is ``NO_DIAGONAL`` in the ECO revision (section Diagonal-join disable). In the base revision ``CTRL`` has no storage and a write has no effect
    * - ``0x0001``
      - ``COMMIT``
      - ``[3:0]``
@@ -227,6 +227,46 @@ chosen at the end of frame ``n``.
 After reset every candidate holds the default code (``L`` = 8, codeword =
 the shape index), every candidate is eligible, candidate 0 serves, and
 ``CTRL`` is 0.
+
+Diagonal-join disable
+~~~~~~~~~~~~~~~~~~~~~
+
+Two revisions of the block are delivered. The base revision has no storage
+for ``CTRL``, ignores the bit and is always 8-connected. The ECO revision
+stores bit 0 of ``CTRL`` as ``NO_DIAGONAL``, which stops hits that touch only
+at a corner from joining one cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Reset
+     - Function
+   * - 0
+     - ``NO_DIAGONAL``
+     - 0
+     - At 0 the 8-connected rule of section Runs applies. At 1 a run from
+       column ``a`` to column ``b`` sees the previous row's tags in columns
+       ``a`` to ``b`` only, and the current row's tag in column ``a - 1`` as
+       before
+   * - 7:1
+     -
+     -
+     - Ignored
+
+With the bit at 1 the clusters are 4-connected. Hits that touch at a corner
+still end up in one cluster when a vertical or horizontal path joins them,
+in whatever row that path closes.
+
+A write takes effect in stream order, like every configuration packet. Every
+segment ahead of the packet on the bus is joined with the old value, and
+every segment after it with the new one. This holds between frames and
+inside a frame, both between two segments of one row and between rows. A run
+is joined with the value in force for its own segment, so a hit in row
+``r + 1`` that touches a hit of row ``r`` only at a corner joins it when the
+bit is 0 at row ``r + 1``, whatever it was while row ``r`` was sent. The bit
+keeps its value across frames until the next write or a reset.
 
 Cluster finding
 ---------------
