@@ -62,7 +62,7 @@
       "+test=random +seed=9 +gap=15 +stall=25 +long=200",
       "+test=random +seed=11",
       "+test=random_dense +seed=10 +stall=50 +long=600",
-      "+test=costs +seed=12 +stall=5"
+      "+test=dense +seed=13 +frame_gap=400"
     ],
     "timescale": "1ns/1ps"
   },

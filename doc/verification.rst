@@ -21,13 +21,15 @@ The generator writes ``NAME.stim`` and runs the reference model on it to
 write ``NAME.exp``. A stimulus line is a control nibble and the 48 bits of
 ``seg_data``. Control bit 0 pulses ``frame_strobe`` in the first cycle in
 which the transfer is offered, and bit 1 applies a reset before the transfer
-is offered. An expected line is a section number and a 64-bit word. The
-section number counts resets, so every case opens with a reset and its words
-start in section 1. We regenerate the cases after any change to the model or
-the generator, and commit the two together.
-
-No case pulses ``frame_strobe`` in the first cycle after a reset, because the
-specification does not say whether such a pulse counts (see Open questions).
+is offered. Bit 2 is set only with bit 1. It pulses ``frame_strobe`` once
+after the reset, at the first edge at which ``rst_n`` is high, or at the
+second when bit 0 is set too, and the transfer is offered after the pulse.
+The block must not count such a pulse, so the model reads a copy of the
+stimulus in which bits 0 and 2 of these lines are cleared. An expected line
+is a section number and a 64-bit word. The section number counts resets, so
+every case opens with a reset and its words start in section 1. We
+regenerate the cases after any change to the model or the generator, and
+commit the two together.
 
 Runs
 ----
@@ -65,8 +67,12 @@ timing only, and repeat exactly for a given seed.
      - DR-4 frames ending in row r and starting in r + 1, 511 followed by 0,
        skipped rows, empty transfers that keep a row. Case (b) one-segment and
        empty frames. A first transfer while a frame is open, body transfers
-       with no frame open. Case (d) strobes while a header waits, strobes on
-       body transfers and packets
+       with no frame open. Last transfers with no frame open, alone, with a
+       strobe and with an empty hit map, each of which opens and ends a
+       frame. Rows 104, 105, 104, 105, 60 and 61 in one frame, where each
+       lower row ends the row as a skipped row does, and its hits lie next
+       to the tags of the row before. Case (d) strobes while a header waits,
+       strobes on body transfers and packets
    * - ``+test=config +seed=5 +gap=10 +stall=20``
      - gaps and stalls
      - DR-5 first frame with the reset code, refused writes to the serving
@@ -74,7 +80,9 @@ timing only, and repeat exactly for a given seed.
        addresses, ``CTRL``. A full code load and ``COMMIT`` in the frame gap.
        Case (c) half-loaded candidate. ``COMMIT`` and a code write ahead of a
        last transfer, ``COMMIT`` after it. Codeword bits above L, 12-bit
-       codewords, refused count saturating at 255
+       codewords, refused count saturating at 255. ``COMMIT`` writes of 0000
+       and 0001 while candidate 3 is eligible and cheapest, which leave it
+       eligible, so the next header shows candidate 3
    * - ``+test=table +seed=6 +stall=30 +long=400``
      - full input rate, stalls
      - Table full with four runs dropped, aliases holding entries, case (a),
@@ -85,14 +93,23 @@ timing only, and repeat exactly for a given seed.
      - DR-10, five sections. Candidate 1 differs from the others only in the
        lengths of shapes k (9) and j (7), so the next header shows whether
        count k is below count j. Rows close k, k, k and k, j, k runs at one
-       record per cycle
+       record per cycle. A sixth section costs three frames of 5,120
+       single-pixel clusters, ten per row with the rows alternating between
+       two segments, so the table holds exactly its 20 entries. Candidate 1
+       differs from the default code only in a 7-bit codeword for shape 0.
+       The third costing compares 71,680 for candidate 0 with 62,720 for
+       candidate 1, so the header of the fourth frame shows that costs above
+       16 bits are compared in full
    * - ``+test=resets +seed=8 +gap=20 +stall=30 +long=300 +stream_resets``
      - gaps and stalls, resets on a streaming output
-     - Ten sections. Resets in a frame, right after a last transfer, in a code
-       load, back to back and in the frame gap. Case (e). Sections that open
-       with a first transfer, a refused write, a packet and a body transfer.
-       Two of the resets land while words leave at one per cycle, each some
-       70 cycles after the last transfer of a frame
+     - Twelve sections. Resets in a frame, right after a last transfer, in a
+       code load, back to back and in the frame gap. Case (e). Sections that
+       open with a first transfer, a refused write, a packet, a body transfer
+       and a last transfer. Two of the resets land while words leave at one
+       per cycle, each some 70 cycles after the last transfer of a frame.
+       The last two resets are followed by a ``frame_strobe`` pulse at the
+       second and at the first edge with ``rst_n`` high, which is not
+       counted, so the first frame of each section is number 0
    * - ``+test=random +seed=9 +gap=15 +stall=25 +long=200``
      - gaps and stalls
      - Random frames, packets with random lengths and masks, frames left open
@@ -103,14 +120,15 @@ timing only, and repeat exactly for a given seed.
    * - ``+test=random_dense +seed=10 +stall=50 +long=600``
      - full input rate, heavy stalls
      - Random frames three times as dense, with table pressure
-   * - ``+test=costs +seed=12 +stall=5``
-     - full input rate
-     - Three frames of 5,120 single-pixel clusters, ten per row with the rows
-       alternating between two segments, so the table holds exactly its 20
-       entries. Candidate 1 differs from the default code only in a 7-bit
-       codeword for shape 0. The third costing compares 71,680 for candidate 0
-       with 62,720 for candidate 1, so the header of the fourth frame shows
-       that costs above 16 bits are compared in full
+   * - ``+test=dense +seed=13 +frame_gap=400``
+     - ``seg_valid`` held inside frames, 400 idle cycles ahead of each first
+       transfer, ``pk_ready`` always high
+     - Four frames, each a bundle of 16 parallel tracks that cross 64 rows
+       of two adjacent segments (9 and 10, 0 and 1, 30 and 31, 15 and 16).
+       Track ``i`` is one or two pixels wide and drifts by a column every two
+       to five rows within columns ``4i`` to ``4i + 2`` of the pair, so every
+       half holds four runs, no two tracks touch, and 16 clusters stay open.
+       Segments without hits are left out. Dense throughput figure
 
 Every reset holds ``rst_n`` low for exactly two cycles in mid-traffic. The
 first reset of a run, at power-on, clears the random start state. After that,
@@ -275,25 +293,36 @@ Figures
 
 The workload run prints ``FIGURE cycles_per_segment N``: the cycles from the
 acceptance of each frame's first transfer to the acceptance of its last,
-summed over the frames, divided by their non-empty segments. The
-specification requires at most 2.0. Every run also prints the longest wait
-for ``seg_ready`` after a reset, and the runs with long stalls print how many
-bursts were checked and the fewest words seen in one.
+summed over the frames, divided by their non-empty segments. The dense run
+prints ``FIGURE cycles_per_segment_dense N``, measured in the same way. The
+specification requires at most 2.0 for both, whatever the number of runs in
+a half. Neither figure decides whether its run passes. Every run also prints
+the longest wait for ``seg_ready`` after a reset, and the runs with long
+stalls print how many bursts were checked and the fewest words seen in one.
+
+The generator refuses a dense stimulus in which a transfer has no hits or a
+half with hits holds fewer than four runs. It also runs the model on it, and
+refuses it when more than 16 clusters are open at once, when a hit is
+dropped, or when a frame closes other than one cluster per track.
 
 Status
 ------
 
-On the RTL of this revision every run passes in Verilator. The twelve runs
-take about 1 s of simulation together and cover 99.8% of the RTL's lines and
-99.6% of its branches. The workload run measures 1.726 cycles per segment
-against the 2.0 that the specification requires.
+On the RTL of this revision every run passes in Verilator and in the
+simulator. The twelve runs take about 1 s of simulation together and cover
+99.8% of the RTL's lines and 99.6% of its branches. The workload run
+measures 1.726 cycles per segment against the 2.0 that the specification
+requires. The dense run measures 7.648 and misses the same goal, because the
+labeler of this revision joins one run per cycle and every segment of the
+dense run holds eight runs.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The
-table gives the draw on this revision, before and after the ``costs`` run
-and the streaming resets were added.
+table gives the draw on this revision, before and after the costs section
+of the ``shapes`` run and the streaming resets were added. The dense run and
+the cases added with it leave both counts and every survivor as they were.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +365,9 @@ stalls, and we found no stimulus within the specification that shows them.
 Sign-off found no proof for these within its time limit, so they count as
 survivors, and the draw over all modules stays one below its bar. The one
 survivor in control logic, ``take_run`` stuck at 0 in the ``older_q`` logic
-of the cluster table, has not been analysed. The ``costs`` run was written for ``best_cost[16]`` stuck at 0,
-a survivor of an earlier draw, and fails on the RTL with that fault.
+of the cluster table, has not been analysed. The costs section of the
+``shapes`` run was written for ``best_cost[16]`` stuck at 0, a survivor of an
+earlier draw, and fails on the RTL with that fault.
 
 Known limits
 ------------
@@ -352,16 +382,181 @@ Known limits
   count saturates. Shape counts reach about 9,000 and costs about 72,000,
   so the upper bits of both are not exercised.
 
-Cases not yet sent
-------------------
+Diagonal-join disable (ECO revision)
+------------------------------------
 
-The specification now settles the earlier open questions (section Frames of
-the interface specification), but no case exercises these rules yet:
+The ECO revision adds ``NO_DIAGONAL``, bit 0 of ``CTRL`` (interface
+specification, section Diagonal-join disable). The frozen RTL, model, bench
+and cases stay as they are. The changes are patches in ``eco/``, which make
+applies to a copy of the committed tree in ``build/eco/src``.
 
-- ``frame_strobe`` pulses at the first two edges after a reset, which are not
-  counted.
-- A last transfer while no frame is open, which opens and ends a frame.
-- A ``COMMIT`` with a bit clear for an eligible candidate, which leaves it
-  eligible.
-- A row number lower than the one before it within a frame, which ends the
-  row as a skipped row does.
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``eco/rtl.patch``
+     - One flop in the labeler, ``no_diagonal_q``, reset to 0 and loaded from
+       data bit 0 of a ``CTRL`` packet, and an input of ``clenc_runs`` that
+       takes the diagonal terms out of the run's window
+   * - ``eco/model.patch``
+     - The model keeps the bit in stream order and, while it is set, leaves
+       the previous-row columns ``a - 1`` and ``b + 1`` out of a run's
+       neighbours
+   * - ``eco/tests.patch``
+     - The ``diagonal`` case, model tests of the bit, a second frame in the
+       ``config`` case, and the copy's list of runs
+
+The make targets are in ``eco/eco.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it does
+   * - ``eco-src``
+     - Takes ``rtl/``, ``model/``, ``tests/``, ``tb/`` and ``design.json``
+       from the commit ``ECO_BASE`` (default ``HEAD``), applies the patches,
+       writes every case again through the patched model, and points the
+       copy's design description at the copy
+   * - ``eco-model``
+     - The model tests of the copy
+   * - ``eco-bench``
+     - Every run of the copy, and two more, on the ECO RTL.
+       ``ECO_REVISION=base`` runs the same cases on the base RTL
+   * - ``eco-signoff-bench``
+     - The sign-off's bench and coverage groups on the copy
+   * - ``eco-rtl-patch``
+     - Writes ``eco/rtl.patch`` again from the copy's RTL, after the patch
+       has been fitted by hand to a changed join
+
+Write timing
+~~~~~~~~~~~~
+
+The labeler finds the next run one cycle ahead of its join and registers it,
+so the first run of the step after a packet is registered on the edge at
+which the packet leaves the join stage. The flop is therefore written as the
+packet enters the join stage. That run sees the new value, and every run
+ahead of the packet was registered before the write. We checked this with
+copies of the ECO RTL that are wrong on purpose. Each fails both
+``diagonal`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``diagonal``
+     - Other runs that fail
+   * - Written as the packet leaves the join stage
+     - 13 errors
+     - none
+   * - Written as the packet enters the job queue
+     - 294 and 290 errors
+     - ``config``, both ``random``
+   * - Address not decoded
+     - 48 errors
+     - both ``random``, ``random_dense``
+   * - Address bit 13 not decoded
+     - 48 errors
+     - none
+   * - Any of data bits 7:0 sets the flop
+     - 71 errors
+     - both ``random``, ``random_dense``
+   * - Flop resets to 1
+     - 369 errors
+     - both ``random``, ``random_dense``
+
+Only the ``diagonal`` case catches the write one step late.
+
+Cases
+~~~~~
+
+The copy keeps every base case. Eight of them (``workload``, ``joins``,
+``stalls``, ``frames``, ``table``, ``shapes``, ``resets``, ``costs``) never
+set bit 0 of ``CTRL``, and their stimulus and expected words are the same as
+the base's. The base ``config`` case sets the bit ahead of a frame with two
+corner pairs, which now split, and the copy then clears it and sends the
+pairs again. ``random`` and ``random_dense`` write random data to ``CTRL``,
+so their expected words change wherever bit 0 is set while hits touch at a
+corner.
+
+The ``diagonal`` case has two sections:
+
+- After reset, with no write, corner pairs join.
+- With the bit set between frames, corner pairs stay apart. The upper hit
+  lies up-left and up-right of the lower one, in even and odd rows (both
+  line-buffer sets), across the half boundary (pixels 15 and 16), across
+  segment boundaries, inside each half, at columns 0 and 1023 and in the
+  last segment of the row.
+- Vertical and horizontal pairs at the same places, lines of 30 hits down
+  columns 31 and 1023, and a full row join as before.
+- Staircases with and without a second pixel in each row, corners with an
+  orthogonal path, two columns that touch at one corner and are joined by a
+  bar five rows down or are not, a checkerboard with six runs in a half, and
+  runs that touch the run above at its corners.
+- Writes to ``COMMIT``, 0x0002 and 0x2000 with data bit 0 clear leave the
+  bit set. ``CTRL`` data 0xFFFFFFFE acts as 0 and 3 as 1.
+- Inside a frame, packets between two segments of one row, between rows,
+  after an empty transfer, right after a first transfer and right before a
+  last one, with a corner in the segment just before and just after each
+  packet. The corner after the packet lies in the first run of that
+  segment's first step, in the first half or, with the first half empty, in
+  the second.
+- A packet right after a last transfer, and frames back to back with no
+  packet between them.
+- In the second section the reset has cleared the bit, so the corners join
+  again until the bit is set.
+
+The expected words come from the patched model. The model tests of the copy
+add a comparison with 4-connected components on random hit maps, corners at
+both boundaries and the matrix edge, and a packet between two segments in
+each direction (59 tests in all).
+
+Runs
+~~~~
+
+The sign-off's bench takes twelve runs at most, so in the copy the run
+``+test=random +seed=11`` gives way to ``+test=diagonal +seed=11``, at full
+rate with no stall. ``eco-bench`` still runs it, with ``diagonal`` under
+gaps and stalls as a fourteenth run. Every run reads the copy's cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base RTL
+     - ECO RTL
+   * - The eight runs whose cases never set the bit
+     - pass
+     - pass
+   * - ``+test=config +seed=5 +gap=10 +stall=20``
+     - fail, 1,290 errors
+     - pass
+   * - ``+test=random +seed=9 +gap=15 +stall=25 +long=200``
+     - fail, 660 errors
+     - pass
+   * - ``+test=random +seed=11``
+     - fail, 659 errors
+     - pass
+   * - ``+test=random_dense +seed=10 +stall=50 +long=600``
+     - fail, 831 errors
+     - pass
+   * - ``+test=diagonal +seed=11``
+     - fail, 178 errors
+     - pass
+   * - ``+test=diagonal +seed=13 +gap=15 +stall=25 +long=200``
+     - fail, 178 errors
+     - pass
+
+The base RTL is expected to fail where the bit is set, since it ignores the
+bit. The base bench itself, with the base cases, passes every run on the base
+RTL. On the ECO RTL it passes the eight runs above and fails ``config``, both
+``random`` runs and ``random_dense``, whose cases set the bit.
+
+The sign-off's bench and coverage groups on the copy passed: 16 of 16 bench
+items, 99.8% of lines (1,168 of 1,170) and 99.6% of branches (512 of 514).
+The workload run gives 1.726 cycles per segment, as on the base.
+
+Not yet run on the ECO revision: the netlist simulations, the mutants, the
+equivalence check, and the scan and reset simulations. No netlist of the
+ECO revision exists until the layout change is made.

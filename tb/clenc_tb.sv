@@ -232,7 +232,7 @@ module clenc_tb;
   task automatic offer(input logic [51:0] line);
     seg_valid = 1'b1;
     seg_data = line[47:0];
-    frame_strobe = line[48];
+    frame_strobe = line[48] && !line[50];
     tick();
     frame_strobe = 1'b0;
     while (!seg_taken) tick();
@@ -253,6 +253,7 @@ module clenc_tb;
       tick();
       rst_n = 1'b1;
       resets_done++;
+      release_strobe(line);
       return;
     end
     early = hold && !line[48];
@@ -286,6 +287,18 @@ module clenc_tb;
     tick();
     rst_n = 1'b1;
     resets_done++;
+    release_strobe(line);
+  endtask
+
+  // Control bit 2 pulses frame_strobe at the first edge with rst_n high, or at
+  // the second with bit 0, where the block must not count it. The offer of the
+  // line waits until the pulse is over.
+  task automatic release_strobe(input logic [51:0] line);
+    if (!line[50]) return;
+    if (line[48]) tick();
+    frame_strobe = 1'b1;
+    tick();
+    frame_strobe = 1'b0;
   endtask
 
   function automatic bit reset_ahead(input int line);
@@ -312,7 +325,7 @@ module clenc_tb;
         stim_lines = i;
         break;
       end
-      if (stimulus[i][51:48] > 4'h3) break;
+      if (stimulus[i][51:48] > 4'h7 || (stimulus[i][50] && !stimulus[i][49])) break;
     end
     loaded = 1'b0;
     if (stim_lines <= 0) begin
@@ -566,6 +579,7 @@ module clenc_tb;
 
   // SUMMARY
   task automatic report_run();
+    real rate;
     if (expect_index != expect_total)
       fail($sformatf("%0d of %0d expected words arrived", expect_index, expect_total));
     if (transfers_taken < stim_lines)
@@ -578,11 +592,16 @@ module clenc_tb;
     $display("longest wait for seg_ready after reset: %0d cycles", ready_wait_max);
     if (bursts > 0)
       $display("%0d bursts after long stalls, fewest words %0d", bursts, burst_fewest);
-    if (test_name == "workload") begin
-      if (body_segments == 0)
+    if (test_name == "workload" || test_name == "dense") begin
+      if (body_segments == 0) begin
         fail("no frame body to measure");
-      else
-        $display("FIGURE cycles_per_segment %.3f", real'(body_cycles) / real'(body_segments));
+      end else begin
+        rate = real'(body_cycles) / real'(body_segments);
+        if (test_name == "dense")
+          $display("FIGURE cycles_per_segment_dense %.3f", rate);
+        else
+          $display("FIGURE cycles_per_segment %.3f", rate);
+      end
     end
   endtask
 

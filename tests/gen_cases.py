@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import importlib.util
 import math
 import random
 import subprocess
@@ -26,6 +27,7 @@ ALL_CANDIDATES = 0xF
 
 STROBE = 1
 RESET = 2
+RELEASE_STROBE = 4                      # with RESET: a pulse that the block must not count
 
 
 def shape_of(size, width, height):
@@ -78,8 +80,15 @@ class Stream:
     def strobe(self):
         self.flags |= STROBE
 
+    def release_strobe(self, edge):
+        # The bench pulses frame_strobe at the first or second edge after the
+        # release, where the block must not count it.
+        assert self.flags == RESET and edge in (1, 2)
+        self.flags |= RELEASE_STROBE | (STROBE if edge == 2 else 0)
+
     def word(self, data):
-        assert self.flags != RESET | STROBE, "no strobe in the first cycle after a reset"
+        if self.flags & RESET and not self.flags & RELEASE_STROBE:
+            assert not self.flags & STROBE, "no counted strobe in the first cycle after a reset"
         self.lines.append("%x%012x" % (self.flags, data))
         self.flags = 0
 
@@ -126,6 +135,22 @@ class Stream:
 
     def text(self):
         return "\n".join(self.lines + ["F000000000000"]) + "\n"
+
+    def transfers(self):
+        for line in self.lines:
+            if not line.startswith("//"):
+                value = int(line, 16)
+                yield value >> 48, value & ((1 << 48) - 1)
+
+    def model_text(self):
+        # The model counts every strobe, so the pulses after a release are left
+        # out of its copy of the stimulus.
+        lines = []
+        for line in self.lines:
+            if not line.startswith("//") and int(line[0], 16) & RELEASE_STROBE:
+                line = "%x%s" % (RESET, line[1:])
+            lines.append(line)
+        return "\n".join(lines + ["F000000000000"]) + "\n"
 
 
 # PIXEL PATTERNS
@@ -401,6 +426,23 @@ def case_frames():
     stream.segment(BODY, 93, 4, 0x0000_0000)
     stream.segment(LAST, 94, 4, 0x0000_0F00)
 
+    stream.note("a last transfer with no frame open opens and ends a frame")
+    stream.segment(LAST, 96, 4, 0x0000_0300)
+    stream.strobe()
+    stream.segment(LAST, 97, 6, 0x0001_8001)
+    stream.segment(LAST, 98, 6, 0x0000_0000)
+
+    stream.note("a lower row number ends the row as a skipped row does")
+    stream.strobe()
+    stream.segment(FIRST, 104, 3, 0x0010_0030)
+    stream.segment(BODY, 105, 3, 0x0020_0020)
+    stream.segment(BODY, 104, 3, 0x0040_0010)
+    stream.segment(BODY, 105, 3, 0x0040_0008)
+    stream.segment(BODY, 105, 5, 0x8000_0000)
+    stream.segment(BODY, 60, 3, 0x0000_0018)
+    stream.segment(BODY, 61, 3, 0x0000_0010)
+    stream.segment(LAST, 61, 6, 0x0000_0001)
+
     stream.note("case d: strobes for the next frame while a header waits")
     stream.frame(heavy_ion_event(random.Random(404), tracks=3, blobs=2, singles=60))
     stream.frame({(200, 200)})
@@ -515,6 +557,15 @@ def case_config():
     stream.commit(0b1111)
     stream.frame(singles_rows(range(420, 440, 2), range(25, 1000, 40)))
     stream.frame(singles_rows(range(450, 460, 2), range(27, 1000, 40)))
+
+    stream.note("a COMMIT with its bit clear leaves candidate 3 eligible, and it wins")
+    cheap_singles = {shape: (1 if shape == 0 else 9) for shape in range(256)}
+    stream.load_code(3, cheap_singles)
+    stream.commit(0b1000)
+    stream.frame(singles_rows(range(470, 480, 2), range(29, 1000, 40)), middle=[
+        lambda: stream.commit(0b0000),
+    ], before_last=[lambda: stream.commit(0b0001)])
+    stream.frame(singles_rows([490], (31, 700)))
     return stream
 
 
@@ -595,6 +646,7 @@ def case_shapes():
         stream.note("next header shows the choice, records show its code")
         stream.frame(make_k(100, 100) | make_j(200, 100) | make_k(300, 102))
         pad_frame(stream)
+    costs_section(stream)
     return stream
 
 
@@ -609,8 +661,7 @@ def full_singles():
     return pixels
 
 
-def case_costs():
-    stream = Stream("costs")
+def costs_section(stream):
     stream.note("costs above 16 bits: candidate 1 is shorter on singles and wins")
     stream.reset()
     stream.code_entry(1, 0, 7, 0x00)
@@ -622,7 +673,6 @@ def case_costs():
     stream.note("the header shows the candidate chosen on costs of 71,680 and 62,720")
     stream.frame(singles_rows([100], (5, 600)))
     stream.frame(singles_rows([200], (7,)))
-    return stream
 
 
 def case_resets():
@@ -687,6 +737,18 @@ def case_resets():
     stream.reset()
     stream.frame(singles_rows(range(0, 30, 3), range(4, 1000, 41)), strobe=False)
     stream.frame(heavy_ion_event(rng, tracks=2, blobs=2, singles=40))
+
+    stream.note("a strobe at the second edge after the release is not counted; a last transfer opens")
+    stream.reset()
+    stream.release_strobe(2)
+    stream.segment(LAST, 40, 7, 0x0000_0606)
+    stream.frame(singles_rows(range(50, 60, 3), range(6, 1000, 45)))
+
+    stream.note("a strobe at the first edge after the release is not counted")
+    stream.reset()
+    stream.release_strobe(1)
+    stream.frame(heavy_ion_event(rng, tracks=2, blobs=1, singles=30), strobe=False)
+    stream.frame(singles_rows([300], (9, 500)))
     return stream
 
 
@@ -756,6 +818,80 @@ def case_random(name, seed, frames, density):
     return stream
 
 
+# DENSE BUNDLE
+DENSE_TRACKS = 16
+DENSE_ROWS = 64
+DENSE_RUNS = 4                          # fewest runs in a half that holds hits
+DENSE_OPEN = 16                         # most open clusters, so the table never drops
+
+
+def track_bundle(rng, top, segment):
+    # Track i keeps to columns 4 i to 4 i + 2 of the segment pair, so every
+    # half holds four tracks and neighbours stay one empty column apart,
+    # diagonals included.
+    pixels = set()
+    for track in range(DENSE_TRACKS):
+        left = 32 * segment + 4 * track
+        offset = rng.randrange(3)
+        move = top + rng.randrange(2, 6)
+        for y in range(top, top + DENSE_ROWS):
+            if y == move:
+                offset = rng.choice((0, 2)) if offset == 1 else 1
+                move += rng.randrange(2, 6)
+            width = rng.choice((1, 2)) if offset < 2 else 1
+            pixels |= {(left + offset + dx, y) for dx in range(width)}
+    return pixels
+
+
+def runs_in(half):
+    return bin(half & ~(half << 1)).count("1")
+
+
+def load_model():
+    spec = importlib.util.spec_from_file_location("clenc_model", MODEL)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def check_dense(stream):
+    # The model takes the last transfer of a frame as a body transfer and then
+    # ends the frame, so that the clusters of the last row are counted open.
+    encoder = load_model().Encoder(CT_ENTRIES)
+    most_open = 0
+    for index, (control, data) in enumerate(stream.transfers()):
+        kind = data >> 46
+        hits = data & 0xFFFF_FFFF
+        assert index == 0 or not control & RESET, "dense: one section only"
+        assert kind != CONFIG and hits, "dense: transfer %d is not a segment with hits" % index
+        for half in (hits & 0xFFFF, hits >> 16):
+            assert not half or runs_in(half) >= DENSE_RUNS, \
+                "dense: transfer %d has a half of %d runs (%04x)" % (index, runs_in(half), half)
+        encoder.transfer(data & ~(LAST << 46) if kind == LAST else data, strobe=bool(control & STROBE))
+        most_open = max(most_open, sum(entry.state == "open" for entry in encoder.frame.entries))
+        if kind == LAST:
+            encoder.end_frame()
+    assert most_open <= DENSE_OPEN, "dense: %d clusters open at once" % most_open
+    for number, frame in enumerate(encoder.frames):
+        assert frame.dropped == 0, "dense: frame %d drops %d hits" % (number, frame.dropped)
+        assert len(frame.records) == DENSE_TRACKS, \
+            "dense: frame %d closes %d clusters, not one per track" % (number, len(frame.records))
+
+
+def case_dense():
+    stream = Stream("dense")
+    rng = random.Random(1313)
+    stream.note("%d parallel tracks over %d rows of two segments, at least four runs in every half"
+                % (DENSE_TRACKS, DENSE_ROWS))
+    stream.reset()
+    first = True
+    for top, segment in ((100, 9), (300, 0), (448, 30), (0, 15)):
+        stream.frame(track_bundle(rng, top, segment), strobe=not first)
+        first = False
+    check_dense(stream)
+    return stream
+
+
 CASE_LIST = {
     "workload": case_workload,
     "joins": case_joins,
@@ -765,7 +901,7 @@ CASE_LIST = {
     "table": case_table,
     "shapes": case_shapes,
     "resets": case_resets,
-    "costs": case_costs,
+    "dense": case_dense,
     "random": lambda: case_random("random", 909, 40, 0.4),
     "random_dense": lambda: case_random("random_dense", 910, 30, 1.5),
 }
@@ -777,8 +913,10 @@ def write_case(name, directory, model):
     expect_path = directory / (name + ".exp")
     stim_path.write_text(stream.text())
     with tempfile.TemporaryDirectory() as scratch:
+        model_stim = Path(scratch) / "model.stim"
+        model_stim.write_text(stream.model_text())
         words = Path(scratch) / "words.exp"
-        subprocess.run([sys.executable, str(model), str(stim_path), "--exp", str(words),
+        subprocess.run([sys.executable, str(model), str(model_stim), "--exp", str(words),
                         "--ct-entries", str(CT_ENTRIES)], check=True)
         lines = [line for line in words.read_text().splitlines()
                  if line and not line.startswith("//")]
