@@ -69,6 +69,7 @@ $(eval $(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb))
 include flow/backend.mk
 include tests/tests.mk
 include eco/eco.mk
+include flow/eco.mk
 include tools/units.mk
 
 # CHECKS AND PICTURES

@@ -111,6 +111,8 @@ def main():
                         help="points that legalization may add to a channel's density cap")
     parser.add_argument("--clock_tree", action="store_true",
                         help="the layout has its clock tree: check the leaves and the spare sink")
+    parser.add_argument("--eco_flop",
+                        help="the layout carries the ECO: this flop took the spare sink and lengthened the short chain")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -337,8 +339,14 @@ def main():
     short_pattern = settings["scan_short_chain"]
     counts = [sum(fnmatch.fnmatchcase(name, short_pattern) for name in members) for members in chains]
     busiest = counts.index(max(counts))
-    checks.expect(lengths[busiest] == min(lengths),
-                  f"chain {busiest}, with most {short_pattern} flops ({counts[busiest]}), is a short one")
+    if arguments.eco_flop:
+        owner = [index for index, members in enumerate(chains) if arguments.eco_flop in members]
+        checks.expect(len(owner) == 1 and owner[0] == busiest and lengths[busiest] == max(lengths)
+                      and max(lengths) - min(lengths) == 1,
+                      f"{arguments.eco_flop} lengthened chain {busiest}, with most {short_pattern} flops, by one")
+    else:
+        checks.expect(lengths[busiest] == min(lengths),
+                      f"chain {busiest}, with most {short_pattern} flops ({counts[busiest]}), is a short one")
     stitched = [name for members in chains for name in members]
     checks.expect(len(stitched) == len(set(stitched)) and set(stitched) == flops,
                   f"every scan flop in exactly one chain ({len(set(stitched))} of {len(flops)})")
@@ -384,6 +392,15 @@ def main():
             x, y = components[name]["x"], components[name]["y"]
             gaps = [math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3])) for box in buffers.values()]
             return um(min(gaps)) if gaps else float("inf")
+
+        if arguments.eco_flop:
+            hosts = [(net, driver) for net, (driver, sinks) in leaves.items()
+                     if any(owner == arguments.eco_flop for owner, pin in sinks)]
+            checks.expect(len(hosts) == 1 and distance_um(hosts[0][1]) <= reach_um,
+                          f"{arguments.eco_flop} sits on a leaf within {reach_um:.0f} um of the line buffers",
+                          f"{hosts}")
+            print(f"{checks.passed} passed, {checks.failed} failed")
+            return 1 if checks.failed else 0
 
         spares = []
         for net, (driver, sinks) in leaves.items():

@@ -1,0 +1,122 @@
+# FUNCTIONAL ECO, LAYOUT
+# The ECO revision is laid out as a change of the routed base: synthesis of
+# the patched copy, the ECO stage on the base database, its equivalence with
+# the patched RTL, and our own checks.
+include tools/eco.mk
+
+ECO_BUILD := build/eco
+ECO_RTL_DIR := $(ECO_BUILD)/src/rtl
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_RESULTS := $(ECO_BUILD)/results
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_START := $(ECO_BUILD)/base_start.def
+ECO_FAULTS := $(ECO_BUILD)/faults
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_RTL_DIR)/*.sv)))
+
+.PHONY: eco-synth eco-layout eco-equiv eco-check eco-check-changes eco-check-fault eco-check-routed \
+  eco-scan-sim eco-scan-sim-fault eco-signoff
+eco-synth: $(ECO_SYNTH)/clenc.v
+eco-layout: $(ECO_RESULTS)/final.gds
+
+# SYNTHESIS
+# The patched RTL is the copy that make eco-src writes, synthesized with the
+# settings of the base.
+$(ECO_RTL_DIR)/clenc.sv:
+	$(ECO_MAKE) eco-src
+
+$(ECO_SYNTH)/clenc.v: $(ECO_RTL_DIR)/clenc.sv flow/settings.tcl constraints/clenc_func.sdc $(TOOL_FILES)
+	@mkdir -p $(ECO_SYNTH) $(ECO_REPORTS) $(ECO_LOGS)
+	rm -rf $(ECO_SYNTH)/stages
+	RTL_FILES="$(ECO_RTL_FILES)" FLOW_RESULTS=$(abspath $(ECO_SYNTH)) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  $(LIMIT) $(SYNTHESIZE) > $(ECO_LOGS)/synth.log 2>&1 || { tail -30 $(ECO_LOGS)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(ECO_LOGS)/synth.log
+
+# ECO STAGE
+# The stage reads the routed base from the flow's results. Its DEF is kept
+# beside the change as the start that the sign-off compares with, so that a
+# later base cannot pass for the one that the change was made on.
+$(ECO_RESULTS)/final.odb: $(ECO_SYNTH)/clenc.v $(RESULTS)/final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_TOOL_FILES)
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(RESULTS)/final.def $(ECO_START)
+	BASE_RESULTS=$(abspath $(RESULTS)) PATCHED_NETLIST=$(abspath $(ECO_SYNTH))/clenc.v \
+	  FLOW_RESULTS=$(abspath $(ECO_RESULTS)) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  STAGE_SCRIPT=flow/eco.tcl $(ECO_HOOKS) $(LIMIT) $(ECO_STAGE) > $(ECO_LOGS)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
+	@grep -h "^netlist update:\|^cells added:\|worst slack" $(ECO_LOGS)/eco.log
+
+$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.slow.spef $(ECO_RESULTS)/final.fast.spef \
+  $(ECO_REPORTS)/scan_chains.rpt: $(ECO_RESULTS)/final.odb
+
+# GDS
+# The same merge as the base's.
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def scripts/gds_merge.py
+	$(LIMIT) $(PYTHON_KLAYOUT) scripts/gds_merge.py --def $< --top clenc \
+	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(MACRO_MASTERS),--gds $(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
+	  --out $@ > $(ECO_LOGS)/gds_merge.log 2>&1 || { tail -20 $(ECO_LOGS)/gds_merge.log; exit 1; }
+	@tail -1 $(ECO_LOGS)/gds_merge.log
+
+# EQUIVALENCE
+eco-equiv: $(ECO_RESULTS)/final.odb
+	$(CHECK_ECO_EQUIVALENCE)
+
+# OWN CHECKS
+# Every check runs even after a failure, and the last line names those that
+# failed.
+ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+ECO_CHECKS := eco-check-changes eco-check-fault eco-check-routed eco-scan-sim eco-scan-sim-fault
+
+eco-check: $(ECO_RESULTS)/final.odb
+	@failed=""; \
+	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "eco-check: failed:$$failed"; exit 1; fi; echo "eco-check: all passed"
+
+# Added and moved cells lie in the labeler, macros and supply wires stay.
+ECO_CHANGES = python3 scripts/check_eco.py $(ECO_START) $(1) flow/settings.tcl
+
+eco-check-changes: $(ECO_RESULTS)/final.def
+	$(call ECO_CHANGES,$(ECO_RESULTS)/final.def)
+
+# Two broken copies of the ECO layout: a line buffer moved up by 20 um, and
+# a cell of the cluster table moved east by two sites. Passes only when the
+# change check refuses both.
+ECO_FAULT_MACRO := u_labeler.u_lb_a1.u_sram
+ECO_FAULT_CELL := u_cluster_table
+
+eco-check-fault: $(ECO_RESULTS)/final.def
+	@mkdir -p $(ECO_FAULTS)
+	awk -v name=$(ECO_FAULT_MACRO) '$$2 == name { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 2) += 20000; break } } { print }' \
+	  $< > $(ECO_FAULTS)/moved_macro.def
+	awk -v prefix=$(ECO_FAULT_CELL). '!done && index($$2, prefix) == 1 && / PLACED / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 960; break }; done = 1 } { print }' \
+	  $< > $(ECO_FAULTS)/moved_cell.def
+	$(call ECO_CHANGES,$(ECO_FAULTS)/moved_macro.def) > $(ECO_FAULTS)/moved_macro.log; \
+	  status=$$?; grep '^FAIL' $(ECO_FAULTS)/moved_macro.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  macros unmoved' $(ECO_FAULTS)/moved_macro.log; then echo "eco-check-fault: the moved macro was reported"; \
+	  else echo "eco-check-fault: FAIL, the moved macro went unreported (exit $$status)"; exit 1; fi
+	$(call ECO_CHANGES,$(ECO_FAULTS)/moved_cell.def) > $(ECO_FAULTS)/moved_cell.log; \
+	  status=$$?; grep '^FAIL' $(ECO_FAULTS)/moved_cell.log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  every moved cell in the labeler' $(ECO_FAULTS)/moved_cell.log; then echo "eco-check-fault: the moved cell was reported"; \
+	  else echo "eco-check-fault: FAIL, the moved cell went unreported (exit $$status)"; exit 1; fi
+
+# The floorplan, scan and clock-leaf check on the routed ECO layout.
+eco-check-routed: $(ECO_RESULTS)/final.def
+	python3 scripts/check_floorplan.py $< flow/settings.tcl flow/pins_north.txt --clock_tree \
+	  --eco_flop 'u_labeler.no_diagonal_q$$_DFFE_PP0P_'
+
+# The scan shift through the ECO netlist and its chain report, and its two
+# broken copies, in a simulation folder of their own.
+ECO_SCAN = SCAN_RESULTS=$(ECO_RESULTS) SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt SCAN_DIR=$(ECO_BUILD)/sim/scan
+
+eco-scan-sim: $(ECO_RESULTS)/final.v
+	$(ECO_MAKE) scan-sim $(ECO_SCAN)
+
+eco-scan-sim-fault: $(ECO_RESULTS)/final.v
+	$(ECO_MAKE) scan-sim-fault $(ECO_SCAN)
+
+# SIGN-OFF
+# One whole run of the ECO revision, into build/signoff/clenc_eco.
+eco-signoff: $(ECO_RESULTS)/final.gds
+	$(SIGNOFF_LIMIT) signoff run signoff/clenc_eco.toml -j $(SIGNOFF_THREADS)
