@@ -320,54 +320,108 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The
-table gives the draw on this revision, before and after the costs section
-of the ``shapes`` run and the streaming resets were added. The dense run and
-the cases added with it leave both counts and every survivor as they were.
+table gives the draw on this revision with the twelve runs above.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Bar
-     - Before
-     - After
+     - Caught
    * - All modules
      - 26 of 30
-     - 25
      - 25
    * - Control logic
      - 14 of 20
      - 19
-     - 19
 
-The survivors of the draw over all modules are the following. None of them
-failed any of the runs, nor 32 further random cases with and without
-stalls, and we found no stimulus within the specification that shows them.
+The draw over all modules stays one below its bar. Its five survivors are
+listed below with their lines from ``mutants.csv``, where each has the
+verdict ``survived``. We reproduced every one of them, and none failed any
+of the twelve runs, nor 24 further random cases (seeds 5000 to 5023, at the
+densities of ``random``, ``random_dense`` and twice that) under four timings
+each: full rate, long stalls, heavy stalls, and streaming resets. We found
+no stimulus within the interface specification that shows any of them, so
+no case was added for them.
 
-- ``count_write_data[26]`` stuck at 0 on the forwarding path of the shape
-  counts. It needs a count of 2^26 records of one shape, about 67 million
-  records, far beyond any run.
-- The clock of the write port of the upper output FIFO memory inverted. A
-  write then lands half a cycle early. A word is read no sooner than two
-  edges after its write, and the FIFO never fills to the point where a read
-  meets a write on one address, so no read sees the difference.
-- ``read_enable`` of the output FIFO without reset. It adds one read of
-  address 255 while the block is in reset, and the skid loads only data
-  that a read after the reset has returned.
-- ``step`` of the labeler without reset. Every consumer of it is qualified
-  by ``step_valid``, which is reset, and ``step`` is reloaded in every
-  cycle in which ``step_valid`` is 0.
-- ``edge_first_valid`` of the labeler marked in both row sets. The extra
-  mark lands in the set that the current row reads, at a segment that the
-  row has already passed, and the next row of that parity clears the set
-  before any row reads it again.
+.. list-table::
+   :header-rows: 1
 
-Sign-off found no proof for these within its time limit, so they count as
-survivors, and the draw over all modules stays one below its bar. The one
-survivor in control logic, ``take_run`` stuck at 0 in the ``older_q`` logic
-of the cluster table, has not been analysed. The costs section of the
-``shapes`` run was written for ``best_cost[16]`` stuck at 0, a survivor of an
-earlier draw, and fails on the RTL with that fault.
+   * - Mutant
+     - Proof in sign-off
+     - Outcome
+   * - 1 ``rtl/clenc_labeler.sv:476: u_cluster_table.step is never reset``
+     - no result within its time limit
+     - open, reloaded before use
+   * - 5 ``rtl/clenc_out_fifo.sv:76: u_out_fifo.read_enable is never reset``
+     - no result within its time limit
+     - open, reloaded before use
+   * - 8 ``rtl/clenc_sram_2p_256x32.sv:14:
+       u_cluster_table.g_entry[0].u_entry.u_gate.clk inverted at pin B_CLK of
+       u_out_fifo.u_fifo_hi.u_sram`` (the net is the core clock)
+     - differs at once, at the pin itself
+     - open, no read meets a write
+   * - 22 ``rtl/clenc_labeler.sv:657: 'result_set_q == s[0]' stuck at 1 in
+       'result_valid_q & (result_set_q == s[0])', in the logic of
+       u_labeler.edge_first_valid_q``
+     - no result within its time limit
+     - open, shows only with segments out of order
+   * - 24 ``rtl/clenc_code_select.sv:213: u_code_select.count_write_data[26]
+       stuck at 0 in 'count_forward = count_write_data;', in the logic of
+       u_code_select.count_forward (Yosys's $mux, pin B, bit 26 of 32)``
+     - no difference in the first 8 cycles, then stopped at its cycle limit
+     - open, needs 2^26 records of one shape
+
+Mutant 1 removes the reset from one 5-bit tag of the join step. The step
+register loads in every cycle in which no step is valid, which includes
+every edge of the internal clear, and the step it loads then is built from
+cleared state, so its tags are 0. The clear always spans at least one edge,
+so the flop holds 0 when the clear ends, as the reset would have left it.
+Before that edge it keeps the old tag, but ``step_valid`` and the run
+registers are clear and nothing reads it.
+
+Mutant 5 removes the reset from ``read_enable`` of the output FIFO. During
+the clear the FIFO is empty, so no read is issued and ``read_enable`` loads
+0 at the first edge of the clear. The only difference is one read of
+address 255 at that edge. Its data reaches the skid only on an arrival, and
+the first arrival after the reset belongs to a new read, which has replaced
+the data by then.
+
+Mutant 8 clocks the write port of the upper FIFO memory on the falling edge.
+The port's inputs come from flops of the rising edge, so every word lands at
+the same address half a cycle early. A read sees the difference only when it
+falls on the edge of a write to its own address. That needs 255 words in the
+FIFO, and the space limit of 252 words, with the packer's words in flight,
+lets it fill to 254 at most. With a probe bound into a copy of the bench,
+the ``stalls`` run reached 254 words, and no read met a write in it.
+
+Mutant 22 marks the tag of a segment's first pixel valid in both row sets.
+The extra mark lands in the set that the current row reads, at a segment
+that the row has already passed. From then on the row reads only higher
+segments, and any other row reads the set only after the first step of the
+next row of the other parity has cleared it. A clear that meets a mark on
+one edge wins. The mark is therefore read only when a row goes back to a
+lower segment. For example, in one frame row 10 hits column
+160, row 11 columns 161 to 176 and row 12 column 177. Row 13 then sends
+segment 5 with hits in both halves (the second half with three runs, so the
+mark has landed) and then segment 4 with a hit at column 159. The mutant
+joins that hit to the stale tag of the track at column 160, and the run
+fails with 8 errors, while the RTL matches the model. The interface
+specification (section Frames) leaves the records of such a stream
+unspecified, so we keep no case that compares them word for word.
+
+Mutant 24 clears bit 26 of the forwarded shape count. The bit is set only
+when one shape reaches a count of 2^26 (67,108,864). Every frame end halves
+the counts, so this needs at least 2^25 records of one shape in a frame and
+2^26 in all. The block takes at most one record per cycle, and the bench
+runs at no more than about 200,000 cycles per second, so such a run takes
+more than five minutes, against 40 s for all runs together. The stimulus
+file also holds at most 65,536 transfers.
+
+The one survivor in control logic, ``take_run`` stuck at 0 in the
+``older_q`` logic of the cluster table, has not been analysed. The costs
+section of the ``shapes`` run was written for ``best_cost[16]`` stuck at 0,
+a survivor of an earlier draw, and fails on the RTL with that fault.
 
 Known limits
 ------------
