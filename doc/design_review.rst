@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL, on the requirements and the plan
-alone. Each finding below is a case that breaks the plan as first written,
+alone, and the whole-half join once more before its RTL. Each finding below is a case that breaks the plan as first written,
 with the fix that the plan or the interface specification now carries and
 the run that covers it. Runs are those of the top-level testbench
 (``+test=NAME``), listed in the verification plan.
@@ -159,3 +159,98 @@ Second review
        reset register, and the asynchronous clear follows one cycle later
        from the second.
      - ``resets`` (case e, reset check)
+
+Review of the whole-half join
+-----------------------------
+
+The plan's section Join of a half was reviewed on the requirements and the
+plan alone before its RTL was written. Findings JR-1 to JR-9 and the fixes
+that the plan now carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - JR-1
+     - Row ``r - 1`` holds four one-pixel clusters A (oldest), B, C, D at
+       columns 0, 2, 4, 6, and rows ``r`` and ``r + 1`` are hit on every
+       column. A has a share in every cycle, so the moves of C and D into A
+       wait in a full hold register, D is freed unmoved when row ``r + 1``
+       ends, and A drains without C and D.
+     - high
+     - No hold register. A move goes straight from the read port into the
+       survivor's adders in a cycle in which neither has a share, and the
+       row end waits until no alias is pending, so a held-off move is done
+       in the stall at the row end.
+     - ``joins``, ``table``, ``dense``
+   * - JR-2
+     - Row ``r`` hit at columns 10 to 17 with entry A at column 17 of row
+       ``r - 1``: the part in half 0 starts a cluster that half 1 merges into
+       A at once, and a later new run gets another entry.
+     - low
+     - None needed: the interface specification takes runs within a half,
+       so the rule gives the same records. The merge costs two cycles.
+     - ``joins``
+   * - JR-3
+     - One isolated pixel per row at alternating columns: at every row end
+       an entry closes, and the next row's new run waits for the closed
+       entry's record although 19 entries are free.
+     - medium
+     - A new run takes the ``k``-th lowest of the free and closed entries, as
+       the rule does, and waits only when that entry is still closed. The
+       interface specification states the wait under Throughput.
+     - ``workload``, ``stalls``
+   * - JR-4
+     - Row ``r - 1`` holds eight one-pixel clusters at even columns of a half
+       and row ``r`` hits at 1, 5, 9 and 13: four merges, nine cycles for the
+       half.
+     - medium
+     - None in the RTL: merges are rare in tracks and the cost is stated
+       (one cycle per half plus two per merging run) in the interface
+       specification, section Throughput.
+     - ``joins`` (merges of two to four tracks)
+   * - JR-5
+     - The take and tag paths run tags, look-up, window OR, empty test, rank
+       of the new runs and choice of the free entry in series, about 31
+       gate levels.
+     - medium
+     - The empty test and the new runs' ranks are registered with the step,
+       and the ``k``-th lowest free entries are formed from registered state
+       in parallel with the look-ups.
+     - Synthesis and placement of the join (run record join1)
+   * - JR-6
+     - The share and adder logic costs about 890 cells an entry, not 400,
+       so the block reaches about 62,000 cells.
+     - medium
+     - The plan's estimate is corrected; adoption is judged on the
+       synthesized and placed netlist against 62,000 cells.
+     - Run record join1
+   * - JR-7
+     - Segment 3 hit at pixel 31, segment 4 not sent, segment 5 hit at
+       pixel 0; or column 1023 of row ``r`` and column 0 of row ``r + 1``:
+       a register that holds the last tag joins pixels that are not
+       adjacent.
+     - low
+     - The current-row neighbour is given only when the previous half taken
+       is the left neighbour in the same row, as in the run-at-a-time join.
+     - ``joins``
+   * - JR-8
+     - Runs at columns 0 to 1 and 3 to 4 share previous-row column 2, and a
+       run that joins B before a later run merges B into A writes tag B in
+       the rule but A here.
+     - low
+     - The plan's argument is reworded: entries, aliases, drops and records
+       are the same; a written tag may name a live alias.
+     - ``joins``
+   * - JR-9
+     - The last half of row ``r`` is added two cycles after it is taken,
+       when the join already holds row ``r + 1``: the y sum gets the wrong
+       row.
+     - low
+     - The row travels with the registered pixel tags to the adders.
+     - ``workload``, ``dense``
