@@ -1,0 +1,39 @@
+Run drc_extra: the kit's extra DRC rules, to the end
+=====================================================
+
+The kit's extra rules (its maximal rule deck, on one core and in flat mode)
+had never finished on this die: an earlier attempt was stopped by the
+sign-off's time-out after 57 minutes. They were run once, to the end, with
+``make drc-extra``, which copies the routed layout and runs the sign-off's
+``drc`` check alone from a copy of the sign-off configuration with
+``extra_rules = true`` and ``patience = 8``, into ``build/signoff/drc_extra``.
+
+The layout is the routed base of commit 07b0943 (RTL of 32d03b2, the layout
+of the so3 sign-off), with the outline of 2,945.28 x 997.92 um.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4871 s
+   KLayout DRC run for maximum ruleSet completed in 4716.65 seconds
+   Number of DRC errors for maximum rule set: 0
+
+All 292 rules of the extra deck reported 0 markers, among them the
+latch-up (LU), filler (AFil, GFil, M1Fil to TM2Fil), seal ring, pad and
+device rules, which have nothing to check in a block without devices of
+their kinds. The main rules, run in the same check in tiles, also gave 0
+markers (front end 243 s, back end 268 s, wells 200 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - Markers
+   * - Extra deck, 292 rules
+     - 0
+   * - Main rules (front end, back end, wells)
+     - 0
+
+The extra rules stay off in ``make signoff`` (``[decks] extra_rules =
+false``), as at a release of over 10,000 cells, because they add 80 minutes
+on one core. The macros are black boxes to the deck, and density was not
+checked, as in every sign-off run.
