@@ -70,6 +70,7 @@ include flow/backend.mk
 include tests/tests.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/handoff.mk
 include tools/units.mk
 
 # CHECKS AND PICTURES

@@ -241,3 +241,118 @@ On the workload of the testbench at 7.5 ns the block takes 47.5 mW at the
 typical corner (12.0 mW of it in the clock network, 1.2 mW in the macros).
 The static drop with the feed points above is 0.40 mV on VDD and 0.38 mV on
 VSS, 0.03% of the supply.
+
+Hand-off views
+--------------
+
+Each revision of the block is handed over as one folder of views, written
+from its routed database by ``make handoff``: ``build/handoff/base`` for the
+base revision and ``build/handoff/eco`` for the ECO revision
+(``make handoff-base`` and ``make handoff-eco`` build one each). Every view
+of a folder comes from the same routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner or mode
+   * - ``clenc.odb``, ``clenc.def``
+     - Routed database, in the layout tool's format and as DEF
+     -
+   * - ``clenc.gds``
+     - Layout, with the kit's cells and SRAM macros merged in
+     -
+   * - ``clenc.lef``
+     - Abstract: outline, signal pins on Metal2, VDD and VSS straps on
+       TopMetal1, obstructions on Metal1 to TopMetal1
+     -
+   * - ``clenc.v``
+     - Netlist, without fill cells and without supply connections
+     -
+   * - ``clenc_slow.lib``
+     - Timing model, library ``clenc_slow_1p08V_125C``
+     - slow (1.08 V, 125 C), functional mode
+   * - ``clenc_fast.lib``
+     - Timing model, library ``clenc_fast_1p32V_m40C``
+     - fast (1.32 V, -40 C), functional mode
+   * - ``clenc_slow.spef``
+     - Parasitics
+     - slow
+   * - ``clenc_fast.spef``
+     - Parasitics
+     - fast
+   * - ``clenc_func.sdc``
+     - Constraints with the port budgets resolved
+     - functional
+   * - ``clenc_shift.sdc``
+     - Constraints with the port budgets resolved
+     - shift
+   * - ``SHA256SUMS``
+     - Checksums of the files above
+     -
+
+We deliver the slow and the fast corner, which are the corners at which
+timing is signed off. The typical corner appears only in the figures above.
+The SRAMs are timed at the fast corner with the kit's ``fast_1p32V_m55C``
+views, which are the only fast views it has of them.
+
+The two SPEF files come from one extraction and differ only in ``*C_UNIT``
+(1.12 pF and 0.88 pF), the spread of the kit's other extraction rules. A reader that ignores the multiplier of ``*C_UNIT`` will time both
+corners with the nominal capacitance.
+
+The timing models cover functional mode, with ``scan_mode`` and ``scan_en``
+at 0, so those two inputs and ``scan_clk`` have no timing arcs there. Shift
+mode at the chip is timed with the netlist, the SPEF and ``clenc_shift.sdc``.
+The models carry the clock tree's delay from ``clk`` to the registers, and
+they are written without drivers on the ports, so the chip's own drivers are
+counted once. Each corner's model is written in a session of its own,
+because a fast model written with the slow corner also loaded takes the slow
+minimum period (7.28 ns in place of 2.95 ns).
+
+The port budgets in both SDC files refer to the clock pin of one register
+(``-reference_pin``) that stands for the mean arrival of the clock, so they
+are read with the netlist and not with the abstract.
+
+Pin order
+~~~~~~~~~
+
+Both revisions keep the pins of section Pins. The north pins run from west to
+east in the order of the committed pin-order file ``flow/pins_north.txt``:
+``seg_data[0]`` to ``seg_data[47]``, ``seg_valid``, ``seg_ready``, then
+``pk_valid``, ``pk_ready`` and ``pk_data[63]`` down to ``pk_data[0]``. The
+control, clock and scan pins sit on the south edge. The check below holds
+the abstract of each revision to this order.
+
+Supply
+~~~~~~
+
+The views assume the single supply of section Supply. The Liberty files
+give VDD as 1.08 V at the slow corner and 1.32 V at the fast one, with VSS at
+0 V, and the chip must feed the TopMetal1 straps from TopMetal2 as described
+there. The netlist has no supply connections, so the chip's LVS takes the
+block's supplies from the GDS.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision adds ``<added>`` cells to the base revision and moves
+``<moved>``.
+
+Checks
+~~~~~~
+
+``make handoff`` then checks each folder for:
+
+- every port in the abstract, with its pin shape on its edge, the north pins
+  in the order of the pin-order file, and obstructions on every signal layer
+  and none on TopMetal2,
+- every port in both timing models with its direction, the clock ``clk``,
+  setup and hold arcs on the other functional inputs, and clock-to-output
+  arcs on every output,
+- a fast clock-to-output, minimum period and clock tree delay below the slow
+  ones,
+- each SDC file read back on the written netlist and slow SPEF, with the
+  same worst setup and hold slack as on the routed database,
+- parasitics on every driver that has a load, in every session, and a slow
+  SPEF with more capacitance than the fast one.
