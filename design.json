@@ -10,7 +10,7 @@
     "rtl/clenc_sram_2p_256x32.sv",
     "rtl/clenc_sram_256x64.sv",
     "rtl/clenc_input.sv",
-    "rtl/clenc_runs.sv",
+    "rtl/clenc_half_runs.sv",
     "rtl/clenc_labeler.sv",
     "rtl/clenc_cluster_entry.sv",
     "rtl/clenc_record_queue.sv",

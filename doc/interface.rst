@@ -508,9 +508,31 @@ follow before traffic.
 Throughput
 ----------
 
-With ``pk_ready`` at 1, the block accepts one non-empty segment every two
-cycles and sends one word per cycle. Empty segments and configuration packets
-take one cycle.
+With ``pk_ready`` at 1, the block takes one 16-pixel half a cycle, so one
+non-empty segment every two cycles, and sends one word per cycle. Empty
+segments and configuration packets take one cycle. A half takes longer in
+these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles for the half
+   * - Its clusters (the entries that its runs join or start) fall in
+       different banks, where entry ``e`` is in bank ``e mod 4``
+     - 1
+   * - Two or more of its clusters fall in one bank
+     - the number of its clusters in the busiest bank
+   * - A run of the half joins two or more clusters (a merge)
+     - 2 more for each such run
+   * - A new cluster is given an entry that closed at the row end just
+       before, and its record is not yet queued
+     - waits until it is queued
+
+Entries are given in order of index, so clusters that start in one half get
+consecutive entries, and a half with up to four clusters started together
+takes one cycle. A row end waits until every merge of the row has moved its
+figures, one cycle a merge.
 
 The code choice at a frame end takes about 270 cycles, during which the next
 frame's records cannot be counted. The readout is expected to leave a frame

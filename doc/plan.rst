@@ -83,9 +83,11 @@ Labeler
 
 A segment occupies two cycles, one for each 16-pixel half. The previous
 row's two words for the segment are read, one a cycle, registered at the
-macro, and the segment is joined once both are in, in two register stages.
-The join is split so that no path chains more than the resolution of one
-16-pixel run in one cycle.
+macro, and the segment is joined once both are in. Each half is one step of
+the join stage, whatever its number of runs (up to eight). The run stage
+turns the half's hit map into the runs' pixel masks and previous-row windows,
+and the open-cluster table joins the whole half in one cycle (section Join
+of a half).
 
 The join of a 32-pixel segment needs 34 previous-row tags, and one row set
 delivers 32 in the segment's two cycles. The first and last tag of every
@@ -127,6 +129,124 @@ Why these release times are safe: an entry that closes at the end of row
 ``r`` was last written in row ``r - 1``, whose set is read only by row ``r``.
 An absorbed entry can still hold tags in row ``r``'s set, which row ``r + 1``
 reads, so its alias must last until row ``r + 1`` ends.
+
+Join of a half
+~~~~~~~~~~~~~~
+
+The table joins all runs of a half in one cycle and keeps the survivor rule
+of the interface specification (earliest seed). The first join of this kind
+resolved, grouped and chose a survivor for every run in one cycle and missed
+the clock by about 3 ns. This one chooses at most one survivor a cycle. A
+half whose runs merge no clusters, which is nearly every half, completes in
+one cycle, and each merging run adds two.
+
+- Runs: when a half is loaded into the step register, the labeler also
+  registers, for each run ``i`` (``i`` = 0 to 7, left to right), its window
+  over the previous-row columns -1 to 16, and for each pixel its run number.
+  The window is the run's own columns (vertical terms) OR the columns
+  ``a - 1`` and ``b + 1`` (diagonal terms), formed as separate signals. The
+  labeler also registers which runs see no previous-row tag at all. The
+  table ranks these new runs from the left in the join cycle, after taking
+  out run 0 when the current-row neighbour joins it.
+- Resolution: each of the 18 previous-row tags of the half, and the
+  current-row neighbour, is looked up in the entries' targets in parallel.
+  An alias always points at an open entry, so one look-up gives the open
+  entry, as a one-hot vector of ``CT_ENTRIES`` bits. The current-row
+  neighbour is the tag of pixel 15 of the previous half only when that half
+  is the left neighbour in the same row, as now.
+- Sets: run ``i``'s set ``S(i)`` is the OR of the resolved vectors of its
+  window's columns, and of the current-row neighbour when run 0 starts at
+  pixel 0. A run sees no tag exactly when its set is empty, because every
+  tag of the previous row names an open entry or an alias.
+- No merge: when no set holds two or more entries, the half is taken. A run
+  with one entry joins it, and several runs may join the same entry. The
+  runs with an empty set are new. Their entries are chosen from the free and
+  closed entries together, the ``k``-th new run from the left taking the
+  ``k``-th lowest of them, as the rule frees a closing entry at the row end.
+  The ``k``-th lowest entries are formed at the start of the cycle from the
+  registered entry states, off the path of the sets. When a chosen entry is
+  still closed, because its record is not yet queued, the half waits. New
+  runs beyond the free and closed entries are dropped and their pixels
+  counted. Entries started in one half are older in seed order the lower
+  their index, since their runs lie left to right.
+- Merge: when a set holds two or more entries, the half is not taken. The
+  set of the leftmost such run is registered. In the next cycle its survivor
+  is chosen from the seed-order bits, the other entries of the set become
+  aliases of it, and every target that named one of them is redirected to
+  it. The half is resolved again in the cycle after. A half with ``m``
+  merging runs takes ``1 + 2m`` cycles.
+- Result: each pixel gets its run's entry through one 8:1 choice by its
+  registered run number, and the half's tags go to the result register and
+  the line buffer as before.
+
+Processing the runs one at a time, as the interface specification states
+the rule, leaves every group of entries joined through a run under the
+earliest seed of the group, whatever the order of its merges. Merges free
+no entry, and a run started in a half can't be reached by a later run of
+the same half: it is not adjacent to it in the current row, and every
+previous-row column that the two share is empty. Merging first and then
+taking the half therefore gives the same entries, aliases, drops and
+records as the rule. Only the tags written back may differ: where the rule
+writes the tag of an entry that a later run of the half absorbs, we write
+the survivor's. That alias lives until the next row ends, so the next row
+resolves both to the same entry.
+
+Figures no longer pass one port, nor does every entry add its own. The
+entries are split into four banks by index (entry ``e`` in bank
+``e mod 4``), and each bank has one update port that adds one entry's share
+of a half per cycle. The entries themselves hold only their figure
+registers behind their clock gates. Size, x sum and y sum are held at the
+record widths (16, 26 and 25 bits) and saturate as they are added. Every
+addend is positive, so this gives the saturated sums that the interface
+specification asks for, in any order of adds.
+
+- Issue: the half's 16 pixel tags are registered when the half is taken,
+  with its row and half number. In the next cycle each bank picks the
+  leftmost waiting pixel whose entry is in the bank, and takes every waiting
+  pixel with that tag, so several runs of one entry make one share. The
+  join takes the next half in a cycle after which no pixel of the half
+  before is still waiting, so a half with no shares holds nothing up.
+- Add: in the cycle after the issue each port forms the share (pixel count,
+  column sum, row times count, lowest and highest column) and adds it to its
+  entry. A new entry loads its first share instead.
+- Moves and drains: an alias's figures are read through the one read port
+  and added by the survivor's bank port in a cycle in which that port is
+  free, and not while a share of the alias is waiting or being added. A
+  closed entry is drained through the same port, ahead of a move, once none
+  of its shares is waiting. Only the lowest closed entry is drained, and the
+  others wait behind it, so records leave in entry order; a row end waits
+  until no entry is closed, as before. When its last share is being added in that
+  cycle, the record takes the port's result. The row end waits until no
+  alias is pending, as before.
+
+A half therefore takes one cycle unless two of its entries fall in one
+bank, and then one cycle for each entry in its busiest bank. Because new
+entries are taken in order of index, runs that start together, such as a
+bundle of tracks, get consecutive entries and so different banks.
+
+The loops that set the cycle are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Path
+   * - Take
+     - step tags, 18 target look-ups, window OR, two-or-more test, take enable to the step and run registers
+   * - Tags
+     - step tags, 18 target look-ups, window OR, entry of a single set or the chosen free entry, encode, 8:1 choice per pixel, result register
+   * - Merge
+     - registered set, earliest seed among its entries, target redirect
+   * - Allocation
+     - entry states, ranks of the free and closed entries, ``k``-th lowest entries, entry states
+   * - Issue
+     - waiting pixel tags, leftmost pixel of each bank, pixels of the same tag, waiting bits and take enable
+   * - Add
+     - registered share, popcount, row times count, saturating add into the entry
+
+A first version with adders in every entry (run record join1) met the
+dense goal but took 73,961 cells, 1,230 an entry. With four bank ports the
+block synthesizes to 57,407 cells.
 
 Centroid, code select and packer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,7 +44,7 @@ set dont_use {
 
 # FLOORPLAN
 # Cells with scan from synthesis, in um2 (Floorplan, section Outline).
-set outline_cell_area 899400
+set outline_cell_area 1003000
 set core_utilization 0.52
 set core_aspect 3.0
 set site CoreSite

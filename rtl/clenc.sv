@@ -84,12 +84,9 @@ module clenc
   logic step_valid;
   step_t step;
   logic [TAG_BITS-1:0] step_current_tag;
-  logic run_valid;
-  logic [WINDOW-1:0] run_window;
-  logic [3:0] run_first;
-  logic [3:0] run_last;
+  runs_t step_runs;
   logic step_accept;
-  logic [TAG_BITS-1:0] run_tag;
+  logic [HALF_PIXELS-1:0][TAG_BITS-1:0] half_tags;
 
   clenc_labeler u_labeler (
     .clk(core_clk),
@@ -109,12 +106,9 @@ module clenc
     .step_valid(step_valid),
     .step(step),
     .step_current_tag(step_current_tag),
-    .run_valid(run_valid),
-    .run_window(run_window),
-    .run_first(run_first),
-    .run_last(run_last),
+    .step_runs(step_runs),
     .step_accept(step_accept),
-    .run_tag(run_tag)
+    .half_tags(half_tags)
   );
 
   // OPEN-CLUSTER TABLE
@@ -131,12 +125,9 @@ module clenc
     .step_valid(step_valid),
     .step(step),
     .step_current_tag(step_current_tag),
-    .run_valid(run_valid),
-    .run_window(run_window),
-    .run_first(run_first),
-    .run_last(run_last),
+    .step_runs(step_runs),
     .step_accept(step_accept),
-    .run_tag(run_tag),
+    .half_tags(half_tags),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
     .rec(rec)

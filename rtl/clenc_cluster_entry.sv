@@ -1,21 +1,13 @@
-// Figures of one cluster-table entry, clocked only when the entry is written.
-module clenc_cluster_entry (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_en,
-  input  logic        write,
-  input  logic [19:0] write_size,
-  input  logic [28:0] write_sum_x,
-  input  logic [27:0] write_sum_y,
-  input  logic [9:0]  write_x_min,
-  input  logic [9:0]  write_x_max,
-  input  logic [8:0]  write_y_min,
-  output logic [19:0] size,
-  output logic [28:0] sum_x,
-  output logic [27:0] sum_y,
-  output logic [9:0]  x_min,
-  output logic [9:0]  x_max,
-  output logic [8:0]  y_min
+// Figures of one cluster-table entry, clocked only when its bank's port writes it.
+module clenc_cluster_entry
+  import clenc_front_pkg::*;
+(
+  input  logic     clk,
+  input  logic     rst_n,
+  input  logic     test_en,
+  input  logic     write,
+  input  figures_t next,
+  output figures_t figures
 );
 
   logic entry_clock;
@@ -29,19 +21,9 @@ module clenc_cluster_entry (
 
   always_ff @(posedge entry_clock or negedge rst_n) begin
     if (!rst_n) begin
-      size <= '0;
-      sum_x <= '0;
-      sum_y <= '0;
-      x_min <= '0;
-      x_max <= '0;
-      y_min <= '0;
+      figures <= '0;
     end else begin
-      size <= write_size;
-      sum_x <= write_sum_x;
-      sum_y <= write_sum_y;
-      x_min <= write_x_min;
-      x_max <= write_x_max;
-      y_min <= write_y_min;
+      figures <= next;
     end
   end
 

@@ -1,36 +1,36 @@
-// Open-cluster table: joins each run to its clusters and sends the record stream.
+// Open-cluster table: joins each half to its clusters and sends the record stream.
 module clenc_cluster_table
   import clenc_pkg::*;
   import clenc_front_pkg::*;
 #(
-  parameter int CT_ENTRIES = 28
+  parameter int CT_ENTRIES = 28,
+  parameter int BANKS = 4  // update ports, a power of two
 ) (
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   test_en,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 test_en,
   // join stage
-  input  logic                   step_valid,
-  input  step_t                  step,
-  input  logic [TAG_BITS-1:0]    step_current_tag,  // current-row neighbour of this run, 0 if none
-  input  logic                   run_valid,
-  input  logic [WINDOW-1:0]      run_window,
-  input  logic [3:0]             run_first,
-  input  logic [3:0]             run_last,
-  output logic                   step_accept,
-  output logic [TAG_BITS-1:0]    run_tag,
+  input  logic                                 step_valid,
+  input  step_t                                step,
+  input  logic [TAG_BITS-1:0]                  step_current_tag,  // current-row neighbour of run 0, 0 if none
+  input  runs_t                                step_runs,
+  output logic                                 step_accept,
+  output logic [HALF_PIXELS-1:0][TAG_BITS-1:0] half_tags,
   // record stream
-  output logic                   rec_valid,
-  input  logic                   rec_ready,
-  output record_t                rec
+  output logic                                 rec_valid,
+  input  logic                                 rec_ready,
+  output record_t                              rec
 );
 
   localparam int E = CT_ENTRIES;
+  localparam int BANK_BITS = $clog2(BANKS);
 
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] OPEN = 2'd1;
   localparam logic [1:0] ALIAS = 2'd2;
   localparam logic [1:0] CLOSED = 2'd3;  // closed, record not yet queued
 
+  // An index beyond the entries, such as tag 0 less one, selects nothing.
   function automatic logic [E-1:0] one_hot(input logic [4:0] index);
     for (int e = 0; e < E; e++) begin
       one_hot[e] = index == 5'(e);
@@ -46,6 +46,15 @@ module clenc_cluster_table
     end
   endfunction
 
+  function automatic logic [TAG_BITS-1:0] tag_of(input logic [E-1:0] bits);
+    tag_of = '0;
+    for (int e = 0; e < E; e++) begin
+      if (bits[e]) begin
+        tag_of = tag_of | TAG_BITS'(e + 1);
+      end
+    end
+  endfunction
+
   function automatic logic [E-1:0] lowest(input logic [E-1:0] bits);
     logic seen;
     seen = 1'b0;
@@ -53,6 +62,51 @@ module clenc_cluster_table
       lowest[e] = bits[e] & ~seen;
       seen = seen | bits[e];
     end
+  endfunction
+
+  function automatic logic [BANK_BITS-1:0] bank_of(input logic [4:0] index);
+    bank_of = index[BANK_BITS-1:0];
+  endfunction
+
+  function automatic logic [3:0] first_index(input logic [15:0] bits);
+    logic [7:0] byte_bits;
+    logic [3:0] nibble;
+    logic [1:0] pair;
+    first_index[3] = bits[7:0] == '0;
+    byte_bits = first_index[3] ? bits[15:8] : bits[7:0];
+    first_index[2] = byte_bits[3:0] == '0;
+    nibble = first_index[2] ? byte_bits[7:4] : byte_bits[3:0];
+    first_index[1] = nibble[1:0] == '0;
+    pair = first_index[1] ? nibble[3:2] : nibble[1:0];
+    first_index[0] = ~pair[0];
+  endfunction
+
+  function automatic logic [3:0] last_index(input logic [15:0] bits);
+    logic [7:0] byte_bits;
+    logic [3:0] nibble;
+    logic [1:0] pair;
+    last_index[3] = bits[15:8] != '0;
+    byte_bits = last_index[3] ? bits[15:8] : bits[7:0];
+    last_index[2] = byte_bits[7:4] != '0;
+    nibble = last_index[2] ? byte_bits[7:4] : byte_bits[3:0];
+    last_index[1] = nibble[3:2] != '0;
+    pair = last_index[1] ? nibble[3:2] : nibble[1:0];
+    last_index[0] = pair[1];
+  endfunction
+
+  // Pairwise tree, so that the test stays a few gates deep.
+  function automatic logic two_or_more(input logic [E-1:0] bits);
+    logic [31:0] any;
+    logic [31:0] many;
+    any = 32'(bits);
+    many = '0;
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        many[k] = many[2 * k] | many[2 * k + 1] | (any[2 * k] & any[2 * k + 1]);
+        any[k] = any[2 * k] | any[2 * k + 1];
+      end
+    end
+    two_or_more = many[0];
   endfunction
 
   // ENTRY STATE
@@ -68,7 +122,6 @@ module clenc_cluster_table
   logic [E-1:0]        free;
   logic [E-1:0]        aliased;
   logic [E-1:0]        closed;
-  logic [E-1:0][E-1:0] leads;            // leads[e][t]: entry e resolves to entry t
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
@@ -76,125 +129,201 @@ module clenc_cluster_table
       free[e] = state_q[e] == FREE;
       aliased[e] = state_q[e] == ALIAS;
       closed[e] = state_q[e] == CLOSED;
-      leads[e] = one_hot(target_q[e]);
     end
   end
+
+  logic [E-1:0][4:0] targets;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      targets[e] = target_q[e];
+    end
+  end
+
+  function automatic logic [4:0] target_of(input logic [E-1:0][4:0] leads, input logic [4:0] index);
+    target_of = '0;
+    for (int e = 0; e < E; e++) begin
+      target_of = target_of | ({5{index == 5'(e)}} & leads[e]);
+    end
+  endfunction
+
+  function automatic logic bit_of(input logic [E-1:0] bits, input logic [4:0] index);
+    bit_of = (bits & one_hot(index)) != '0;
+  endfunction
 
   // RESOLUTION
-  // The previous-row tags of the window name entries, which lead to open
-  // entries through their aliases; the current-row neighbour is open already.
-  logic [E-1:0] named;
-  logic [E-1:0] current;
-  logic [E-1:0] touched;
+  // Every tag of the previous row and the current-row neighbour name an open
+  // entry or an alias, and an alias always points at an open entry, so one
+  // look-up of the target gives the open entry.
+  function automatic logic [E-1:0] resolve(input logic [E-1:0][4:0] leads, input logic [TAG_BITS-1:0] tag);
+    logic [4:0] lead;
+    logic       named;
+    lead = '0;
+    named = 1'b0;
+    for (int e = 0; e < E; e++) begin
+      lead = lead | ({5{tag == TAG_BITS'(e + 1)}} & leads[e]);
+      named = named | (tag == TAG_BITS'(e + 1));
+    end
+    resolve = named ? one_hot(lead) : '0;
+  endfunction
+
+  logic [E-1:0] resolved [WINDOW];
+  logic [E-1:0] neighbour;
+  logic         neighbour_named;
 
   always_comb begin
-    named = '0;
     for (int j = 0; j < WINDOW; j++) begin
-      if (run_window[j] & (step.tags[j] != 5'd0) & (step.tags[j] <= 5'(E))) begin
-        named = named | one_hot(step.tags[j] - 5'd1);
-      end
+      resolved[j] = resolve(targets, step.tags[j]);
     end
-    current = '0;
-    if ((step_current_tag != 5'd0) & (step_current_tag <= 5'(E))) begin
-      current = one_hot(step_current_tag - 5'd1);
-    end
-    touched = current & open;
-    for (int e = 0; e < E; e++) begin
-      if (named[e]) begin
-        touched = touched | (leads[e] & open);
-      end
-    end
+    neighbour = resolve(targets, step_current_tag);
+    neighbour_named = step_current_tag != '0;
   end
 
-  // SURVIVOR
-  // Entries are started in raster order of their seeds, so the earliest seed
-  // is the oldest entry.
-  logic [E-1:0] survivor;
-  logic [4:0]   survivor_index;
-  logic [E-1:0] absorbed;
+  // SETS
+  // Run i starts at pixel 2i or later, so its window starts at index 2i.
+  logic [RUNS-1:0][E-1:0] set;
+  logic [RUNS-1:0]        multiple;
+  logic [RUNS-1:0]        first_multiple;
+  logic [E-1:0]           joined;
+  logic [E-1:0]           merge_set;
 
   always_comb begin
-    for (int i = 0; i < E; i++) begin
-      logic beaten;
-      beaten = 1'b0;
-      for (int j = 0; j < E; j++) begin
-        if (j < i) begin
-          beaten = beaten | (touched[j] & older_q[j][i]);
-        end else if (j > i) begin
-          beaten = beaten | (touched[j] & ~older_q[i][j]);
-        end
+    for (int i = 0; i < RUNS; i++) begin
+      set[i] = '0;
+      for (int j = 2 * i; j < WINDOW; j++) begin
+        set[i] = set[i] | ({E{step_runs.window[i][j]}} & resolved[j]);
       end
-      survivor[i] = touched[i] & ~beaten;
     end
-    survivor_index = encode(survivor);
-    absorbed = touched & ~survivor;
+    set[0] = set[0] | neighbour;
+    joined = '0;
+    for (int i = 0; i < RUNS; i++) begin
+      multiple[i] = two_or_more(set[i]);
+      joined = joined | set[i];
+    end
+    first_multiple = multiple & ~(multiple - RUNS'(1));
+    merge_set = '0;
+    for (int i = 0; i < RUNS; i++) begin
+      merge_set = merge_set | ({E{first_multiple[i]}} & set[i]);
+    end
   end
 
   // ROW END
-  // The first step of a row carries the end of the row before it. The end is
-  // taken with the step's first run, so the run allocates from the entries as
-  // they stand after it: freed aliases are free, and closing entries wait for
+  // The first step of a row carries the end of the row before it. The end may
+  // be taken with the half: its new runs then choose among the entries as
+  // they stand after it, freed aliases free and closing entries waiting for
   // their records like closed ones.
-  logic         row_end_done_q;  // taken, while the step's run waits for an entry
+  logic         row_end_done_q;  // taken, while the half waits
   logic         closed_any;
   logic         pending_any;
-  logic         hold_valid_q;
   logic         row_end_due;
   logic         row_end_ready;
   logic [E-1:0] closing;
   logic [E-1:0] freeing;
-  logic [E-1:0] free_after;
-  logic [E-1:0] closed_after;
-  logic [E-1:0] drained;           // the entry whose record is queued this cycle is free for a new run
 
   assign closed_any = closed != '0;
   assign pending_any = pending_q != '0;
   assign row_end_due = (step.kind == STEP_ROW_END) | (step.row_end & ~row_end_done_q);
-  assign row_end_ready = ~closed_any & ~pending_any & ~hold_valid_q;
+  assign row_end_ready = ~closed_any & ~pending_any;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
       closing[e] = open[e] & (step.gap | ~extended_q[e]);
       freeing[e] = aliased[e] & (step.gap | ~young_q[e]);
     end
-    free_after = row_end_due ? (free | freeing) : (free | drained);
-    closed_after = row_end_due ? (closed | closing) : (closed & ~drained);
   end
 
-  // NEW CLUSTER
-  // A new run takes the lowest free entry. If the lowest entry that will be
-  // free is still waiting for its record, the run waits instead; the test on
-  // the raw tags keeps this early in the cycle.
-  logic         starts;
-  logic [E-1:0] allocated;
-  logic         dropped;
-  logic         wait_for_entry;
-  logic [E-1:0] first_available;
+  // NEW CLUSTERS
+  // The k-th new run from the left takes the k-th lowest free or closed
+  // entry, and waits while that entry is still closed. The choice comes from
+  // registered state alone and stays off the path of the sets.
+  logic [E-1:0]                   candidates;
+  logic [E-1:0]                   waiting;
+  logic [4:0]                     position [E];
+  logic [E-1:0]                   kth [RUNS];
+  logic [RUNS-1:0][TAG_BITS-1:0]  kth_tag;
+  logic [RUNS-1:0]                kth_waiting;
+  logic [RUNS-1:0]                new_run;
+  logic [RUNS-1:0][RUN_BITS-1:0]  new_rank;
+  logic [RUNS-1:0][TAG_BITS-1:0]  chosen_tag;
+  logic [3:0]                     new_count;
+  logic [E-1:0]                   allocated;
+  logic                           wait_for_entry;
 
-  assign starts = run_valid & (touched == '0);
-  assign allocated = starts ? lowest(free_after) : '0;
-  assign dropped = starts & (free_after == '0);
+  assign candidates = free | closed | (row_end_due ? (freeing | closing) : '0);
+  assign waiting = closed | (row_end_due ? closing : '0);
 
-  // The dropped-hit count takes a run from its raw tags, which is the same
-  // for every stream in order and keeps the count off the join path.
-  logic drop_count;
-  assign drop_count = (named == '0) & (current == '0) & (free_after == '0);
-  assign first_available = lowest(free_after | closed_after);
-  assign wait_for_entry = run_valid & (named == '0) & (current == '0) & ((first_available & closed_after) != '0);
-  assign run_tag = (touched != '0) ? survivor_index + 5'd1 : ((allocated != '0) ? encode(allocated) + 5'd1 : 5'd0);
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      position[e] = 5'($countones(candidates & E'((64'd1 << e) - 1)));
+    end
+    for (int k = 0; k < RUNS; k++) begin
+      for (int e = 0; e < E; e++) begin
+        kth[k][e] = candidates[e] & (position[e] == 5'(k));
+      end
+      kth_tag[k] = tag_of(kth[k]);
+      kth_waiting[k] = (kth[k] & waiting) != '0;
+    end
+  end
+
+  always_comb begin
+    wait_for_entry = 1'b0;
+    for (int i = 0; i < RUNS; i++) begin
+      new_run[i] = step_runs.untagged[i] & ((i != 0) | ~neighbour_named);
+    end
+    for (int i = 0; i < RUNS; i++) begin
+      new_rank[i] = RUN_BITS'($countones(new_run & RUNS'((32'd1 << i) - 1)));
+      chosen_tag[i] = new_run[i] ? kth_tag[new_rank[i]] : '0;
+      wait_for_entry = wait_for_entry | (new_run[i] & kth_waiting[new_rank[i]]);
+    end
+    new_count = 4'($countones(new_run));
+    for (int e = 0; e < E; e++) begin
+      allocated[e] = candidates[e] & (position[e] < 5'(new_count));
+    end
+  end
+
+  // TAGS
+  // Pixel p belongs to run p / 2 at most. A dropped run leaves its pixels at 0.
+  logic [RUNS-1:0][TAG_BITS-1:0] run_tag;
+  logic [RUNS-1:0]               dropped_run;
+  logic [HALF_PIXELS-1:0]        untaken;
+
+  always_comb begin
+    for (int i = 0; i < RUNS; i++) begin
+      run_tag[i] = tag_of(set[i]) | chosen_tag[i];
+      dropped_run[i] = new_run[i] & (chosen_tag[i] == '0);
+    end
+    for (int p = 0; p < HALF_PIXELS; p++) begin
+      half_tags[p] = '0;
+      untaken[p] = 1'b0;
+      for (int i = 0; i <= p / 2; i++) begin
+        logic in_run;
+        in_run = step.hits[p] & (step_runs.pixel_run[p] == RUN_BITS'(i));
+        half_tags[p] = half_tags[p] | ({TAG_BITS{in_run}} & run_tag[i]);
+        untaken[p] = untaken[p] | (in_run & dropped_run[i]);
+      end
+    end
+  end
 
   // STEP CONTROL
+  // A half whose sets all hold at most one entry is taken. Otherwise the set
+  // of the leftmost run with more is merged in the next cycle, and the half
+  // is resolved again in the cycle after.
+  logic    merge_valid_q;
+  logic    update_left;  // shares of the last half taken still wait after this cycle
+  logic    multiple_any;
   logic    queue_full;
-  logic    take_run;
   logic    take_half;
+  logic    take_merge;
   logic    take_row_end;
   logic    take_token;
   record_t token;
 
+  assign multiple_any = multiple != '0;
+
   always_comb begin
     case (step.kind)
       STEP_HALF: begin
-        step_accept = ~wait_for_entry & (~row_end_due | row_end_ready);
+        step_accept = ~merge_valid_q & ~update_left & ~multiple_any & ~wait_for_entry & (~row_end_due | row_end_ready);
       end
       STEP_EMPTY: begin
         step_accept = ~row_end_due | row_end_ready;
@@ -208,10 +337,11 @@ module clenc_cluster_table
     endcase
   end
 
-  assign take_half = step_valid & step_accept & (step.kind == STEP_HALF) & run_valid;
-  assign take_run = take_half & ~dropped;
+  assign take_half = step_valid & step_accept & (step.kind == STEP_HALF);
+  assign take_merge = step_valid & (step.kind == STEP_HALF) & ~merge_valid_q & multiple_any & (~row_end_due | row_end_ready);
   assign take_row_end = step_valid & row_end_due & row_end_ready;
-  assign take_token = step_valid & step_accept & ((step.kind == STEP_FRAME_START) | (step.kind == STEP_FRAME_END) | (step.kind == STEP_CONFIG));
+  assign take_token = step_valid & ~closed_any & ~queue_full
+                    & ((step.kind == STEP_FRAME_START) | (step.kind == STEP_FRAME_END) | (step.kind == STEP_CONFIG));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,20 +353,72 @@ module clenc_cluster_table
     end
   end
 
+  // MERGE
+  // Entries are started in raster order of their seeds, so the earliest seed
+  // is the oldest entry.
+  logic [E-1:0] merge_set_q;
+  logic [E-1:0] survivor;
+  logic [4:0]   survivor_index;
+  logic [E-1:0] absorbed;
+  logic [E-1:0] redirected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid_q <= 1'b0;
+      merge_set_q <= '0;
+    end else begin
+      merge_valid_q <= take_merge;
+      merge_set_q <= merge_set;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < E; i++) begin
+      logic beaten;
+      beaten = 1'b0;
+      for (int j = 0; j < E; j++) begin
+        if (j < i) begin
+          beaten = beaten | (merge_set_q[j] & older_q[j][i]);
+        end else if (j > i) begin
+          beaten = beaten | (merge_set_q[j] & ~older_q[i][j]);
+        end
+      end
+      survivor[i] = merge_set_q[i] & ~beaten;
+    end
+    survivor_index = encode(survivor);
+    absorbed = merge_valid_q ? (merge_set_q & ~survivor) : '0;
+    for (int e = 0; e < E; e++) begin
+      redirected[e] = bit_of(absorbed, target_q[e]);
+    end
+  end
+
   // FRAME FIGURES
   logic [15:0] frame_q;
   logic [15:0] dropped_q;
   logic [8:0]  row_q;
   logic [8:0]  end_row_q;
-  logic [4:0]  run_count;
+  logic [4:0]  drop_amount;
   logic [16:0] dropped_sum;
-  logic        drop_add_q;     // a dropped run, added one cycle late
-  logic [4:0]  drop_amount_q;
+  logic        drop_add;
+  logic        drop_valid_q;
+  logic [HALF_PIXELS-1:0] untaken_q;  // hits of dropped runs
 
-  // A frame end comes two steps after the last half at the earliest, so the
-  // late add is always in the count that it reads.
-  assign run_count = {1'b0, run_last} - {1'b0, run_first} + 5'd1;
-  assign dropped_sum = {1'b0, dropped_q} + {12'd0, drop_amount_q};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_valid_q <= 1'b0;
+      untaken_q <= '0;
+    end else begin
+      drop_valid_q <= take_half;
+      untaken_q <= untaken;
+    end
+  end
+
+  // The pixels of dropped runs are counted a cycle after their half. A frame
+  // end comes two steps after the last half at the earliest, so it always
+  // reads the count with them.
+  assign drop_add = drop_valid_q & (untaken_q != '0);
+  assign drop_amount = 5'($countones(untaken_q));
+  assign dropped_sum = {1'b0, dropped_q} + {12'd0, drop_amount};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,15 +426,11 @@ module clenc_cluster_table
       dropped_q <= '0;
       row_q <= '0;
       end_row_q <= '0;
-      drop_add_q <= 1'b0;
-      drop_amount_q <= '0;
     end else begin
-      drop_add_q <= take_half & drop_count;
-      drop_amount_q <= run_count;
       if (take_token & (step.kind == STEP_FRAME_START)) begin
         frame_q <= step.payload[15:0];
         dropped_q <= '0;
-      end else if (drop_add_q) begin
+      end else if (drop_add) begin
         dropped_q <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
       end
       if (step_valid & step_accept & ((step.kind == STEP_HALF) | (step.kind == STEP_EMPTY))) begin
@@ -282,16 +460,265 @@ module clenc_cluster_table
     endcase
   end
 
-  // ENTRY STATE UPDATE
-  logic [E-1:0] fetched;
-  logic [E-1:0] redirected;
+  // UPDATE STAGE
+  // The tags of a half taken wait here, pixel by pixel. In every cycle each
+  // bank takes the leftmost waiting tag of its bank and issues the share of
+  // all the pixels that carry it, so the runs of one entry go together. The
+  // next half is taken only in the cycle that issues the last share.
+  logic [HALF_PIXELS-1:0]               waiting_q;
+  logic [HALF_PIXELS-1:0][TAG_BITS-1:0] update_tags_q;
+  logic [E-1:0]                         fresh_q;        // entries started by the half
+  logic [8:0]                           update_row_q;
+  logic [5:0]                           update_half_q;
+
+  logic [BANKS-1:0][HALF_PIXELS-1:0]    share;
+  logic [BANKS-1:0][4:0]                share_entry;
+  logic [BANKS-1:0]                     share_valid;
+  logic [HALF_PIXELS-1:0]               issued;
 
   always_comb begin
-    for (int e = 0; e < E; e++) begin
-      redirected[e] = (leads[e] & absorbed) != '0;
+    issued = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [HALF_PIXELS-1:0] in_bank;
+      logic [HALF_PIXELS-1:0] leftmost;
+      logic [TAG_BITS-1:0]    tag;
+      for (int p = 0; p < HALF_PIXELS; p++) begin
+        in_bank[p] = waiting_q[p] & (bank_of(5'(update_tags_q[p] - TAG_BITS'(1))) == BANK_BITS'(b));
+      end
+      leftmost = in_bank & ~(in_bank - HALF_PIXELS'(1));
+      tag = '0;
+      for (int p = 0; p < HALF_PIXELS; p++) begin
+        tag = tag | ({TAG_BITS{leftmost[p]}} & update_tags_q[p]);
+      end
+      for (int p = 0; p < HALF_PIXELS; p++) begin
+        share[b][p] = in_bank[p] & (update_tags_q[p] == tag);
+      end
+      share_entry[b] = 5'(tag - TAG_BITS'(1));
+      share_valid[b] = in_bank != '0;
+      issued = issued | share[b];
     end
   end
 
+  assign update_left = (waiting_q & ~issued) != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_q <= '0;
+    end else if (take_half) begin
+      for (int p = 0; p < HALF_PIXELS; p++) begin
+        waiting_q[p] <= half_tags[p] != '0;
+      end
+    end else begin
+      waiting_q <= waiting_q & ~issued;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_tags_q <= '0;
+      fresh_q <= '0;
+      update_row_q <= '0;
+      update_half_q <= '0;
+    end else if (take_half) begin
+      update_tags_q <= half_tags;
+      fresh_q <= allocated;
+      update_row_q <= step.row;
+      update_half_q <= step.half;
+    end
+  end
+
+  // The shares are registered with their entries, row and half, and added in
+  // the next cycle.
+  logic [BANKS-1:0][HALF_PIXELS-1:0] share_q;
+  logic [BANKS-1:0][4:0]             share_entry_q;
+  logic [BANKS-1:0]                  share_valid_q;
+  logic [BANKS-1:0]                  share_fresh_q;
+  logic [8:0]                        share_row_q;
+  logic [5:0]                        share_half_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      share_q <= '0;
+      share_entry_q <= '0;
+      share_valid_q <= '0;
+      share_fresh_q <= '0;
+      share_row_q <= '0;
+      share_half_q <= '0;
+    end else begin
+      share_q <= share;
+      share_entry_q <= share_entry;
+      share_valid_q <= share_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        share_fresh_q[b] <= bit_of(fresh_q, share_entry[b]);
+      end
+      share_row_q <= update_row_q;
+      share_half_q <= update_half_q;
+    end
+  end
+
+  function automatic logic waiting_entry(input logic [4:0] index);
+    waiting_entry = 1'b0;
+    for (int p = 0; p < HALF_PIXELS; p++) begin
+      waiting_entry = waiting_entry | (waiting_q[p] & (update_tags_q[p] == TAG_BITS'(index + 5'd1)));
+    end
+  endfunction
+
+  function automatic logic [BANKS-1:0] adding_entry(input logic [4:0] index);
+    for (int b = 0; b < BANKS; b++) begin
+      adding_entry[b] = share_valid_q[b] & (share_entry_q[b] == index);
+    end
+  endfunction
+
+  // READ PORT
+  // One port serves the drain of closed entries into the record queue and,
+  // when no record is drained, the move of a pending alias's figures to its
+  // survivor. An entry is read only once no share of it waits. A drain may
+  // read an entry while its port adds a share, and then takes the port's
+  // sum, but a move waits for the sum to be written.
+  figures_t     figures [E];
+  figures_t     read_figures;
+
+  logic         drain_valid_q;
+  logic [4:0]   drain_index_q;     // lowest closed entry
+  logic         candidate_valid_q;
+  logic [4:0]   candidate_q;       // lowest pending alias
+
+  logic         drain;
+  logic         move;
+  logic [4:0]   move_target;
+  logic [E-1:0] drained;
+  logic [E-1:0] moved;
+  logic [4:0]   read_index;
+
+  // A gap can close an entry whose shares are not yet added. A move also
+  // needs the survivor's port, and waits while any record is due.
+  assign drain = drain_valid_q & ~queue_full & ~waiting_entry(drain_index_q);
+  assign move_target = target_of(targets, candidate_q);
+  assign move = ~drain_valid_q & candidate_valid_q & bit_of(pending_q, candidate_q)
+              & ~waiting_entry(candidate_q) & (adding_entry(candidate_q) == '0)
+              & ~share_valid_q[bank_of(move_target)];
+  assign drained = drain ? one_hot(drain_index_q) : '0;
+  assign moved = move ? one_hot(candidate_q) : '0;
+  assign read_index = drain_valid_q ? drain_index_q : candidate_q;
+
+  always_comb begin
+    read_figures = '0;
+    for (int e = 0; e < E; e++) begin
+      read_figures = read_figures | ({$bits(figures_t){read_index == 5'(e)}} & figures[e]);
+    end
+  end
+
+  // BANK PORTS
+  // Entry e belongs to bank e mod BANKS. Without a share a port adds the
+  // alias on the read port, and the move only gates the write, so that it
+  // stays off the adders. The sums saturate at the record widths as they are
+  // added.
+  figures_t     next_figures [BANKS];
+  logic [4:0]   port_entry [BANKS];
+  logic [E-1:0] write;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_port
+    logic                fresh;
+    logic [4:0]          count;
+    logic [6:0]          index_sum;
+    logic [10:0]         half_count;
+    logic [14:0]         column_sum;
+    figures_t            base;
+    figures_t            operand;
+    logic [SIZE_BITS:0]  size_sum;
+    logic [SUM_X_BITS:0] sum_x_sum;
+    logic [SUM_Y_BITS:0] sum_y_sum;
+
+    assign port_entry[b] = share_valid_q[b] ? share_entry_q[b] : move_target;
+    assign fresh = share_valid_q[b] & share_fresh_q[b];
+
+    always_comb begin
+      base = '0;
+      for (int e = b; e < E; e += BANKS) begin
+        base = base | ({$bits(figures_t){port_entry[b] == 5'(e)}} & figures[e]);
+      end
+    end
+
+    // The pixel indices are summed bit by bit, as counts of the pixels whose
+    // index has that bit set.
+    assign count = 5'($countones(share_q[b]));
+    assign index_sum = {4'($countones(share_q[b] & 16'hFF00)), 3'd0} + {1'b0, 4'($countones(share_q[b] & 16'hF0F0)), 2'd0}
+                     + {2'd0, 4'($countones(share_q[b] & 16'hCCCC)), 1'b0} + {3'd0, 4'($countones(share_q[b] & 16'hAAAA))};
+    assign half_count = 11'(share_half_q) * 11'(count);
+    assign column_sum = {half_count, 4'd0} + 15'(index_sum);
+
+    always_comb begin
+      if (share_valid_q[b]) begin
+        operand.size = SIZE_BITS'(count);
+        operand.sum_x = SUM_X_BITS'(column_sum);
+        operand.sum_y = SUM_Y_BITS'(14'(share_row_q) * 14'(count));
+        operand.x_min = {share_half_q, first_index(share_q[b])};
+        operand.x_max = {share_half_q, last_index(share_q[b])};
+        operand.y_min = share_row_q;
+      end else begin
+        operand = read_figures;
+      end
+    end
+
+    // A fresh entry loads its first share.
+    assign size_sum = {1'b0, base.size & {SIZE_BITS{~fresh}}} + {1'b0, operand.size};
+    assign sum_x_sum = {1'b0, base.sum_x & {SUM_X_BITS{~fresh}}} + {1'b0, operand.sum_x};
+    assign sum_y_sum = {1'b0, base.sum_y & {SUM_Y_BITS{~fresh}}} + {1'b0, operand.sum_y};
+
+    always_comb begin
+      next_figures[b].size = size_sum[SIZE_BITS] ? '1 : size_sum[SIZE_BITS-1:0];
+      next_figures[b].sum_x = sum_x_sum[SUM_X_BITS] ? '1 : sum_x_sum[SUM_X_BITS-1:0];
+      next_figures[b].sum_y = sum_y_sum[SUM_Y_BITS] ? '1 : sum_y_sum[SUM_Y_BITS-1:0];
+      next_figures[b].x_min = (fresh | (operand.x_min < base.x_min)) ? operand.x_min : base.x_min;
+      next_figures[b].x_max = (fresh | (operand.x_max > base.x_max)) ? operand.x_max : base.x_max;
+      next_figures[b].y_min = fresh ? operand.y_min : base.y_min;
+    end
+  end
+
+  // Without a share, a port's entry is the survivor of the move.
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      write[e] = (share_valid_q[e % BANKS] | move) & (port_entry[e % BANKS] == 5'(e));
+    end
+  end
+
+  for (genvar e = 0; e < E; e++) begin : g_entry
+    clenc_cluster_entry u_entry (
+      .clk(clk),
+      .rst_n(rst_n),
+      .test_en(test_en),
+      .write(write[e]),
+      .next(next_figures[e % BANKS]),
+      .figures(figures[e])
+    );
+  end
+
+  // Closed entries appear only at a row end, which waits until none is left,
+  // so the lowest one can be found a cycle ahead without breaking entry order.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_valid_q <= 1'b0;
+      drain_index_q <= '0;
+    end else if (take_row_end) begin
+      drain_valid_q <= closing != '0;
+      drain_index_q <= encode(lowest(closing));
+    end else begin
+      drain_valid_q <= (closed & ~drained) != '0;
+      drain_index_q <= encode(lowest(closed & ~drained));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_valid_q <= 1'b0;
+      candidate_q <= '0;
+    end else begin
+      candidate_valid_q <= (pending_q & ~moved) != '0;
+      candidate_q <= encode(lowest(pending_q & ~moved));
+    end
+  end
+
+  // ENTRY STATE UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < E; e++) begin
@@ -317,37 +744,37 @@ module clenc_cluster_table
         if (drained[e]) begin
           state_q[e] <= FREE;
         end
-        if (take_run) begin
+        if (redirected[e]) begin
+          target_q[e] <= survivor_index;
+        end
+        if (absorbed[e]) begin
+          state_q[e] <= ALIAS;
+          young_q[e] <= 1'b1;
+          pending_q[e] <= 1'b1;
+        end
+        if (take_half) begin
           if (allocated[e]) begin
             state_q[e] <= OPEN;
             target_q[e] <= 5'(e);
             extended_q[e] <= 1'b1;
-          end else if (open[e] | aliased[e]) begin
-            if (redirected[e]) begin
-              target_q[e] <= survivor_index;
-            end
-            if (open[e] & absorbed[e]) begin
-              state_q[e] <= ALIAS;
-              young_q[e] <= 1'b1;
-              pending_q[e] <= 1'b1;
-            end
-            if (survivor[e]) begin
-              extended_q[e] <= 1'b1;
-            end
+          end else if (joined[e]) begin
+            extended_q[e] <= 1'b1;
           end
         end
-        if (fetched[e]) begin
+        if (moved[e]) begin
           pending_q[e] <= 1'b0;
         end
       end
     end
   end
 
+  // An entry started now is younger than every other, and of the entries
+  // started in one half the lower is older, since its run lies further left.
   // Only the pairs i < j are kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       older_q <= '0;
-    end else if (take_run) begin
+    end else if (take_half) begin
       for (int i = 0; i < E; i++) begin
         for (int j = i + 1; j < E; j++) begin
           if (allocated[j]) begin
@@ -360,269 +787,34 @@ module clenc_cluster_table
     end
   end
 
-  // FIGURES STAGE
-  // The figures of a run are computed during its join and added to its entry
-  // in the next cycle, through the one read port of the entries.
-  logic [4:0]  count;
-  logic [8:0]  span;
-  logic [10:0] count_half;
-  logic [14:0] column_sum;
-
-  assign count = run_count;
-  assign span = ({5'd0, run_first} + {5'd0, run_last}) * {4'd0, count};
-  assign count_half = count * step.half;
-  assign column_sum = {count_half, 4'd0} + {7'd0, span[8:1]};
-
-  logic        figure_valid_q;
-  logic [4:0]  figure_entry_q;
-  logic        figure_fresh_q;
-  logic [4:0]  figure_count_q;
-  logic [14:0] figure_column_sum_q;
-  logic [9:0]  figure_low_q;
-  logic [9:0]  figure_high_q;
-  logic [8:0]  figure_row_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      figure_valid_q <= 1'b0;
-      figure_entry_q <= '0;
-      figure_fresh_q <= 1'b0;
-      figure_count_q <= '0;
-      figure_column_sum_q <= '0;
-      figure_low_q <= '0;
-      figure_high_q <= '0;
-      figure_row_q <= '0;
-    end else begin
-      figure_valid_q <= take_run;
-      if (step_valid & run_valid) begin
-        figure_entry_q <= run_tag - 5'd1;
-        figure_fresh_q <= allocated != '0;
-        figure_count_q <= count;
-        figure_column_sum_q <= column_sum;
-        figure_low_q <= {step.half, run_first};
-        figure_high_q <= {step.half, run_last};
-        figure_row_q <= step.row;
-      end
-    end
-  end
-
-  // READ PORT
-  // In order of precedence: the figures of a run, the move of held alias
-  // figures to the survivor, and the fetch of a pending alias into the hold
-  // register. Closed entries drain through a port of their own.
-  logic [19:0] size [E];
-  logic [28:0] sum_x [E];
-  logic [27:0] sum_y [E];
-  logic [9:0]  x_min [E];
-  logic [9:0]  x_max [E];
-  logic [8:0]  y_min [E];
-
-  logic [4:0]  hold_source_q;
-  logic [19:0] hold_size_q;
-  logic [28:0] hold_sum_x_q;
-  logic [27:0] hold_sum_y_q;
-  logic [9:0]  hold_x_min_q;
-  logic [9:0]  hold_x_max_q;
-  logic        candidate_valid_q;
-  logic [4:0]  candidate_q;
-  logic [4:0]  move_target_q;     // survivor of the held alias, one cycle behind
-  logic        drain_valid_q;
-  logic [4:0]  drain_index_q;     // lowest closed entry
-  logic [E-1:0] drain_select_q;   // the same entry, decoded
-
-  logic        move;
-  logic        drain;
-  logic        fetch;
-  logic [4:0]  move_target;
-  logic [4:0]  drain_index;
-
-  // A move may still use the survivor of the cycle before a merge: that entry
-  // can't be fetched before the move has landed in it.
-  assign move_target = move_target_q;
-  logic [4:0]  read_index;
-  logic [4:0]  write_index;
-  logic        write;
-  logic        load;
-
-  assign move = ~figure_valid_q & hold_valid_q;
-  assign drain = drain_valid_q & ~queue_full;
-  assign fetch = ~figure_valid_q & ~move & ~hold_valid_q & candidate_valid_q & pending_q[candidate_q];
-  assign drain_index = drain_index_q;
-  assign read_index = figure_valid_q ? figure_entry_q : (move ? move_target : candidate_q);
-  assign write = figure_valid_q | move;
-  assign write_index = figure_valid_q ? figure_entry_q : move_target;
-  assign load = figure_valid_q & figure_fresh_q;
-  assign drained = drain ? drain_select_q : '0;
-  assign fetched = fetch ? one_hot(candidate_q) : '0;
-
-  // The entry read is forwarded from the write register, which lands one
-  // cycle after its sum so that the wide write bus starts at a register.
-  logic [19:0] read_size;
-  logic [28:0] read_sum_x;
-  logic [27:0] read_sum_y;
-  logic [9:0]  read_x_min;
-  logic [9:0]  read_x_max;
-  logic [8:0]  read_y_min;
-  logic        forward;
-
-  logic        write_q;
-  logic [4:0]  write_index_q;
-  logic [19:0] write_size_q;
-  logic [28:0] write_sum_x_q;
-  logic [27:0] write_sum_y_q;
-  logic [9:0]  write_x_min_q;
-  logic [9:0]  write_x_max_q;
-  logic [8:0]  write_y_min_q;
-
-  assign forward = write_q & (write_index_q == read_index);
-  assign read_size = forward ? write_size_q : size[read_index];
-  assign read_sum_x = forward ? write_sum_x_q : sum_x[read_index];
-  assign read_sum_y = forward ? write_sum_y_q : sum_y[read_index];
-  assign read_x_min = forward ? write_x_min_q : x_min[read_index];
-  assign read_x_max = forward ? write_x_max_q : x_max[read_index];
-  assign read_y_min = forward ? write_y_min_q : y_min[read_index];
-
-  logic [9:0]  low;
-  logic [9:0]  high;
-  logic [13:0] row_sum;
-
-  // The row sum is formed here, beside the entry read, to keep it off the join.
-  assign row_sum = figure_count_q * figure_row_q;
-
-  assign low = figure_valid_q ? figure_low_q : hold_x_min_q;
-  assign high = figure_valid_q ? figure_high_q : hold_x_max_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_q <= 1'b0;
-      write_index_q <= '0;
-      write_size_q <= '0;
-      write_sum_x_q <= '0;
-      write_sum_y_q <= '0;
-      write_x_min_q <= '0;
-      write_x_max_q <= '0;
-      write_y_min_q <= '0;
-    end else begin
-      write_q <= write;
-      if (write) begin
-        write_index_q <= write_index;
-        write_size_q <= (load ? 20'd0 : read_size) + (figure_valid_q ? {15'd0, figure_count_q} : hold_size_q);
-        write_sum_x_q <= (load ? 29'd0 : read_sum_x) + (figure_valid_q ? {14'd0, figure_column_sum_q} : hold_sum_x_q);
-        write_sum_y_q <= (load ? 28'd0 : read_sum_y) + (figure_valid_q ? {14'd0, row_sum} : hold_sum_y_q);
-        write_x_min_q <= (load | (low < read_x_min)) ? low : read_x_min;
-        write_x_max_q <= (load | (high > read_x_max)) ? high : read_x_max;
-        write_y_min_q <= load ? figure_row_q : read_y_min;
-      end
-    end
-  end
-
-  for (genvar e = 0; e < E; e++) begin : g_entry
-    clenc_cluster_entry u_entry (
-      .clk(clk),
-      .rst_n(rst_n),
-      .test_en(test_en),
-      .write(write_q & (write_index_q == 5'(e))),
-      .write_size(write_size_q),
-      .write_sum_x(write_sum_x_q),
-      .write_sum_y(write_sum_y_q),
-      .write_x_min(write_x_min_q),
-      .write_x_max(write_x_max_q),
-      .write_y_min(write_y_min_q),
-      .size(size[e]),
-      .sum_x(sum_x[e]),
-      .sum_y(sum_y[e]),
-      .x_min(x_min[e]),
-      .x_max(x_max[e]),
-      .y_min(y_min[e])
-    );
-  end
-
-  // HOLD REGISTER
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_valid_q <= 1'b0;
-      hold_source_q <= '0;
-      move_target_q <= '0;
-      hold_size_q <= '0;
-      hold_sum_x_q <= '0;
-      hold_sum_y_q <= '0;
-      hold_x_min_q <= '0;
-      hold_x_max_q <= '0;
-    end else begin
-      move_target_q <= fetch ? target_q[candidate_q] : target_q[hold_source_q];
-      if (fetch) begin
-        hold_valid_q <= 1'b1;
-        hold_source_q <= candidate_q;
-        hold_size_q <= read_size;
-        hold_sum_x_q <= read_sum_x;
-        hold_sum_y_q <= read_sum_y;
-        hold_x_min_q <= read_x_min;
-        hold_x_max_q <= read_x_max;
-      end else if (move) begin
-        hold_valid_q <= 1'b0;
-      end
-    end
-  end
-
-  // Closed entries appear only at a row end, which waits until none is left,
-  // so the lowest one can be found a cycle ahead without breaking entry order.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drain_valid_q <= 1'b0;
-      drain_index_q <= '0;
-      drain_select_q <= '0;
-    end else if (take_row_end) begin
-      drain_valid_q <= closing != '0;
-      drain_index_q <= encode(lowest(closing));
-      drain_select_q <= lowest(closing);
-    end else begin
-      drain_valid_q <= (closed & ~drained) != '0;
-      drain_index_q <= encode(lowest(closed & ~drained));
-      drain_select_q <= lowest(closed & ~drained);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidate_valid_q <= 1'b0;
-      candidate_q <= '0;
-    end else begin
-      candidate_valid_q <= pending_any;
-      candidate_q <= encode(lowest(pending_q));
-    end
-  end
-
-  // DRAIN PORT
-  logic [19:0] drain_size;
-  logic [28:0] drain_sum_x;
-  logic [27:0] drain_sum_y;
-  logic [9:0]  drain_x_min;
-  logic [9:0]  drain_x_max;
-  logic [8:0]  drain_y_min;
-  logic        drain_forward;
-
-  assign drain_forward = write_q & (write_index_q == drain_index);
-  assign drain_size = drain_forward ? write_size_q : size[drain_index];
-  assign drain_sum_x = drain_forward ? write_sum_x_q : sum_x[drain_index];
-  assign drain_sum_y = drain_forward ? write_sum_y_q : sum_y[drain_index];
-  assign drain_x_min = drain_forward ? write_x_min_q : x_min[drain_index];
-  assign drain_x_max = drain_forward ? write_x_max_q : x_max[drain_index];
-  assign drain_y_min = drain_forward ? write_y_min_q : y_min[drain_index];
-
   // RECORDS
-  cluster_t figures;
-  record_t  cluster_record;
+  // A closed entry's current row is the row that ended when it closed.
+  cluster_t         cluster;
+  record_t          cluster_record;
+  logic [BANKS-1:0] forward;
+  figures_t         drain_figures;
+
+  assign forward = adding_entry(drain_index_q);
 
   always_comb begin
-    figures.size = (drain_size > 20'hFFFF) ? 16'hFFFF : drain_size[15:0];
-    figures.sum_x = (drain_sum_x > 29'h3FF_FFFF) ? 26'h3FF_FFFF : drain_sum_x[25:0];
-    figures.sum_y = (drain_sum_y > 28'h1FF_FFFF) ? 25'h1FF_FFFF : drain_sum_y[24:0];
-    figures.x_min = drain_x_min;
-    figures.x_max = drain_x_max;
-    figures.y_min = drain_y_min;
-    figures.y_max = close_extended_q[drain_index] ? end_row_q : end_row_q - 9'd1;
+    drain_figures = read_figures;
+    for (int b = 0; b < BANKS; b++) begin
+      if (forward[b]) begin
+        drain_figures = next_figures[b];
+      end
+    end
+  end
+
+  always_comb begin
+    cluster.size = drain_figures.size;
+    cluster.sum_x = drain_figures.sum_x;
+    cluster.sum_y = drain_figures.sum_y;
+    cluster.x_min = drain_figures.x_min;
+    cluster.x_max = drain_figures.x_max;
+    cluster.y_min = drain_figures.y_min;
+    cluster.y_max = bit_of(close_extended_q, drain_index_q) ? end_row_q : end_row_q - 9'd1;
     cluster_record.kind = REC_CLUSTER;
-    cluster_record.payload = figures;
+    cluster_record.payload = cluster;
   end
 
   clenc_record_queue u_queue (
@@ -637,11 +829,43 @@ module clenc_cluster_table
   );
 
   // CHECKS
+  logic [E-1:0] started_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_q <= '0;
+    end else begin
+      started_q <= take_half ? allocated : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(drain & take_token));
-      assert (!(drop_add_q & take_token & (step.kind != STEP_CONFIG)));
-      assert (!(figure_valid_q & figure_fresh_q & ~free[figure_entry_q] & ~open[figure_entry_q]));
+      assert (!(drop_add & (drop_amount != '0) & take_token & (step.kind != STEP_CONFIG)));
+      assert (!(take_half & multiple_any));
+      assert (!(take_half & ((allocated & waiting) != '0)));
+      assert (!(take_half & update_left));
+      assert (!(merge_valid_q & take_row_end));
+      assert (!(merge_valid_q & ((merge_set_q & ~open) != '0)));
+      assert (!(merge_valid_q & ~two_or_more(merge_set_q)));
+      assert (!(move & ~bit_of(open, move_target)));
+      assert ((write & free) == '0);
+      assert ((write & moved) == '0);
+      for (int e = 0; e < E; e++) begin
+        assert (!(aliased[e] & ~bit_of(open, target_q[e])));
+      end
+      for (int k = 0; k < RUNS; k++) begin
+        assert ($onehot0(kth[k]));
+      end
+      // The entries started by the half taken last are younger than every
+      // other open entry, and among themselves the lower is older.
+      for (int i = 0; i < E; i++) begin
+        for (int j = i + 1; j < E; j++) begin
+          assert (!(started_q[j] & open[i] & ~older_q[i][j]));
+          assert (!(started_q[i] & open[j] & ~started_q[j] & older_q[i][j]));
+        end
+      end
     end
   end
 

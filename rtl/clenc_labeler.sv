@@ -21,12 +21,9 @@ module clenc_labeler
   output logic                                step_valid,
   output step_t                               step,
   output logic [TAG_BITS-1:0]                 step_current_tag,
-  output logic                                run_valid,
-  output logic [WINDOW-1:0]                   run_window,
-  output logic [3:0]                          run_first,
-  output logic [3:0]                          run_last,
+  output runs_t                               step_runs,
   input  logic                                step_accept,
-  input  logic [TAG_BITS-1:0]                 run_tag
+  input  logic [HALF_PIXELS-1:0][TAG_BITS-1:0] half_tags
 );
 
   localparam int JOBS = 4;
@@ -360,15 +357,11 @@ module clenc_labeler
   step_t      first_step;
   step_t      second_step;
 
-  // A half takes one cycle for each run; a step ends with its last run.
-  logic                   step_done;
-  logic [HALF_PIXELS-1:0] remaining_q;
-  logic [HALF_PIXELS-1:0] run_pixels;
-  word_t                  half_tags_q;
-  word_t                  word_done;
+  runs_t      step_runs_q;
+  runs_t      next_runs;
+  word_t      word_done;
 
-  assign step_done = step_accept & ((step_q.kind != STEP_HALF) | ((remaining_q & ~run_pixels) == '0));
-  assign load = ~step_valid_q | step_done;
+  assign load = ~step_valid_q | step_accept;
 
   always_comb begin
     if (head.close_before & (phase_q <= PHASE_CLOSE_ROW)) begin
@@ -473,12 +466,34 @@ module clenc_labeler
 
   assign releasing = load & next_valid & ~from_rest & (phase == PHASE_MAIN);
 
+  // The step registers are clocked only when a step is loaded, which keeps
+  // the take enable off their data inputs.
+  logic step_clock;
+
+  clenc_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(load),
+    .test_en(test_en),
+    .gated_clk(step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      step_q <= '0;
+      step_runs_q <= '0;
+      step_clear_q <= 1'b0;
+      step_sequence_q <= '0;
+    end else begin
+      step_q <= next_step;
+      step_runs_q <= next_runs;
+      step_clear_q <= next_clear;
+      step_sequence_q <= next_sequence;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid_q <= 1'b0;
-      step_q <= '0;
-      step_clear_q <= 1'b0;
-      step_sequence_q <= '0;
       phase_q <= PHASE_CLOSE_ROW;
       rest_second_q <= 1'b0;
       rest_step_q <= '0;
@@ -487,9 +502,6 @@ module clenc_labeler
       rest_sequence_q <= '0;
     end else if (load) begin
       step_valid_q <= next_valid;
-      step_q <= next_step;
-      step_clear_q <= next_clear;
-      step_sequence_q <= next_sequence;
       if (next_valid) begin
         if (rest_second_q) begin
           rest_second_q <= 1'b0;
@@ -506,70 +518,31 @@ module clenc_labeler
           phase_q <= phase + 2'd1;
         end
       end
-    end else if (step_valid_q & step_accept) begin
-      // The row end goes with the first run of a half that has several.
-      step_q.row_end <= 1'b0;
     end
   end
 
   assign step_valid = step_valid_q;
   assign step = step_q;
+  assign step_runs = step_runs_q;
 
   // RUNS
-  // The next run is found one cycle ahead, from the hits that remain after
-  // the run that is being joined, and is registered.
-  logic [HALF_PIXELS-1:0] remaining_next;
-  logic                   next_run_valid;
-  logic [HALF_PIXELS-1:0] next_run_pixels;
-  logic [WINDOW-1:0]      next_run_window;
-  logic [3:0]             next_run_first;
-  logic [3:0]             next_run_last;
-
-  assign remaining_next = load ? (next_valid ? next_step.hits : '0) : (remaining_q & ~run_pixels);
-
-  clenc_runs u_runs (
-    .hits(remaining_next),
-    .run_valid(next_run_valid),
-    .run_pixels(next_run_pixels),
-    .run_window(next_run_window),
-    .run_first(next_run_first),
-    .run_last(next_run_last)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run_valid <= 1'b0;
-      run_pixels <= '0;
-      run_window <= '0;
-      run_first <= '0;
-      run_last <= '0;
-    end else if (load | (step_valid_q & step_accept)) begin
-      run_valid <= next_run_valid;
-      run_pixels <= next_run_pixels;
-      run_window <= next_run_window;
-      run_first <= next_run_first;
-      run_last <= next_run_last;
-    end
-  end
+  // The runs of the next step are split and checked against its tags as it is
+  // loaded, so that the table takes the whole half in one cycle.
+  logic [WINDOW-1:0] next_tag_present;
 
   always_comb begin
-    for (int p = 0; p < HALF_PIXELS; p++) begin
-      word_done[p] = run_pixels[p] ? run_tag : half_tags_q[p];
+    for (int j = 0; j < WINDOW; j++) begin
+      next_tag_present[j] = next_step.tags[j] != '0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      remaining_q <= '0;
-      half_tags_q <= '0;
-    end else if (load) begin
-      remaining_q <= remaining_next;
-      half_tags_q <= '0;
-    end else if (step_valid_q & step_accept) begin
-      remaining_q <= remaining_next;
-      half_tags_q <= word_done;
-    end
-  end
+  clenc_half_runs u_runs (
+    .hits(next_step.hits),
+    .tag_present(next_tag_present),
+    .runs(next_runs)
+  );
+
+  assign word_done = half_tags;
 
   // CURRENT-ROW NEIGHBOUR
   // Tag of the last pixel of the previous half, when that half was the last
@@ -581,8 +554,8 @@ module clenc_labeler
   logic [TAG_BITS-1:0]  last_tag_q;
   logic                 taken;
 
-  assign taken = step_valid_q & step_done;
-  assign step_current_tag = (run_pixels[0] & last_valid_q & (last_sequence_q == step_sequence_q) & (last_half_q + 6'd1 == step_q.half)) ? last_tag_q : '0;
+  assign taken = step_valid_q & step_accept;
+  assign step_current_tag = (step_q.hits[0] & last_valid_q & (last_sequence_q == step_sequence_q) & (last_half_q + 6'd1 == step_q.half)) ? last_tag_q : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
