@@ -254,3 +254,64 @@ that the plan now carries:
      - low
      - The row travels with the registered pixel tags to the adders.
      - ``workload``, ``dense``
+
+Review of the banked update ports
+---------------------------------
+
+The figures of the whole-half join were moved from adders in every entry to
+four banked ports after the first version missed the cell ceiling (run
+record join1). That part was reviewed on the requirements and the plan
+alone after its RTL had been written and had passed the bench, and before
+it was adopted. Findings BR-1 to BR-5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR-1
+     - The plan took the next half "only in the cycle in which the last
+       share of the half before is issued". A half with no shares, or one
+       held by a merge, would then never be taken.
+     - high (as written)
+     - The RTL takes the next half in any cycle after which no pixel of
+       the half before is still waiting; the plan now says so.
+     - ``frames`` (empty halves), ``joins`` (merges), every run
+   * - BR-2
+     - Five entries of one bank close at a row end while their shares
+       still wait: entries of other banks could drain first and leave the
+       records out of entry order.
+     - high (as written)
+     - Only the lowest closed entry drains, and it waits for its shares;
+       a row end waits until no entry is closed. The plan now says so.
+     - ``stalls``, ``table``, ``dense``
+   * - BR-3
+     - Issue, popcount, row times count and the saturating add in one
+       cycle take about 33 gate levels.
+     - medium
+     - The share is formed and added in the cycle after its issue, from
+       registered pixel tags. After routing the worst path is in the tag
+       path of the join, +0.17 ns.
+     - Run record join2
+   * - BR-4
+     - Eight vertical tracks at even columns of one half hold entries 0 to
+       7, two in each bank, so every such half takes two cycles. With four
+       ports no half of five or more clusters takes one cycle.
+     - medium
+     - Stated in the interface specification, section Throughput: one
+       cycle per cluster in the busiest bank. New clusters get consecutive
+       entries, so up to four clusters started together take one cycle,
+       which the dense run measures (1.953).
+     - ``dense``
+   * - BR-5
+     - 57,407 cells leave 4,600 under the ceiling, less than the clock
+       tree, hold and repair buffers add.
+     - medium
+     - The ceiling is judged on the synthesized netlist, as the frozen RTL
+       was (56,890 cells after the last fix); the layout's own cell count
+       is recorded beside it.
+     - Run record join2

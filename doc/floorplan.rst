@@ -25,31 +25,34 @@ It is three times as wide as tall, in whole rows (3.78 um) and sites
      - Value
      - Source
    * - Cells, synthesis
-     - 770,604 um2 (45,831 cells, 8,869 flops)
+     - 876,455 um2 (57,407 cells, 8,712 flops)
      - synthesis cell report
    * - Scan growth
-     - 128,742 um2
-     - 8,869 x (63.50 - 48.99) um2, ``sg13g2_sdfrbpq_1`` over ``sg13g2_dfrbpq_1``
+     - 126,411 um2
+     - 8,712 x (63.50 - 48.99) um2, ``sg13g2_sdfrbpq_1`` over ``sg13g2_dfrbpq_1``
    * - Cells with scan (``outline_cell_area``)
-     - 899,400 um2
-     -
+     - 1,003,000 um2
+     - rounded up to 100 um2
    * - Macros
      - 583,937 um2
      - 4 x 784.48 x 64.36, 3 x 702.83 x 136.97, 784.48 x 118.78
    * - Core
-     - 2,925.12 x 975.24 um (2.853 mm2)
-     - (cells + macros) / 0.52, then 258 rows and 6,094 sites
+     - 3,024.00 x 1,009.26 um (3.052 mm2)
+     - (cells + macros) / 0.52, then 267 rows and 6,300 sites
    * - Die
-     - 2,945.28 x 997.92 um
+     - 3,044.16 x 1,031.94 um
      - core plus 10.08 um (21 sites) and 11.34 um (3 rows) on each side
 
 The planning figures were 600,000 um2 of cells and a core of about
-2,740 x 913 um. The RTL that raises the front end to the specified rate
-came in at 899,400 um2 with scan, so the core is 7% wider and taller than
-planned. Earlier syntheses gave 938,500 um2 before that change and
-1,577,100 um2 while the cluster table was still being written. The outline follows ``outline_cell_area`` alone, and the
-macro positions and pins follow the core edges, so the figure must be set
-once more, and then frozen, when the RTL is frozen.
+2,740 x 913 um. The run-at-a-time join came in at 899,400 um2 with scan and
+was laid out on a core of 2,925.12 x 975.24 um. The whole-half join that
+meets the dense rate adds about 100,000 um2, so the core is 3% wider and
+taller and the die grows from 2.94 to 3.14 mm2. The figure above is from
+the join's first full synthesis. Its last timing fix moved the ranking of
+new runs from the labeler into the table and removed 517 cells, so the
+frozen RTL takes 994,500 um2 with scan and starts at 51.7% instead of 52%.
+We kept the outline. The outline follows ``outline_cell_area`` alone, and
+the macro positions and pins follow the core edges.
 
 Macros
 ------
@@ -288,7 +291,7 @@ Results
 Up to detailed placement, timing is in the functional mode at the slow
 corner with ideal clocks. From the clock tree on, the clocks are propagated,
 and both the slow and the fast corner are loaded. The figures are those of
-the committed RTL (45,831 cells), with the scan flops and clock gates, 5%
+the committed RTL, with the scan flops and clock gates, 5%
 derates and 225 ps of setup uncertainty. Utilization counts cells and macros
 over the core, as the legalizer does, and the sign-off counts them without
 fill. The reports stand in

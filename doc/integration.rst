@@ -15,9 +15,9 @@ Outline
    * - Figure
      - Value
    * - Die
-     - 2,945.28 x 997.92 um (2.939 mm2)
+     - 3,044.16 x 1,031.94 um (3.141 mm2)
    * - Core
-     - 2,925.12 x 975.24 um, 10.08 um inside the die on the west and east
+     - 3,024.00 x 1,009.26 um, 10.08 um inside the die on the west and east
        edges and 11.34 um on the south and north edges
    * - Signal pins
      - Metal2, 0.2 x 0.72 um, on the north and south die edges

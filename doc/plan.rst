@@ -480,13 +480,15 @@ over the core).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 32d03b2, with the open-cluster table at 20
-entries. The first full synthesis, with 28 entries and a join of every run
-of a half in one cycle, gave 112,415 cells and missed the clock by about
-3 ns. The front end was then rebuilt to join one run per cycle. With that
-front end, 28 entries give 46,927 cells and 20 give 41,436, the nearest to
-the estimate of 31,000, so the table has 20. The faster front end that meets
-the throughput target added about 4,400 cells.
+The RTL is frozen at commit 031118c, with the open-cluster table at 20
+entries and the whole-half join of four banked update ports. The first full
+synthesis, with 28 entries and a join of every run of a half in one cycle,
+gave 112,415 cells and missed the clock by about 3 ns. The front end was
+then rebuilt to join one run per cycle (45,831 cells, frozen at 32d03b2),
+which met the workload's rate but took 7.6 cycles per segment on a dense
+bundle of tracks. Of two joins of a whole half per cycle, the one with
+adders in every entry took 73,961 cells (run record join1), and the one
+with banked ports 56,890 (run record join2), which we adopted.
 
 .. list-table::
    :header-rows: 1
@@ -494,25 +496,28 @@ the throughput target added about 4,400 cells.
    * - Figure
      - Frozen RTL
    * - Standard cells of the trial netlist
-     - 45,831 cells, 8,869 flops, 770,604 um2
+     - 56,890 cells, 8,664 flops, 868,787 um2
    * - Cells with every flop counted as its scan twin
-     - 899,400 um2
+     - 1,003,000 um2
    * - Macros
      - 583,937 um2
    * - Core at 52% and 3:1
-     - 2,925.12 x 975.24 um
+     - 3,024.00 x 1,009.26 um
    * - Die
-     - 2,945.28 x 997.92 um
+     - 3,044.16 x 1,031.94 um
+
+The die is 3.14 mm2, above the 2.94 mm2 of the outline frozen with the
+first RTL, because the join takes 98,000 um2 more cells.
 
 The flat synthesis has no units, so the cells by unit come from a second
 synthesis of the same RTL with the same script and settings, in which the
 unit modules are kept whole and every module below a unit is flattened into
 it. A report by module of a run that optimizes across the unit borders left
-2,938 cells at the top level with no unit, so we keep the borders instead. The
-figures below are from commit d49edd1, whose RTL is that of 32d03b2.
-Cells are standard cells, without the eight macros that the flat count of
-45,831 above includes. The top level holds the tie cells and the inverters
-and buffers between units.
+cells at the top level with no unit, so we keep the borders instead. Cells
+are standard cells, without the eight macros. The top level holds the tie
+cells and the inverters and buffers between units. The figures are from
+commit 031118c (``make unit-cells``, which must be run again after every
+change of the RTL).
 
 .. list-table::
    :header-rows: 1
@@ -525,42 +530,42 @@ and buffers between units.
    * - Input stage
      - 851
      - 208
-     - 15,704
+     - 15,774
      - 0
    * - Labeler
-     - 15,491
-     - 3,417
-     - 272,088
+     - 15,453
+     - 3,438
+     - 273,380
      - 4
    * - Open-cluster table
-     - 14,892
-     - 3,112
-     - 261,360
+     - 26,549
+     - 2,886
+     - 362,122
      - 0
    * - Centroid and shape
-     - 4,251
+     - 4,183
      - 555
-     - 63,208
+     - 62,748
      - 0
    * - Code select
-     - 7,696
+     - 7,886
      - 1,054
-     - 112,361
+     - 113,816
      - 2
    * - Configuration
      - 81
      - 12
-     - 1,183
+     - 1,190
      - 0
    * - Packer
-     - 1,381
+     - 1,359
      - 153
-     - 18,526
+     - 18,459
      - 0
    * - Output FIFO
-     - 1,455
+     - 1,462
      - 356
-     - 26,989
+     - 27,164
      - 2
    * - Reset and clock wrappers
      - 4
@@ -568,32 +573,29 @@ and buffers between units.
      - 127
      - 0
    * - Top level
-     - 52
+     - 181
      - 0
-     - 334
+     - 1,490
      - 0
    * - Sum
-     - 46,154
-     - 8,869
-     - 771,880
+     - 58,009
+     - 8,664
+     - 876,269
      - 8
    * - Flat synthesis
-     - 45,823
-     - 8,869
-     - 770,604
+     - 56,882
+     - 8,664
+     - 868,787
      - 8
    * - Sum less flat
-     - +331
+     - +1,127
      - +0
-     - +1,276
+     - +7,482
      - +0
 
-The kept units add 331 cells (0.7%) and 1,276 um2 (0.2%) to the flat run,
-which shares that logic across the unit borders, and the flops are the same.
-The labeler and the open-cluster table hold 66% of the cells and 69% of the
-area. ``make unit-cells`` redoes both syntheses, writes
-``build/units/units.tsv`` and prints this table, and must be run again after
-every change of the RTL, such as the new join in the labeler and the table.
+The kept units add about 2% to the flat run, which shares logic across the
+unit borders, and the flops are the same. The labeler and the open-cluster
+table hold 72% of the cells.
 
 Functional ECO provision
 ------------------------
