@@ -25,9 +25,13 @@ report_tns
 # REPAIR
 # Setup repair keeps the logic as it is here: cones rebuilt on global routes
 # came out up to 3 ns slower once timed in full.
+# The global routes underestimate long nets to the code macro's pins, which
+# came out 1% over the capacitance limit once extracted, so the design rules
+# are repaired with a margin.
 set hold_margin 0.1
+set capacitance_margin 10
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $capacitance_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -155,7 +155,7 @@ module clenc_cluster_table
   // Every tag of the previous row and the current-row neighbour name an open
   // entry or an alias, and an alias always points at an open entry, so one
   // look-up of the target gives the open entry.
-  function automatic logic [E-1:0] resolve(input logic [E-1:0][4:0] leads, input logic [TAG_BITS-1:0] tag);
+  function automatic logic [E-1:0] resolve(input logic [E-1:0][4:0] leads, input logic [TAG_BITS-1:0] tag, input logic present);
     logic [4:0] lead;
     logic       named;
     lead = '0;
@@ -164,7 +164,7 @@ module clenc_cluster_table
       lead = lead | ({5{tag == TAG_BITS'(e + 1)}} & leads[e]);
       named = named | (tag == TAG_BITS'(e + 1));
     end
-    resolve = named ? one_hot(lead) : '0;
+    resolve = (named & present) ? one_hot(lead) : '0;
   endfunction
 
   logic [E-1:0] resolved [WINDOW];
@@ -173,9 +173,9 @@ module clenc_cluster_table
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
-      resolved[j] = resolve(targets, step.tags[j]);
+      resolved[j] = resolve(targets, step.tags[j], step_runs.tag_present[j]);
     end
-    neighbour = resolve(targets, step_current_tag);
+    neighbour = resolve(targets, step_current_tag, 1'b1);
     neighbour_named = step_current_tag != '0;
   end
 

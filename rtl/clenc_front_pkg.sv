@@ -33,6 +33,7 @@ package clenc_front_pkg;
     logic [RUNS-1:0][WINDOW-1:0] window;                 // previous-row columns of each run
     logic [HALF_PIXELS-1:0][RUN_BITS-1:0] pixel_run;     // run of each hit pixel
     logic [RUNS-1:0] untagged;                           // the run exists and its window holds no tag
+    logic [WINDOW-1:0] tag_present;                      // previous-row columns that count for the join
   } runs_t;
 
   // Figures of an open cluster, kept at the record widths.

@@ -54,5 +54,6 @@ module clenc_half_runs
   assign runs.window = window;
   assign runs.pixel_run = pixel_run;
   assign runs.untagged = untagged;
+  assign runs.tag_present = tag_present;
 
 endmodule

@@ -527,8 +527,10 @@ module clenc_labeler
 
   // RUNS
   // The runs of the next step are split and checked against its tags as it is
-  // loaded, so that the table takes the whole half in one cycle.
-  logic [WINDOW-1:0] next_tag_present;
+  // loaded, so that the table takes the whole half in one cycle. The columns
+  // that hold a tag are one net, which both the runs and the table read, so
+  // that a later revision can take columns out of the join at one place.
+  (* keep *) logic [WINDOW-1:0] next_tag_present;
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
