@@ -451,8 +451,11 @@ applies to a copy of the committed tree in ``build/eco/src``.
      - Change
    * - ``eco/rtl.patch``
      - One flop in the labeler, ``no_diagonal_q``, reset to 0 and loaded from
-       data bit 0 of a ``CTRL`` packet, and an input of ``clenc_runs`` that
-       takes the diagonal terms out of the run's window
+       data bit 0 of a ``CTRL`` packet, and a mask on the previous-row
+       columns that count for the join: while the bit is set, a column
+       without a hit in the half drops its tag. Those columns are exactly the
+       diagonal terms of every run, and the runs' untagged bits and the table
+       both read the masked columns
    * - ``eco/model.patch``
      - The model keeps the bit in stream order and, while it is set, leaves
        the previous-row columns ``a - 1`` and ``b + 1`` out of a run's
@@ -487,46 +490,18 @@ The make targets are in ``eco/eco.mk``.
 Write timing
 ~~~~~~~~~~~~
 
-The labeler finds the next run one cycle ahead of its join and registers it,
-so the first run of the step after a packet is registered on the edge at
-which the packet leaves the join stage. The flop is therefore written as the
-packet enters the join stage. That run sees the new value, and every run
-ahead of the packet was registered before the write. We checked this with
-copies of the ECO RTL that are wrong on purpose. Each fails both
-``diagonal`` runs.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Copy
-     - ``diagonal``
-     - Other runs that fail
-   * - Written as the packet leaves the join stage
-     - 13 errors
-     - none
-   * - Written as the packet enters the job queue
-     - 294 and 290 errors
-     - ``config``, both ``random``
-   * - Address not decoded
-     - 48 errors
-     - both ``random``, ``random_dense``
-   * - Address bit 13 not decoded
-     - 48 errors
-     - none
-   * - Any of data bits 7:0 sets the flop
-     - 71 errors
-     - both ``random``, ``random_dense``
-   * - Flop resets to 1
-     - 369 errors
-     - both ``random``, ``random_dense``
-
-Only the ``diagonal`` case catches the write one step late.
+The windows and untagged bits of a half are formed as its step is loaded
+and are registered with it. The flop is therefore written on the edge that
+loads the configuration step. Every step after the packet is loaded on a
+later edge and sees the new value, and every step ahead of it was loaded
+with the old one. The copies of the ECO RTL that are wrong on purpose were
+checked on the run-at-a-time join only and have not been run on this one.
 
 Cases
 ~~~~~
 
 The copy keeps every base case. Eight of them (``workload``, ``joins``,
-``stalls``, ``frames``, ``table``, ``shapes``, ``resets``, ``costs``) never
+``stalls``, ``frames``, ``table``, ``shapes``, ``resets``, ``dense``) never
 set bit 0 of ``CTRL``, and their stimulus and expected words are the same as
 the base's. The base ``config`` case sets the bit ahead of a frame with two
 corner pairs, which now split, and the copy then clears it and sends the
@@ -584,7 +559,7 @@ gaps and stalls as a fourteenth run. Every run reads the copy's cases.
      - pass
      - pass
    * - ``+test=config +seed=5 +gap=10 +stall=20``
-     - fail, 1,290 errors
+     - fail, 1,361 errors
      - pass
    * - ``+test=random +seed=9 +gap=15 +stall=25 +long=200``
      - fail, 660 errors
@@ -608,8 +583,8 @@ RTL. On the ECO RTL it passes the eight runs above and fails ``config``, both
 ``random`` runs and ``random_dense``, whose cases set the bit.
 
 The sign-off's bench and coverage groups on the copy passed: 16 of 16 bench
-items, 99.8% of lines (1,168 of 1,170) and 99.6% of branches (512 of 514).
-The workload run gives 1.726 cycles per segment, as on the base.
+items, 99.8% of lines and 99.6% of branches. The workload run gives 1.704
+cycles per segment and the dense run 1.953.
 
 Not yet run on the ECO revision: the netlist simulations, the mutants, the
 equivalence check, and the scan and reset simulations. No netlist of the

@@ -1,6 +1,6 @@
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -23,6 +23,7 @@
+@@ -24,6 +24,7 @@
  ADDR_COMMIT = 0x0001
  ADDR_CODE = 0x0400
  ALL_CANDIDATES = 0xF
@@ -8,7 +8,7 @@
  
  STROBE = 1
  RESET = 2
-@@ -454,9 +455,11 @@
+@@ -496,9 +497,11 @@
      stream.code_entry(0, 9, 8, 0x09)
      stream.load_code(2, single_heavy)
      stream.commit(0b0101)
@@ -21,7 +21,7 @@
  
      stream.note("candidate 2 should serve now; writes to it are refused in every phase")
      stream.code_entry(2, 0, 1, 0x0)
-@@ -756,6 +759,127 @@
+@@ -892,6 +895,127 @@
      return stream
  
  
@@ -149,8 +149,8 @@
  CASE_LIST = {
      "workload": case_workload,
      "joins": case_joins,
-@@ -768,6 +892,7 @@
-     "costs": case_costs,
+@@ -904,6 +1028,7 @@
+     "dense": case_dense,
      "random": lambda: case_random("random", 909, 40, 0.4),
      "random_dense": lambda: case_random("random_dense", 910, 30, 1.5),
 +    "diagonal": case_diagonal,
@@ -252,5 +252,5 @@
 -      "+test=random +seed=11",
 +      "+test=diagonal +seed=11",
        "+test=random_dense +seed=10 +stall=50 +long=600",
-       "+test=costs +seed=12 +stall=5"
+       "+test=dense +seed=13 +frame_gap=400"
      ],

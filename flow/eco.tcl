@@ -255,19 +255,32 @@ source $::env(ECO_NETLIST_TCL)
 # CHANGES
 # Cells pair with the base by name. New registers keep their RTL name, and
 # every other new cell is named into the labeler.
+# Synthesis numbers its gates afresh, so a new gate can carry the name of an
+# unrelated base gate that the update took out. Such a gate of another kind
+# counts as added and the base gate as removed.
 set added {}
 set present {}
+set reused_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  dict set present $name 1
   if {[dict exists $base_cells $name]} {
     lassign [dict get $base_cells $name] master location
+    if {[[$inst getMaster] getName] ne $master && ![[$inst getMaster] isSequential]} {
+      lappend added $inst
+      dict set reused_names $name 1
+      continue
+    }
     if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
       fail "$name was changed by the netlist update"
     }
+    dict set present $name 1
   } elseif {[[$inst getMaster] getName] ni $fill_cells} {
+    dict set present $name 1
     lappend added $inst
   }
+}
+if {[dict size $reused_names]} {
+  puts "new gates under the names of removed base gates: [dict size $reused_names]"
 }
 # Registers and macros that the new logic reaches must lie in the labeler.
 set changed {}
