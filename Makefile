@@ -108,14 +108,23 @@ FEED_POINTS = python3 scripts/feed_points.py $(RESULTS)/final.def flow/settings.
 feed-points: $(RESULTS)/final.def scripts/feed_points.py
 	$(FEED_POINTS) --write
 
-# One whole run at a time, on eight threads, into build/signoff/clenc.
+# Both revisions, one whole run at a time on eight threads, into
+# build/signoff/clenc and build/signoff/clenc_eco: the base, then the ECO
+# laid on the base's routed database. Every step runs even after a failure,
+# and the last line names those that failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_THREADS := 8
 SIGNOFF_LIMIT := timeout 7200
+SIGNOFF_ARGS :=
 
 signoff: $(RESULTS)/final.gds
 	$(FEED_POINTS)
-	$(SIGNOFF_LIMIT) signoff run signoff/clenc.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) own-checks
+	$(MAKE) eco-layout
+	@failed=""; \
+	$(SIGNOFF_LIMIT) signoff run signoff/clenc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed clenc"; \
+	$(SIGNOFF_LIMIT) signoff run signoff/clenc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed clenc_eco"; \
+	for step in own-checks eco-equiv eco-check handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # The kit's extra DRC rules, which a release of this size leaves out and
 # which run on one core for hours: one run to the end, on a copy of the
