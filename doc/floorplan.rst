@@ -306,43 +306,40 @@ fill. The reports stand in
      - Total negative slack
      - Worst hold slack
    * - Global placement
-     - 52.1%
-     - +0.44 ns
-     - 0
-     - -0.69 ns (ideal clocks)
+     -
+     - -0.17 ns
+     - -0.28 ns
+     - (ideal clocks)
    * - Detailed placement
-     - 54.9%
-     - +0.40 ns
-     - 0
-     - -0.62 ns (ideal clocks)
+     - 55.1%
+     - -0.30 ns
+     - -10.49 ns
+     - (ideal clocks)
    * - Clock tree and repair
      - 55.9%
-     - +0.56 ns
+     - +0.41 ns
      - 0
-     - +0.10 ns (fast)
+     - -0.18 ns before the repair at global route
    * - Global route and repair
-     - 56.2%
-     - +0.52 ns
+     - 55.8%
+     - +0.41 ns
      - 0
-     - +0.10 ns (fast)
+     - 0.00 ns and better
    * - Detailed route, extracted
-     - 56.2%
-     - +0.22 ns
+     - 55.8%
+     - +0.18 ns
      - 0
-     - +0.10 ns (fast)
-   * - Sign-off, extracted afresh
-     - 55.5%
-     - +0.29 ns
-     - 0
-     - +0.07 ns (fast, shift mode)
+     - met at both corners
 
-The closest setup paths after routing run inside the labeler, from its step
-registers to the half-tag registers (``u_labeler.step_q`` to
-``u_labeler.half_tags_q``). Before the clock tree, the worst hold ends are
-the SRAM inputs, whose library hold is 0.9 ns at the slow corner. The clock
-tree stage takes the SRAM clocks 0.50 to 0.58 ns ahead of the registers
-(``cts.macro_clock.rpt``) and repairs hold with a margin of 0.1 ns at both
-corners, which inserted 222 hold buffers. Global routing adds 208 buffers in
-its repair and no gcell edge overflows its real capacity. The detailed
-router leaves no violation, and the antenna repair adds five diodes and
-jumpers on about a hundred nets.
+These are the figures of commit 0d94700, the layout that the sign-off of
+that commit reads (run record so4). Before the clock tree the worst ends are
+the pixel tags of the join and the runs loaded with the step, which the
+repair at the clock tree meets.
+
+Before the clock tree, the worst hold ends are the SRAM inputs, whose
+library hold is 0.9 ns at the slow corner. The clock tree stage takes the
+SRAM clocks 0.50 to 0.55 ns ahead of the registers (``cts.macro_clock.rpt``)
+and repairs hold with a margin of 0.1 ns at both corners. Global routing
+repairs the design rules with a 10% capacitance margin (323 buffers), since
+one net to the code macro came out 1% over its limit once extracted without
+it, and adds 24 hold buffers. The detailed router leaves no violation.

@@ -605,6 +605,12 @@ that removes the diagonal terms from the labeler's join. In the base the
 address is reserved and the bit has no storage. Configuration tokens cross
 registers of the join stage, so the new flop, its address decode and its
 gating stand beside the join. The diagonal terms stay distinct signals in
-the join. The labeler region beside the line-buffer column is placed at lower
+the run stage. A run never has a hit in its own diagonal columns, so the
+diagonal terms of every run are exactly the previous-row columns without a
+hit in the half. The columns that hold a tag are one kept net in the
+labeler, read by the runs' empty test and registered for the table's
+look-ups, so the change masks those 18 bits at one place instead of 144
+window bits. A first layout of the change through the netlist update, with
+the columns masked in the run windows, needed 234 cells. The labeler region beside the line-buffer column is placed at lower
 density, so that up to 150 added cells fit with at most 300 moved, and a
 clock leaf beside the join keeps a free sink on one of the short scan chains.

@@ -1,14 +1,15 @@
 name,figure,value
-clenc,bench_cycles_per_segment,1.726
-clenc,cell_area_um2,999464
-clenc,core_area_um2,2.85269e+06
-clenc,die_area_um2,2.93915e+06
+clenc,bench_cycles_per_segment,1.704
+clenc,bench_cycles_per_segment_dense,1.953
+clenc,cell_area_um2,1.09894e+06
+clenc,core_area_um2,3.052e+06
+clenc,die_area_um2,3.14139e+06
 clenc,excepted_endpoints,0
 clenc,exceptions,4
-clenc,hold_slack_ns,0.071618
+clenc,hold_slack_ns,0.080729
 clenc,period_ns,7.5
-clenc,power_mw,47.4901
-clenc,setup_slack_ns,0.290393
-clenc,synth_cells,45823
-clenc,timed_endpoints,45535
-clenc,wire_length_um,3.53493e+06
+clenc,power_mw,48.0468
+clenc,setup_slack_ns,0.206147
+clenc,synth_cells,57311
+clenc,timed_endpoints,44594
+clenc,wire_length_um,4.27476e+06
