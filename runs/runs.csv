@@ -11,4 +11,4 @@ so3,2026-12-23 08:03,c8ff632,full sign-off,0.22,0,0.10,0,0,2.853,45831
 join1,2026-12-23 09:30,4c0c265 + whole-half join with adders in every entry,synthesis (over the cell ceiling),+0.02 (estimate),,,,,,73961
 drc_extra,2026-12-23 10:08,07b0943,DRC extra rules (to the end),,,,,0,,
 join2,2026-12-23 12:24,031118c,GDS,+0.17,0,,,,3.141,56890
-so4,2026-12-23 13:02,0d94700,full sign-off,0.21,0,0.08,0,0,3.141,57311
+so4,2026-12-23 13:02,384f842,full sign-off,0.21,0,0.08,0,0,3.141,57311

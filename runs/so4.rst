@@ -1,9 +1,10 @@
 Run so4: sign-off of the whole-half join
 ========================================
 
-The whole sign-off of commit 0d94700 (RTL of the whole-half join with its
+The whole sign-off of commit 384f842, whose RTL and flow are those of
+0d94700 (the whole-half join with its
 ECO provision, outline sized again), run with ``--record`` on a clean
-checkout of that commit with the layout that ``make gds`` built from it.
+checkout of 384f842 with the layout that ``make gds`` built from it.
 It renews ``runs/signoff.csv``.
 
 .. code-block:: text
