@@ -87,7 +87,12 @@ timing only, and repeat exactly for a given seed.
      - full input rate, stalls
      - Table full with four runs dropped, aliases holding entries, case (a),
        dropped-hit count saturating, and a 133,120-pixel cluster that
-       saturates size and both sums (shape 254, ``xq`` 4095, ``yq`` 2047)
+       saturates size and both sums (shape 254, ``xq`` 4095, ``yq`` 2047).
+       128 occupancy patterns in which one to eight clusters start in one
+       half beside entries held open, and a merge of every pair of entries
+       with the rest of the table held, followed by a cluster that takes
+       the freed entry, so that the record order shows each allocation and
+       each survivor
    * - ``+test=shapes +seed=7 +stall=5``
      - full input rate
      - DR-10, five sections. Candidate 1 differs from the others only in the
@@ -320,67 +325,110 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 in control logic. The
-table gives the draw on this revision with the twelve runs above.
+table gives the draw on the whole-half join with the twelve runs above,
+before and after the two sections that were added to the ``table`` case.
 
 .. list-table::
    :header-rows: 1
 
    * - Draw
      - Bar
-     - Caught
+     - Caught before
+     - Caught now
    * - All modules
      - 26 of 30
-     - 25
+     - 24
+     - 26
    * - Control logic
      - 14 of 20
+     - 18
      - 19
 
-The draw over all modules stays one below its bar. Its five survivors are
-listed below with their lines from ``mutants.csv``, where each has the
-verdict ``survived``. We reproduced every one of them, and none failed any
-of the twelve runs, nor 24 further random cases (seeds 5000 to 5023, at the
-densities of ``random``, ``random_dense`` and twice that) under four timings
-each: full rate, long stalls, heavy stalls, and streaming resets. We found
-no stimulus within the interface specification that shows any of them, so
-no case was added for them.
+Both draws now meet their bars. Three survivors of the earlier count sit in
+the allocation and merge logic of the cluster table, and the ``table`` run
+now catches each of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Proof in sign-off
+     - Errors in ``table``
+   * - 21 ``rtl/clenc_cluster_table.sv:261: u_cluster_table.kth[19] stuck at
+       0``
+     - 5
+   * - 24 ``rtl/clenc_cluster_table.sv:257: bit 0 of '$countones(candidates
+       & E'((64'd1 << e) - 1))' stuck at 0 in '$countones(candidates &
+       E'((64'd1 << e) - 1))', in the logic of u_cluster_table.position
+       (Yosys's $add, pin B, bit 0 of 2)``
+     - 3,953
+   * - 98 ``rtl/clenc_cluster_table.sv:778: u_cluster_table.take_half stuck
+       at 0 as the condition of 'for (int i = 0; i < E; i++) begin', in the
+       logic of u_cluster_table.older_q``
+     - 2
+
+Mutant 21 clears ``kth[7][19]``, so the eighth new run of a half can never
+take entry 19. That run needs exactly seven free or closed entries below 19,
+which no earlier case gave. Mutant 24 ranks entry 18 one place too low when
+exactly one of entries 2 and 3 is free or closed, because it drops bit 0 of
+their sum. It shows only when the half starts enough runs to reach entry 18.
+Mutant 98 is, in the netlist, the enable of one flop, ``older_q[18][19]``,
+which then stays at its reset value. Entry 19 then always counts as older
+than entry 18, so a merge of the two keeps 19 where the seed order keeps 18.
+No other entry lies between them, so the close order of the merged cluster
+does not change. Only a later allocation into the freed alias shows it.
+
+The two sections are:
+
+- Occupancy, 128 patterns of four rows in one frame. The first row starts
+  up to 20 singles and the second keeps a chosen set of them open. The third
+  row starts one to eight clusters in one half, away from every other hit,
+  and they take the lowest entries that are not held. A skipped row then
+  closes everything, so the close order and the dropped-hit count show the
+  entry of each new cluster. The patterns are every count of held entries
+  from entry 0 up, with as many new clusters as fit, eight patterns with
+  entry 18 or 19 free behind scattered free entries, and random sets.
+- Pair merges, all 190 pairs of entries in three frames. Tracks hold every
+  other entry, two clusters start in the pair in one half, and a bar merges
+  them two rows later. The left cluster has the earlier seed and must
+  survive. Once the alias is freed a new cluster takes the other entry, so
+  the close order at the end of the pattern shows which entry survived.
+
+We also ran the ``table`` case against copies of the cluster table with the
+same kinds of fault at every other place: each ``kth`` bit stuck at 0 (132),
+bit 0 of each pair sum in the rank of each entry (90) and each ``older_q``
+flop held at reset (190). The ``table`` run catches all 412. With its
+earlier stimulus it caught 30, 6 and 0 of them. The run now takes about
+0.5 s in Verilator.
+
+The survivors are listed below with their lines from ``mutants.csv``,
+where each has the verdict ``survived``. The analysis of 4, 8, 25 and 28 was
+made on the run-at-a-time join and was not repeated on this RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
      - Outcome
-   * - 1 ``rtl/clenc_labeler.sv:476: u_cluster_table.step is never reset``
-     - no result within its time limit
-     - open, reloaded before use
-   * - 5 ``rtl/clenc_out_fifo.sv:76: u_out_fifo.read_enable is never reset``
-     - no result within its time limit
+   * - 4 ``rtl/clenc_out_fifo.sv:76: u_out_fifo.read_enable is never reset``
      - open, reloaded before use
    * - 8 ``rtl/clenc_sram_2p_256x32.sv:14:
        u_cluster_table.g_entry[0].u_entry.u_gate.clk inverted at pin B_CLK of
        u_out_fifo.u_fifo_hi.u_sram`` (the net is the core clock)
-     - differs at once, at the pin itself
      - open, no read meets a write
-   * - 22 ``rtl/clenc_labeler.sv:657: 'result_set_q == s[0]' stuck at 1 in
+   * - 25 ``rtl/clenc_labeler.sv:632: 'result_set_q == s[0]' stuck at 1 in
        'result_valid_q & (result_set_q == s[0])', in the logic of
        u_labeler.edge_first_valid_q``
-     - no result within its time limit
      - open, shows only with segments out of order
-   * - 24 ``rtl/clenc_code_select.sv:213: u_code_select.count_write_data[26]
+   * - 28 ``rtl/clenc_code_select.sv:213: u_code_select.count_write_data[26]
        stuck at 0 in 'count_forward = count_write_data;', in the logic of
        u_code_select.count_forward (Yosys's $mux, pin B, bit 26 of 32)``
-     - no difference in the first 8 cycles, then stopped at its cycle limit
      - open, needs 2^26 records of one shape
+   * - 106 (control) ``rtl/clenc_code_select.sv:122:
+       u_code_select.queue_token stuck at 1 as the condition of 'end else if
+       (queue_token) begin', in the logic of u_code_select.stage1_kind``
+     - open, no output reads the kind of an empty stage
 
-Mutant 1 removes the reset from one 5-bit tag of the join step. The step
-register loads in every cycle in which no step is valid, which includes
-every edge of the internal clear, and the step it loads then is built from
-cleared state, so its tags are 0. The clear always spans at least one edge,
-so the flop holds 0 when the clear ends, as the reset would have left it.
-Before that edge it keeps the old tag, but ``step_valid`` and the run
-registers are clear and nothing reads it.
-
-Mutant 5 removes the reset from ``read_enable`` of the output FIFO. During
+Mutant 4 removes the reset from ``read_enable`` of the output FIFO. During
 the clear the FIFO is empty, so no read is issued and ``read_enable`` loads
 0 at the first edge of the clear. The only difference is one read of
 address 255 at that edge. Its data reaches the skid only on an arrival, and
@@ -395,7 +443,7 @@ FIFO, and the space limit of 252 words, with the packer's words in flight,
 lets it fill to 254 at most. With a probe bound into a copy of the bench,
 the ``stalls`` run reached 254 words, and no read met a write in it.
 
-Mutant 22 marks the tag of a segment's first pixel valid in both row sets.
+Mutant 25 marks the tag of a segment's first pixel valid in both row sets.
 The extra mark lands in the set that the current row reads, at a segment
 that the row has already passed. From then on the row reads only higher
 segments, and any other row reads the set only after the first step of the
@@ -404,13 +452,14 @@ one edge wins. The mark is therefore read only when a row goes back to a
 lower segment. For example, in one frame row 10 hits column
 160, row 11 columns 161 to 176 and row 12 column 177. Row 13 then sends
 segment 5 with hits in both halves (the second half with three runs, so the
-mark has landed) and then segment 4 with a hit at column 159. The mutant
-joins that hit to the stale tag of the track at column 160, and the run
-fails with 8 errors, while the RTL matches the model. The interface
-specification (section Frames) leaves the records of such a stream
-unspecified, so we keep no case that compares them word for word.
+mark has landed) and then segment 4 with a hit at column 159. On the
+run-at-a-time join the mutant joined that hit to the stale tag of the track
+at column 160 and the run failed with 8 errors, while the RTL matched the
+model. The interface specification (section Frames) leaves the records of
+such a stream unspecified, so we keep no case that compares them word for
+word.
 
-Mutant 24 clears bit 26 of the forwarded shape count. The bit is set only
+Mutant 28 clears bit 26 of the forwarded shape count. The bit is set only
 when one shape reaches a count of 2^26 (67,108,864). Every frame end halves
 the counts, so this needs at least 2^25 records of one shape in a frame and
 2^26 in all. The block takes at most one record per cycle, and the bench
@@ -418,10 +467,13 @@ runs at no more than about 200,000 cycles per second, so such a run takes
 more than five minutes, against 40 s for all runs together. The stimulus
 file also holds at most 65,536 transfers.
 
-The one survivor in control logic, ``take_run`` stuck at 0 in the
-``older_q`` logic of the cluster table, has not been analysed. The costs
-section of the ``shapes`` run was written for ``best_cost[16]`` stuck at 0,
-a survivor of an earlier draw, and fails on the RTL with that fault.
+Mutant 106 loads ``stage1_kind`` in every cycle instead of only with a
+token. The kind of each stage is read only while that stage is valid
+(``stage1_cluster`` and its copies, and the write into the output queue),
+and a valid stage 1 always holds the kind loaded with its token. Stage 2
+copies it at the edge after the load, which is the first edge at which the
+mutant can change it. We found no input that changes an output, so no test
+was added.
 
 Known limits
 ------------

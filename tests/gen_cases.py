@@ -569,6 +569,53 @@ def case_config():
     return stream
 
 
+def occupancy_rows(top, count, held, runs):
+    # Row top starts count singles in entries 0 to count - 1 and row top + 1
+    # keeps only the held ones open. Row top + 2 then starts runs clusters in
+    # one half, which take the lowest entries that are not held.
+    pixels = singles_rows([top], range(0, 2 * count, 2))
+    pixels |= singles_rows([top + 1], [2 * index for index in held])
+    pixels |= singles_rows([top + 2], range(512, 512 + 2 * runs, 2))
+    return pixels
+
+
+def occupancy_patterns(rng, total):
+    patterns = []
+
+    # held entries at the bottom of the table
+    for count in range(CT_ENTRIES):
+        patterns.append((count, range(count), min(8, CT_ENTRIES - count)))
+
+    # a free entry 18 or 19 after scattered free entries
+    for free in ((3, 18), (2, 18), (2, 18, 19), (3, 18, 19), (2, 12, 13, 14, 15, 16, 17, 18),
+                 (0, 3, 5, 7, 9, 11, 18, 19), (1, 2, 17, 18), (3, 4, 8, 18)):
+        held = [index for index in range(CT_ENTRIES) if index not in free]
+        patterns.append((CT_ENTRIES, held, min(8, len(free))))
+
+    while len(patterns) < total:
+        count = rng.randrange(8, CT_ENTRIES + 1)
+        held = sorted(rng.sample(range(count), min(count, rng.randrange(10, 19))))
+        patterns.append((count, held, rng.randrange(1, 9)))
+    return patterns
+
+
+def pair_merge_rows(top, low, high):
+    # Every entry but low and high is held by a track. Two clusters start in
+    # them in one half, the left one first in seed order, and merge two rows
+    # later. The survivor keeps its entry to the end of the section, and a
+    # cluster started after the alias is freed takes the other one, so the
+    # close order shows which of the two survived.
+    bottom = top + 6
+    tracks = [2 * index for index in range(CT_ENTRIES) if index not in (low, high)]
+    pixels = singles_rows([top], range(0, 2 * CT_ENTRIES, 2))
+    pixels |= singles_rows(range(top + 1, bottom + 1), tracks)
+    pixels |= singles_rows(range(top + 2, top + 4), (600, 604))
+    pixels |= {(x, top + 4) for x in range(600, 605)}
+    pixels |= singles_rows(range(top + 5, bottom + 1), (600,))
+    pixels |= {(800, bottom)}
+    return pixels
+
+
 def case_table():
     stream = Stream("table")
     stream.note(f"table full: {CT_ENTRIES} open clusters, then four more runs are dropped")
@@ -599,6 +646,20 @@ def case_table():
     pixels = {(x, y) for y in range(300, 430) for x in range(COLUMNS)}
     stream.frame(pixels)
     stream.frame(singles_rows([5], (5,)))
+
+    stream.note("up to eight clusters started in one half, for open, closing and free entries")
+    pixels = set()
+    for index, (count, held, runs) in enumerate(occupancy_patterns(random.Random(606), ROWS // 4)):
+        pixels |= occupancy_rows(4 * index, count, held, runs)
+    stream.frame(pixels)
+
+    stream.note("a merge of two clusters for every pair of entries, with the rest of the table held")
+    pairs = [(low, high) for low in range(CT_ENTRIES) for high in range(low + 1, CT_ENTRIES)]
+    for first in range(0, len(pairs), 64):
+        pixels = set()
+        for index, (low, high) in enumerate(pairs[first:first + 64]):
+            pixels |= pair_merge_rows(8 * index, low, high)
+        stream.frame(pixels)
     return stream
 
 
