@@ -331,8 +331,8 @@ fill. The reports stand in
      - 0
      - met at both corners
 
-These are the figures of commit 0d94700, the layout that the sign-off of
-that commit reads (run record so4). Before the clock tree the worst ends are
+These are the figures of the layout of commit 0d94700, which the sign-off
+so4 reads (run records). Before the clock tree the worst ends are
 the pixel tags of the join and the runs loaded with the step, which the
 repair at the clock tree meets.
 

@@ -313,13 +313,13 @@ dropped, or when a frame closes other than one cluster per track.
 Status
 ------
 
-On the RTL of this revision every run passes in Verilator and in the
-simulator. The twelve runs take about 1 s of simulation together and cover
-99.8% of the RTL's lines and 99.6% of its branches. The workload run
-measures 1.726 cycles per segment against the 2.0 that the specification
-requires. The dense run measures 7.648 and misses the same goal, because the
-labeler of this revision joins one run per cycle and every segment of the
-dense run holds eight runs.
+On the RTL of this revision (the whole-half join, commit 031118c and its
+ECO provision in 0d94700) every run passes in Verilator and in the
+simulator. The twelve runs take about 4 s of simulation together and cover
+99.8% of the RTL's lines and 99.6% of its branches (sign-off run so4). The
+workload run measures 1.704 cycles per segment and the dense run 1.953,
+both within the 2.0 that the specification requires. The run-at-a-time
+join of 32d03b2 measured 1.726 and 7.648.
 
 Mutants
 -------
@@ -484,6 +484,11 @@ Known limits
   input buffering arms it less often.
 - The DR-10 candidate codes are loaded partially, so they are not prefix-free.
   The block does not check this, and the words are compared bit for bit.
+- In a Verilator run started from random register values, a labeler
+  assertion fired at 4 ns, before the internal reset had taken effect,
+  because the reset register can start released. The sign-off's runs start
+  from zeros and pass, and its netlist runs carry no assertions, so no run
+  here shows it.
 - The frame counter does not wrap in any run, and no record count or shape
   count saturates. Shape counts reach about 9,000 and costs about 72,000,
   so the upper bits of both are not exercised.
