@@ -1,9 +1,8 @@
 # FUNCTIONAL ECO
 # The ECO stage runs under --no-guess, with the end checks of a routed
-# layout. Its netlist update is the router's own command, in a hook.
+# layout.
 ECO_STAGE = laypnr --no-guess -threads $(THREADS) -exit tools/eco_stage.tcl
-ECO_HOOKS = ECO_NETLIST_TCL=tools/eco_netlist.tcl
-ECO_TOOL_FILES = tools/eco.mk tools/eco_stage.tcl tools/eco_netlist.tcl
+ECO_TOOL_FILES = tools/eco.mk tools/eco_stage.tcl
 
 # EQUIVALENCE
 # Two proofs, each passing on exit 0 alone. The patched RTL against its
