@@ -1,28 +1,33 @@
 diff -ruN a/rtl/clenc_labeler.sv b/rtl/clenc_labeler.sv
 --- a/rtl/clenc_labeler.sv
 +++ b/rtl/clenc_labeler.sv
-@@ -466,6 +466,20 @@
+@@ -466,6 +466,25 @@
  
    assign releasing = load & next_valid & ~from_rest & (phase == PHASE_MAIN);
  
 +  // DIAGONAL-JOIN DISABLE
-+  // The bit is written on the edge that loads the configuration step, so
-+  // that every later step is loaded with the new value and every earlier one
-+  // was loaded with the old.
++  // The bit takes effect with the configuration step that writes it: while
++  // that step waits in the step register, the step loaded next sees the new
++  // value through the bypass, and the register holds it from then on.
++  logic control_step;
++  logic no_diagonal;
 +  logic no_diagonal_q;
++
++  assign control_step = step_valid_q & (step_q.kind == STEP_CONFIG) & (step_q.payload[13:0] == clenc_pkg::ADDR_CTRL);
++  assign no_diagonal = control_step ? step_q.payload[14] : no_diagonal_q;
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      no_diagonal_q <= 1'b0;
-+    end else if (releasing & head.configuration & (head.data[45:32] == clenc_pkg::ADDR_CTRL)) begin
-+      no_diagonal_q <= head.data[0];
++    end else begin
++      no_diagonal_q <= no_diagonal;
 +    end
 +  end
 +
    // The step registers are clocked only when a step is loaded, which keeps
    // the take enable off their data inputs.
    logic step_clock;
-@@ -538,9 +552,18 @@
+@@ -538,9 +557,18 @@
      end
    end
  
@@ -32,7 +37,7 @@ diff -ruN a/rtl/clenc_labeler.sv b/rtl/clenc_labeler.sv
 +  logic [WINDOW-1:0] column_mask;
 +  logic [WINDOW-1:0] counted_present;
 +
-+  assign column_mask = {WINDOW{~no_diagonal_q}} | {1'b0, next_step.hits, 1'b0};
++  assign column_mask = {WINDOW{~no_diagonal}} | {1'b0, next_step.hits, 1'b0};
 +  assign counted_present = next_tag_present & column_mask;
 +
    clenc_half_runs u_runs (

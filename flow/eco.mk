@@ -1,7 +1,7 @@
 # FUNCTIONAL ECO, LAYOUT
-# The ECO revision is laid out as a change of the routed base: synthesis of
-# the patched copy, the ECO stage on the base database, its equivalence with
-# the patched RTL, and our own checks.
+# The ECO revision is laid out as a change of the routed base: the ECO stage
+# edits the base database by hand, and the synthesis of the patched copy
+# serves the equivalence with the patched RTL and our own checks.
 include tools/eco.mk
 
 ECO_BUILD := build/eco
@@ -36,14 +36,13 @@ $(ECO_SYNTH)/clenc.v: $(ECO_RTL_DIR)/clenc.sv flow/settings.tcl constraints/clen
 # The stage reads the routed base from the flow's results. Its DEF is kept
 # beside the change as the start that the sign-off compares with, so that a
 # later base cannot pass for the one that the change was made on.
-$(ECO_RESULTS)/final.odb: $(ECO_SYNTH)/clenc.v $(RESULTS)/final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_TOOL_FILES)
+$(ECO_RESULTS)/final.odb: $(RESULTS)/final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_TOOL_FILES)
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(RESULTS)/final.def $(ECO_START)
-	BASE_RESULTS=$(abspath $(RESULTS)) PATCHED_NETLIST=$(abspath $(ECO_SYNTH))/clenc.v \
-	  FLOW_RESULTS=$(abspath $(ECO_RESULTS)) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) \
-	  STAGE_SCRIPT=flow/eco.tcl $(ECO_HOOKS) $(LIMIT) $(ECO_STAGE) > $(ECO_LOGS)/eco.log 2>&1 \
+	BASE_RESULTS=$(abspath $(RESULTS)) FLOW_RESULTS=$(abspath $(ECO_RESULTS)) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  STAGE_SCRIPT=flow/eco.tcl $(LIMIT) $(ECO_STAGE) > $(ECO_LOGS)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
-	@grep -h "^netlist update:\|^cells added:\|worst slack" $(ECO_LOGS)/eco.log
+	@grep -h "^cells added:\|worst slack" $(ECO_LOGS)/eco.log
 
 $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.slow.spef $(ECO_RESULTS)/final.fast.spef \
   $(ECO_REPORTS)/scan_chains.rpt: $(ECO_RESULTS)/final.odb

@@ -37,7 +37,9 @@ set_global_routing_layer_adjustment Metal4-$signal_layer_max 0.15
 global_route -start_incremental
 
 # LABELER REGION
-# The strip beside the line buffers that the floorplan keeps sparse.
+# The labeler's part of the floorplan: the line-buffer column, over and
+# between whose macros most of its logic sits, the strip beside it that the
+# floorplan keeps sparse, and wherever else the labeler's own cells lie.
 set line_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match $labeler_macros [$inst getName]]} {
@@ -49,10 +51,18 @@ if {![llength $line_buffers]} {
 }
 set lb_right [tcl::mathfunc::max {*}[lmap inst $line_buffers { [$inst getBBox] xMax }]]
 set core [$block getCoreArea]
-set region_left [expr {$lb_right + [dbu $macro_halo]}]
-set region_right [expr {$region_left + [dbu $labeler_width]}]
+set region_left [$core xMin]
+set region_right [expr {$lb_right + [dbu $macro_halo] + [dbu $labeler_width]}]
 set region_bottom [$core yMin]
 set region_top [expr {[$core yMax] - [dbu $north_strip]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![string match $labeler_cells [$inst getName]]} continue
+  set box [$inst getBBox]
+  set region_left [expr {min($region_left, [$box xMin])}]
+  set region_right [expr {max($region_right, [$box xMax])}]
+  set region_bottom [expr {min($region_bottom, [$box yMin])}]
+  set region_top [expr {max($region_top, [$box yMax])}]
+}
 puts [format "labeler region: x %.2f to %.2f um, y %.2f to %.2f um" \
   [um $region_left] [um $region_right] [um $region_bottom] [um $region_top]]
 
@@ -106,188 +116,219 @@ lassign [lindex [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 
 puts [format "spare sink: %s, %d of %d sinks used, %.1f um from a line buffer" \
   [$spare_net getName] $spare_sinks $leaf_sinks [um $gap]]
 
-# PATCHED NETLIST
-# Bus pins of the macros are split into bits.
-proc database_name {name} {
-  if {[string index $name 0] eq "\\"} {
-    return [string map {\[ \\\[ \] \\\]} [string range [string trim $name] 1 end]]
-  }
-  return $name
+# HAND CHANGE
+# The change is made in the database by hand, from nets of the base that
+# carry the signals it needs. Registers are found by RTL name, without the
+# suffix that synthesis gives them.
+set registers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || ![string match $labeler_cells [$inst getName]]} continue
+  regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+  dict set registers $name $inst
 }
 
-proc verilog_name {net} {
-  if {[string index $net 0] eq "\\"} {
-    return "$net "
+proc register_net {name pin} {
+  global registers module
+  if {![dict exists $registers $module$name]} {
+    fail "no register $module$name in the base"
+  }
+  set net [[[dict get $registers $module$name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    fail "$module$name has no net on $pin"
   }
   return $net
 }
 
-set file [open $::env(PATCHED_NETLIST)]
-set text [read $file]
-close $file
+set present {}
+foreach net [$block getNets] {
+  if {[regexp {^u_labeler\.next_tag_present\[(\d+)\]$} [string map {\\ {}} [$net getName]] - column]} {
+    dict set present $column $net
+  }
+}
+if {[dict size $present] != 18} {
+  fail "[dict size $present] of the 18 kept nets next_tag_present were found"
+}
 
-set instance_pattern {\n\s*(\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);}
-set net_pattern {\\\S+\s|[^\s,{}()]+}
-set patched_cells {}
-foreach {- master name body} [regexp -all -inline $instance_pattern $text] {
-  if {[$db findMaster $master] eq "NULL"} continue
+set place_margin [dbu 5.0]
+proc start_place {inst x y} {
+  global region_left region_right region_bottom region_top place_margin
+  set master [$inst getMaster]
+  set x [expr {min(max($x, $region_left + $place_margin), $region_right - $place_margin - [$master getWidth])}]
+  set y [expr {min(max($y, $region_bottom + $place_margin), $region_top - $place_margin - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc driver_place {net} {
+  return [[[$net getFirstOutput] getInst] getLocation]
+}
+
+set added {}
+set added_names {}
+proc add_gate {master name pins} {
+  global block db added added_names
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    fail "cannot add $name ($master)"
+  }
+  dict for {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  lappend added $inst
+  dict set added_names $name 1
+  return $inst
+}
+
+# Gates on the way to a register start at the mean place of their drivers.
+proc add_logic {master name pins} {
+  set inst [add_gate $master $name $pins]
+  set x 0
+  set y 0
+  set drivers 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [driver_place [$iterm getNet]] driver_x driver_y
+    incr x $driver_x
+    incr y $driver_y
+    incr drivers
+  }
+  start_place $inst [expr {$x / $drivers}] [expr {$y / $drivers}]
+  return $inst
+}
+
+proc add_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+# REGISTER
+# The new register starts among the sinks of the spare leaf, so that its
+# clock arrives with theirs, and takes the least loaded reset net of those
+# sinks.
+set leaf_x 0
+set leaf_y 0
+set reset ""
+foreach iterm [$spare_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  incr leaf_x $x
+  incr leaf_y $y
+  set net [[[$iterm getInst] findITerm RESET_B] getNet]
+  if {$net ne "NULL" && ($reset eq "" || [llength [$net getITerms]] < [llength [$reset getITerms]])} {
+    set reset $net
+  }
+}
+if {$reset eq ""} {
+  fail "no sink of [$spare_net getName] has a reset"
+}
+set no_diagonal [add_net ${module}no_diagonal_q]
+set register [add_gate $scan_flop ${module}no_diagonal_q\$_DFFE_PP0P_ \
+  [dict create RESET_B $reset Q $no_diagonal]]
+start_place $register [expr {$leaf_x / $spare_sinks}] [expr {$leaf_y / $spare_sinks}]
+
+# WRITE
+# The bit takes effect with the configuration step that writes it. While
+# that step waits in step_q, the step loaded next already sees the new value
+# through the bypass, and the register takes it at every edge of the wait.
+# All inputs are register outputs: kind bits 171 to 169 (configuration is
+# 101), payload bits 13 to 0 (the address) and 14 (data bit 0), and
+# step_valid_q.
+# Step bits are on the join's critical paths, so each tap is taken through
+# a small buffer beside its register, and the new wire hangs on the buffer.
+proc tapped {net name} {
+  global module
+  set output [add_net ${module}eco_net_tap_$name]
+  set buffer [add_gate sg13g2_buf_1 ${module}eco_tap_$name [dict create A $net X $output]]
+  lassign [driver_place $net] x y
+  start_place $buffer $x $y
+  return $output
+}
+
+proc step_bit {bit} {
+  return [tapped [register_net "step_q\[$bit\]" Q] step_$bit]
+}
+
+set zero_groups {{0 1 2 3} {4 5 6 7} {8 9 10 11} {12 13 170}}
+set address_zero {}
+foreach group $zero_groups {
   set pins {}
-  foreach {- pin connection} [regexp -all -inline {\.(\w+)\(\s*(\{[^\}]*\}|\\\S+\s|[^()\s]*)\s*\)} $body] {
-    if {[string index $connection 0] eq "\{"} {
-      set bits [regexp -all -inline $net_pattern [string range $connection 1 end-1]]
-      set bit [llength $bits]
-      foreach net $bits {
-        dict set pins "$pin\[[incr bit -1]\]" [string trim $net]
-      }
-    } elseif {$connection ne ""} {
-      dict set pins $pin [string trim $connection]
-    }
+  foreach bit $group input {A B C D} {
+    if {$bit eq ""} continue
+    dict set pins $input [step_bit $bit]
   }
-  dict set patched_cells [database_name $name] [list $master $pins]
+  set net [add_net ${module}eco_net_address_zero_[lindex $group 0]]
+  dict set pins Y $net
+  add_logic [expr {[llength $group] == 4 ? "sg13g2_nor4_1" : "sg13g2_nor3_1"}] ${module}eco_address_zero_[lindex $group 0] $pins
+  lappend address_zero $net
 }
-puts "patched netlist: [dict size $patched_cells] cells"
+set control_address [add_net ${module}eco_net_control_address]
+add_logic sg13g2_and4_1 ${module}eco_control_address [dict create \
+  A [lindex $address_zero 0] B [lindex $address_zero 1] C [lindex $address_zero 2] D [lindex $address_zero 3] \
+  X $control_address]
+set control_step [add_net ${module}eco_net_control_step]
+add_logic sg13g2_and4_1 ${module}eco_control_step [dict create \
+  A $control_address B [step_bit 171] C [step_bit 169] D [tapped [register_net step_valid_q Q] step_valid] X $control_step]
 
-# SCAN-MATCHED NETLIST
-# The router's netlist update makes every register take the signals of the
-# new netlist, so the patched netlist is first given the base's scan: each
-# register that the base stitched gets its scan twin with the same scan
-# sources, and each scan output the buffer of the base. A new register comes
-# as a scan flop whose scan input reads its own output, as after the scan
-# swap, and is stitched below.
-proc follower {inst} {
-  set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
-  if {$cell eq ""} {
-    return ""
-  }
-  set outputs [lmap pin [get_lib_pins -of_objects $cell] {
-    if {[get_property $pin direction] ne "output"} continue
-    get_property $pin function
-  }]
-  if {$outputs eq "A"} { return buffer }
-  if {$outputs eq "!A"} { return inverter }
-  return ""
+set no_diagonal_now [add_net ${module}eco_net_no_diagonal_now]
+set bypass [add_gate sg13g2_mux2_2 ${module}eco_no_diagonal_now [dict create \
+  A0 $no_diagonal A1 [step_bit 14] S $control_step X $no_diagonal_now]]
+[$register findITerm D] disconnect
+[$register findITerm D] connect $no_diagonal_now
+lassign [$register getLocation] x y
+start_place $bypass $x $y
+
+# COLUMN MASK
+# Columns 1 to 16 keep their tag while the bit is clear or the hit below
+# them is set, and the edge columns only while the bit is clear. Every load
+# of a kept net moves to the masked net, and the AND gate starts at the
+# driver to keep the added wire off the late side of the path. The hits are
+# the D nets of step_q[151:136].
+set column_x 0
+set column_y 0
+dict for {column net} $present {
+  lassign [driver_place $net] x y
+  incr column_x $x
+  incr column_y $y
 }
+set column_x [expr {$column_x / 18}]
+set column_y [expr {$column_y / 18}]
 
-# The register output or input port behind buffers and inverter pairs.
-proc scan_source {net} {
-  set inverted 0
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-          return [list PORT [$bterm getName] $inverted]
-        }
-      }
-      break
-    }
-    set inst [$driver getInst]
-    set kind [follower $inst]
-    if {$kind eq ""} {
-      return [list [$inst getName] [[$driver getMTerm] getName] $inverted]
-    }
-    set inverted [expr {$inverted ^ ($kind eq "inverter")}]
-    set net [[$inst findITerm A] getNet]
-  }
-  fail "a scan net has no source"
+set enabled {}
+foreach half {0 1} {
+  set net [add_net ${module}eco_net_diagonal_enabled_$half]
+  set inverter [add_gate sg13g2_inv_1 ${module}eco_diagonal_enabled_$half [dict create A $no_diagonal_now Y $net]]
+  start_place $inverter $column_x $column_y
+  lappend enabled $net
 }
 
-proc patched_net {net} {
-  global patched_cells
-  lassign [scan_source $net] name pin inverted
-  if {$inverted} {
-    fail "the scan path from $name is inverted"
+for {set column 0} {$column < 18} {incr column} {
+  set net [dict get $present $column]
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  set counted [add_net "${module}counted_present\\\[$column\\\]"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $counted
   }
-  if {$name eq "PORT"} {
-    return $pin
+  lassign [driver_place $net] x y
+  if {$column == 0 || $column == 17} {
+    set mask [add_gate sg13g2_nor2b_2 ${module}eco_mask_$column [dict create A $no_diagonal_now B_N $net Y $counted]]
+  } else {
+    set hit [register_net "step_q\[[expr {135 + $column}]\]" D]
+    set keep [add_net ${module}eco_net_keep_$column]
+    set gate [add_gate sg13g2_or2_1 ${module}eco_keep_$column [dict create \
+      A $hit B [lindex $enabled [expr {$column > 8}]] X $keep]]
+    start_place $gate $x $y
+    set mask [add_gate sg13g2_and2_2 ${module}eco_mask_$column [dict create A $net B $keep X $counted]]
   }
-  if {![dict exists $patched_cells $name]} {
-    fail "scan source $name is missing from the patched netlist"
-  }
-  return [verilog_name [dict get [lindex [dict get $patched_cells $name] 1] $pin]]
+  start_place $mask $x $y
 }
 
-set pieces {}
-set last 0
-set scan_cells 0
-foreach {whole master name body} [regexp -all -inline -indices $instance_pattern $text] {
-  set master_name [string range $text {*}$master]
-  set name_text [string range $text {*}$name]
-  set body_text [string trimright [string range $text {*}$body]]
-  set inst [$block findInst [database_name $name_text]]
-  set replacement ""
-  if {$master_name eq $plain_flop && $inst ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
-    set scan_input [patched_net [[$inst findITerm SCD] getNet]]
-    set scan_enable [patched_net [[$inst findITerm SCE] getNet]]
-    set replacement "[[$inst getMaster] getName] $name_text ($body_text,\n    .SCD($scan_input),\n    .SCE($scan_enable)\n  );"
-  } elseif {$master_name eq $plain_flop && $inst eq "NULL"} {
-    set output [verilog_name [dict get [lindex [dict get $patched_cells [database_name $name_text]] 1] Q]]
-    set replacement "$scan_flop $name_text ($body_text,\n    .SCD($output),\n    .SCE(scan_en)\n  );"
-  } elseif {[string match sg13g2_tie* $master_name] && [regexp {\((scan_out\[\d+\])\)} $body_text - port]} {
-    set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
-    set source [patched_net [[$buffer findITerm A] getNet]]
-    set replacement "[[$buffer getMaster] getName] [$buffer getName] (\n    .A($source),\n    .X($port)\n  );"
-  }
-  if {$replacement ne ""} {
-    lappend pieces [string range $text $last [lindex $whole 0]] "  $replacement"
-    set last [expr {[lindex $whole 1] + 1}]
-    incr scan_cells
-  }
-}
-lappend pieces [string range $text $last end]
-set patched_scan $results/patched_scan.v
-set file [open $patched_scan w]
-puts -nonewline $file [join $pieces ""]
-close $file
-unset text pieces
-puts "scan-matched netlist: $scan_cells cells given the base's scan"
-
-# NETLIST UPDATE
-# The router's own command replaces the logic that differs, keeps every cell
-# that still serves and puts new cells near their pins. The spare leaf is
-# released from dont_touch, so that the new register may join it.
-unset_dont_touch [$spare_net getName]
-if {![info exists ::env(ECO_NETLIST_TCL)]} {
-  fail "no netlist update command is named (ECO_NETLIST_TCL)"
-}
-source $::env(ECO_NETLIST_TCL)
+puts "hand change: [llength $added] cells"
 
 # CHANGES
-# Cells pair with the base by name. New registers keep their RTL name, and
-# every other new cell is named into the labeler.
-# Synthesis numbers its gates afresh, so a new gate can carry the name of an
-# unrelated base gate that the update took out. Such a gate of another kind
-# counts as added and the base gate as removed.
-set added {}
-set present {}
-set reused_names {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $base_cells $name]} {
-    lassign [dict get $base_cells $name] master location
-    if {[[$inst getMaster] getName] ne $master && ![[$inst getMaster] isSequential]} {
-      lappend added $inst
-      dict set reused_names $name 1
-      continue
-    }
-    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-      fail "$name was changed by the netlist update"
-    }
-    dict set present $name 1
-  } elseif {[[$inst getMaster] getName] ni $fill_cells} {
-    dict set present $name 1
-    lappend added $inst
-  }
-}
-if {[dict size $reused_names]} {
-  puts "new gates under the names of removed base gates: [dict size $reused_names]"
-}
 # Registers and macros that the new logic reaches must lie in the labeler.
 set changed {}
-set frontier {}
-foreach inst $added {
-  lappend frontier $inst
-}
+set frontier $added
 set seen {}
 while {[llength $frontier]} {
   set frontier [lassign $frontier inst]
@@ -314,123 +355,17 @@ foreach name [dict keys $changed] {
 puts "registers and macros that the new logic reaches: [dict size $changed]"
 
 set removed {}
-dict for {name cell} $base_cells {
-  if {![dict exists $present $name]} {
-    lappend removed [list $name [lindex $cell 0]]
+foreach name [dict keys $base_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed [list $name [lindex [dict get $base_cells $name] 0]]
   }
-}
-
-set serial 0
-foreach inst $added {
-  if {[[$inst getMaster] isSequential]} continue
-  while {[$block findInst ${module}eco_$serial] ne "NULL"} {
-    incr serial
-  }
-  $inst rename ${module}eco_$serial
-}
-foreach inst $added {
-  if {![string match $labeler_cells [$inst getName]]} {
-    fail "new cell [$inst getName] lies outside $module"
-  }
-}
-puts "netlist update: [llength $added] cells added, [llength $removed] removed"
-if {[llength $added] > $eco_cells_max} {
-  fail "[llength $added] cells added, more than $eco_cells_max"
-}
-set added_names {}
-foreach inst $added {
-  dict set added_names [$inst getName] 1
-}
-
-# START PLACES
-# A new register starts among the sinks of the spare leaf, so that its clock
-# arrives with theirs. Start places keep 5 um inside the region, whose edges
-# need not lie on the site grid.
-set leaf_x 0
-set leaf_y 0
-foreach iterm [$spare_net getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  lassign [[$iterm getInst] getLocation] x y
-  incr leaf_x $x
-  incr leaf_y $y
-}
-set leaf_x [expr {$leaf_x / $spare_sinks}]
-set leaf_y [expr {$leaf_y / $spare_sinks}]
-
-set place_margin [dbu 5.0]
-proc start_place {inst x y} {
-  global region_left region_right region_bottom region_top place_margin
-  set master [$inst getMaster]
-  set x [expr {min(max($x, $region_left + $place_margin), $region_right - $place_margin - [$master getWidth])}]
-  set y [expr {min(max($y, $region_bottom + $place_margin), $region_top - $place_margin - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-proc add_cell {master name} {
-  global block db added added_names
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  lappend added $inst
-  dict set added_names $name 1
-  return $inst
-}
-
-foreach inst $added {
-  if {[$inst findITerm CLK] ne "NULL"} {
-    start_place $inst $leaf_x $leaf_y
-  } else {
-    start_place $inst {*}[$inst getLocation]
-  }
-}
-
-# LOAD ISOLATION
-# New gates that tap a base net with little setup slack take it through a
-# buffer of their own, so that the net sees one small load in place of
-# their pins and wire. Where the new gates lie on the late path themselves,
-# the buffer would only add to it, so taps need more slack than the net.
-# Slack is that of the base wires, with the new nets unwired.
-set isolation_slack 0.3
-set isolation_spare 0.2
-set isolation_buffer sg13g2_buf_1
-proc pin_slack {iterm} {
-  set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
-  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
-}
-
-set taps {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-    if {[[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [dict exists $added_names [[$driver getInst] getName]]} continue
-    dict lappend taps $net $iterm
-  }
-}
-set isolated 0
-dict for {net iterms} $taps {
-  set driver [$net getFirstOutput]
-  set slack [pin_slack $driver]
-  set tap_slack [tcl::mathfunc::min {*}[lmap iterm $iterms { pin_slack $iterm }]]
-  if {$slack >= $isolation_slack || $tap_slack < $slack + $isolation_spare} continue
-  set buffer [add_cell $isolation_buffer ${module}eco_buffer_$isolated]
-  [$buffer findITerm A] connect $net
-  set output [odb::dbNet_create $block ${module}eco_buffered_$isolated]
-  [$buffer findITerm X] connect $output
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  start_place $buffer {*}[[$driver getInst] getLocation]
-  incr isolated
-  puts [format "isolated %s: slack %.3f ns, %d new loads at %.3f ns" [$net getName] $slack [llength $iterms] $tap_slack]
 }
 
 # CLOCK
-# New registers take the free sinks of the spare leaf, whichever leaf the
-# update chose.
+# The new register takes a free sink of the spare leaf, which is released
+# from dont_touch for the edit alone.
 set touched {}
+unset_dont_touch [$spare_net getName]
 set new_registers [lmap inst $added { if {[$inst findITerm CLK] eq "NULL"} continue; set inst }]
 foreach inst $new_registers {
   set clock [$inst findITerm CLK]
@@ -450,6 +385,20 @@ set_dont_touch [$spare_net getName]
 # Chains are traced from the scan inputs through buffers and inverter pairs.
 # Each new register joins the chain that holds most labeler registers, ahead
 # of the member on its own leaf that lies nearest, or else the nearest one.
+proc follower {inst} {
+  set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+  if {$cell eq ""} {
+    return ""
+  }
+  set outputs [lmap pin [get_lib_pins -of_objects $cell] {
+    if {[get_property $pin direction] ne "output"} continue
+    get_property $pin function
+  }]
+  if {$outputs eq "A"} { return buffer }
+  if {$outputs eq "!A"} { return inverter }
+  return ""
+}
+
 proc scan_chain {net} {
   set chain {}
   while {$net ne "NULL"} {
@@ -584,7 +533,7 @@ foreach net [dict keys $touched] {
     set size [expr {min($fanout_max, $excess + 1)}]
     set group [lrange $loads 0 [expr {$size - 1}]]
     set loads [lrange $loads $size end]
-    set buffer [add_cell $fanout_buffer ${module}eco_fanout_$split]
+    set buffer [add_gate $fanout_buffer ${module}eco_fanout_$split {}]
     set output [odb::dbNet_create $block ${module}eco_fanout_net_$split]
     [$buffer findITerm X] connect $output
     set x 0
@@ -605,7 +554,7 @@ foreach net [dict keys $touched] {
   }
 }
 
-puts "cells added: [llength $added], of which $isolated isolate taps and $split split fanout"
+puts "cells added: [llength $added], of which $split split fanout"
 if {[llength $added] > $eco_cells_max} {
   fail "[llength $added] cells added, more than $eco_cells_max"
 }
@@ -628,9 +577,11 @@ puts "fill removed from the labeler region: $fill_removed cells"
 # Blockages around the region keep the legalizer out of the gaps that
 # removed cells leave elsewhere.
 set fences [list \
-  [odb::dbBlockage_create $block [$core xMin] [$core yMin] $region_left [$core yMax]] \
   [odb::dbBlockage_create $block $region_right [$core yMin] [$core xMax] [$core yMax]] \
   [odb::dbBlockage_create $block $region_left $region_top $region_right [$core yMax]]]
+if {$region_left > [$core xMin]} {
+  lappend fences [odb::dbBlockage_create $block [$core xMin] [$core yMin] $region_left [$core yMax]]
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_names [$inst getName]]} {

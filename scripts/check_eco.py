@@ -78,7 +78,9 @@ def main():
         return (x, y, x + dbu(width), y + dbu(height))
 
     # LABELER REGION
-    # The strip east of the line buffers, as the floorplan draws it.
+    # The line-buffer column, over which most of the labeler's logic sits,
+    # the strip east of it that the floorplan keeps sparse, and wherever else
+    # the labeler's own cells lie in the base.
     core = (die[0] + dbu(settings["core_margin_x"]), die[1] + dbu(settings["core_margin_y"]),
             die[2] - dbu(settings["core_margin_x"]), die[3] - dbu(settings["core_margin_y"]))
     line_buffers = [box(component) for name, component in base.items()
@@ -86,8 +88,13 @@ def main():
     if not line_buffers:
         print(f"FAIL  no line buffer matches {settings['labeler_macros']}")
         return 1
-    left = max(found[2] for found in line_buffers) + dbu(settings["macro_halo"])
-    region = (left, core[1], left + dbu(settings["labeler_width"]), core[3] - dbu(settings["north_strip"]))
+    strip = max(found[2] for found in line_buffers) + dbu(settings["macro_halo"])
+    region = [core[0], core[1], strip + dbu(settings["labeler_width"]), core[3] - dbu(settings["north_strip"])]
+    for name, component in base.items():
+        if fnmatch.fnmatchcase(name, settings["labeler_cells"]) and not masters[component[0]]["block"]:
+            found = box(component)
+            region = [min(region[0], found[0]), min(region[1], found[1]),
+                      max(region[2], found[2]), max(region[3], found[3])]
     inside = lambda found: (region[0] <= found[0] and found[2] <= region[2]  # noqa: E731
                             and region[1] <= found[1] and found[3] <= region[3])
     labeler = lambda name: fnmatch.fnmatchcase(name, settings["labeler_cells"])  # noqa: E731
