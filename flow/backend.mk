@@ -34,8 +34,8 @@ LAYOUT_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $
 MACRO_MASTERS := $(shell echo 'source flow/settings.tcl; puts $$macro_masters' | tclsh)
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
-$(RESULTS)/final.gds: $(RESULTS)/final.def scripts/gds_merge.py
-	$(LIMIT) $(PYTHON_KLAYOUT) scripts/gds_merge.py --def $< --top clenc \
+$(RESULTS)/final.gds: $(RESULTS)/final.odb $(RESULTS)/final.def scripts/gds_merge.py
+	$(LIMIT) $(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(RESULTS)/final.def --top clenc \
 	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

@@ -49,8 +49,8 @@ $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.slow.spef $
 
 # GDS
 # The same merge as the base's.
-$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.def scripts/gds_merge.py
-	$(LIMIT) $(PYTHON_KLAYOUT) scripts/gds_merge.py --def $< --top clenc \
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.def scripts/gds_merge.py
+	$(LIMIT) $(PYTHON_KLAYOUT) scripts/gds_merge.py --def $(ECO_RESULTS)/final.def --top clenc \
 	  --map $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --gds $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
