@@ -611,6 +611,7 @@ hit in the half. The columns that hold a tag are one kept net in the
 labeler, read by the runs' empty test and registered for the table's
 look-ups, so the change masks those 18 bits at one place instead of 144
 window bits. A first layout of the change through the netlist update, with
-the columns masked in the run windows, needed 234 cells. The labeler region beside the line-buffer column is placed at lower
+the columns masked in the run windows, needed 234 cells. Made by hand on
+the kept net, it takes 63 (run record eco). The labeler region beside the line-buffer column is placed at lower
 density, so that up to 150 added cells fit with at most 300 moved, and a
 clock leaf beside the join keeps a free sink on one of the short scan chains.

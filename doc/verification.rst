@@ -548,11 +548,15 @@ Write timing
 ~~~~~~~~~~~~
 
 The windows and untagged bits of a half are formed as its step is loaded
-and are registered with it. The flop is therefore written on the edge that
-loads the configuration step. Every step after the packet is loaded on a
-later edge and sees the new value, and every step ahead of it was loaded
-with the old one. The copies of the ECO RTL that are wrong on purpose were
-checked on the run-at-a-time join only and have not been run on this one.
+and are registered with it. While the configuration step waits in the step
+register, the bit is taken from that step through a bypass, so the step
+loaded next sees the new value, and the register holds it from then on.
+Every step after the packet is loaded while the packet is in the step
+register or later, and every step ahead of it was loaded before. The two
+``diagonal`` runs pass on this RTL, and all six runs that write ``CTRL``
+differ from the base revision's words. The copies of the ECO RTL that are
+wrong on purpose were checked on the run-at-a-time join only and have not
+been run on this one.
 
 Cases
 ~~~~~
