@@ -336,8 +336,9 @@ block's supplies from the GDS.
 ECO revision
 ~~~~~~~~~~~~
 
-The ECO revision adds ``<added>`` cells to the base revision and moves
-``<moved>``.
+The ECO revision adds 63 cells to the base revision, all in the labeler,
+and moves none (removed 0, resized 0; 144 nets rerouted), against limits of
+150 added and 300 moved (run record eco).
 
 Checks
 ~~~~~~
