@@ -119,7 +119,7 @@ SIGNOFF_ARGS :=
 
 signoff: $(RESULTS)/final.gds
 	$(FEED_POINTS)
-	$(MAKE) eco-layout
+	$(MAKE) eco-synth eco-layout
 	@failed=""; \
 	$(SIGNOFF_LIMIT) signoff run signoff/clenc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed clenc"; \
 	$(SIGNOFF_LIMIT) signoff run signoff/clenc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed clenc_eco"; \

@@ -276,10 +276,13 @@ short, ``scan_en`` reaching every scan flop uninverted).
 
 ``make check-routed`` runs the same script on the routed DEF, without the
 fill cells, and adds the clock tree: every leaf drives at most 8 sinks, and
-a leaf whose driver stands within 100 um of a line buffer keeps a free sink
-and clocks a flop of a short chain, so that the flop of a later change of
-the join joins both without a new buffer or an unbalanced chain. With the
-reach set to 1 um the check fails, as it does on a layout without a tree.
+a leaf whose driver stands within 100 um of a line buffer keeps a free sink,
+so that the flop of a later change of the join joins it without a new
+buffer. That flop is stitched into the labeler's chain, which is a short
+one, whatever chains the leaf's other sinks are on. With the reach set to
+1 um the check fails, as it does on a layout without a tree. On the ECO
+layout (``make eco-check-routed``) the check instead requires the new flop
+on such a leaf and the labeler's chain one flop longer than the others.
 
 Each layout stage also stops when ``check_setup`` finds a gap in the
 constraints, when a macro is illegal, or when a supply pin has no net or

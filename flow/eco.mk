@@ -59,7 +59,7 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.def scri
 	@tail -1 $(ECO_LOGS)/gds_merge.log
 
 # EQUIVALENCE
-eco-equiv: $(ECO_RESULTS)/final.odb
+eco-equiv: $(ECO_SYNTH)/clenc.v $(ECO_RESULTS)/final.odb
 	$(CHECK_ECO_EQUIVALENCE)
 
 # OWN CHECKS

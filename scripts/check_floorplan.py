@@ -374,7 +374,6 @@ def main():
     if arguments.clock_tree:
         leaf_limit = int(settings["leaf_sinks"])
         reach_um = float(settings["spare_leaf_reach"])
-        short_chains = {index for index, members in enumerate(chains) if len(members) == min(lengths)}
         chain_of = {name: index for index, members in enumerate(chains) for name in members}
         buffers = {name: macros[name] for name in macros if fnmatch.fnmatchcase(name, settings["labeler_macros"])}
         leaves = {}
@@ -402,13 +401,14 @@ def main():
             print(f"{checks.passed} passed, {checks.failed} failed")
             return 1 if checks.failed else 0
 
+        # The new flop joins the short chain by stitching, whatever chains
+        # the other sinks of its leaf are on.
         spares = []
         for net, (driver, sinks) in leaves.items():
-            on_short = any(chain_of.get(owner) in short_chains for owner, pin in sinks)
-            if len(sinks) < leaf_limit and on_short and distance_um(driver) <= reach_um:
+            if len(sinks) < leaf_limit and distance_um(driver) <= reach_um:
                 spares.append((distance_um(driver), net, len(sinks)))
         spares.sort()
-        checks.expect(bool(spares), f"a leaf within {reach_um:.0f} um of the line buffers has a free sink on a short chain",
+        checks.expect(bool(spares), f"a leaf within {reach_um:.0f} um of the line buffers has a free sink",
                       "none found")
         if spares:
             gap, net, used = spares[0]
