@@ -12,3 +12,5 @@ join1,2026-12-23 09:30,4c0c265 + whole-half join with adders in every entry,synt
 drc_extra,2026-12-23 10:08,07b0943,DRC extra rules (to the end),,,,,0,,
 join2,2026-12-23 12:24,031118c,GDS,+0.17,0,,,,3.141,56890
 so4,2026-12-23 13:02,384f842,full sign-off,0.21,0,0.08,0,0,3.141,57311
+release_base,2026-12-23 13:16,f6a612e,release bars,0.21,0,0.08,0,0,3.141,57311
+release_eco,2026-12-23 13:44,7db7242,release bars (ECO),0.20,0,0.08,0,0,3.141,57188

@@ -1,0 +1,67 @@
+Run release: the release bars, and make signoff from a clean checkout
+=====================================================================
+
+``signoff run --release`` allows nothing open, so the die-area goal, which
+stands in ``signoff/pending``, fails both revisions there. Every other
+check passed in both runs.
+
+.. code-block:: text
+
+   base (commit f6a612e, layout of so4), signoff/clenc.toml --release:
+   FAIL  goals        2 of 3 items passed
+         fail die_area_um2: 3.1414e+06 (at most 2.94e+06)
+   SIGNOFF FAIL clenc (not signed off): 29 passed; failed: goals
+
+   ECO revision (commit 7db7242, GDS made again), signoff/clenc_eco.toml --release:
+   PASS  lvs          ...
+   PASS  drc          3 of 3 items passed, 732 s
+   FAIL  goals        4 of 5 items passed
+         fail die_area_um2: 3.1414e+06 (at most 2.94e+06)
+   SIGNOFF FAIL clenc_eco (not signed off): 30 passed; failed: goals
+
+The base's release run is the first whole run with the table case's
+occupancy and merge sections, and its mutants passed (26 of 30, 19 of 20).
+The ECO revision's release run is the first to check its fresh GDS, after
+the make rule that had kept a stale one was fixed (run record eco).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup, slow
+     - Hold, fast
+     - Cells added, moved
+     - Open at release
+   * - Base
+     - +0.206 ns
+     - +0.081 ns
+     -
+     - ``die_area_um2``
+   * - ECO
+     - +0.205 ns
+     - +0.081 ns
+     - 63, 0
+     - ``die_area_um2``
+
+make signoff from a clean checkout
+----------------------------------
+
+The first ``make signoff`` from a clean clone of commit a3da1e4 built the
+base from RTL to GDS and ended the base's sign-off in ``SIGNOFF OPEN clenc:
+29 passed; open: goals``. Its routed DEF was the same, byte for byte
+(SHA-256 fb46b52d...), as the one built in the working tree, where the
+``eco/`` folder existed too, so the ECO's patches leave the base's database
+as it is. Three steps failed:
+
+- The ECO revision's sign-off read no patched copy: ``make eco-layout`` no
+  longer builds one since the ECO is made by hand, so ``design.json`` and
+  the patched synthesis were missing. ``make signoff`` now builds them
+  first.
+- ``eco-equiv`` had the same cause.
+- ``check-routed`` found no leaf near the line buffers with a free sink on
+  a short chain. The leaf that the ECO took clocks flops of the two long
+  chains, and the ECO stitches its flop into the labeler's short chain
+  anyway, so the check now asks for the free sink alone.
+
+The second run, in the same clone after these fixes (commit aa0c575), is
+reported in the README.
