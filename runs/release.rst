@@ -63,5 +63,20 @@ as it is. Three steps failed:
   chains, and the ECO stitches its flop into the labeler's short chain
   anyway, so the check now asks for the free sink alone.
 
-The second run, in the same clone after these fixes (commit aa0c575), is
-reported in the README.
+The second run, in the same clone after these fixes (commit aa0c575, the
+base's stages found up to date by their stamps, the patched copy, its
+synthesis and the ECO stage built again), passed every step:
+
+.. code-block:: text
+
+   SIGNOFF OPEN clenc (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN clenc_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+   138 passed, 0 failed        (floorplan and scan check, placed)
+   141 passed, 0 failed        (the same with the clock tree, routed, base)
+   8 passed, 0 failed          (ECO: added and moved cells)
+   141 passed, 0 failed        (the same with the clock tree, routed, ECO)
+   eco-check: all passed
+   38 passed, 0 failed         (hand-off views, base and ECO)
+   signoff: every step passed
+
+Both revisions are open only on the die-area goal.
