@@ -37,3 +37,20 @@ The extra rules stay off in ``make signoff`` (``[decks] extra_rules =
 false``), as at a release of over 10,000 cells, because they add 80 minutes
 on one core. The macros are black boxes to the deck, and density was not
 checked, as in every sign-off run.
+
+Second run: the layout of the whole-half join
+---------------------------------------------
+
+The same target was run again on the routed base of commit 0d94700 (the
+layout of so4 and of release 1.0; its DEF has SHA-256 fb46b52d...), die
+3,044.16 x 1,031.94 um:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5508 s
+   KLayout DRC run for maximum ruleSet completed in 5305.41 seconds
+   Number of DRC errors for maximum rule set: 0
+
+Again all 292 rules of the extra deck gave 0 markers. The run took 88
+minutes on one core, beside other runs.
+

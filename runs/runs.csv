@@ -15,3 +15,4 @@ so4,2026-12-23 13:02,384f842,full sign-off,0.21,0,0.08,0,0,3.141,57311
 release_base,2026-12-23 13:16,f6a612e,release bars,0.21,0,0.08,0,0,3.141,57311
 release_eco,2026-12-23 13:44,7db7242,release bars (ECO),0.20,0,0.08,0,0,3.141,57188
 make_signoff,2026-12-23 14:14,aa0c575,make signoff (both revisions),0.21,0,0.08,0,0,3.141,57311
+drc_extra2,2026-12-23 14:19,0d94700,DRC extra rules (to the end),,,,,0,3.141,
