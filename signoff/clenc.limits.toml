@@ -83,4 +83,4 @@ max = 2.0                                   # 16 pixels per cycle whatever the n
 
 [[goal]]
 figure = "die_area_um2"            # outline at RTL freeze: 3:1, 52% starting utilization
-max = 2940000.0                    # die 2,945.28 x 997.92 um
+max = 3142000.0                    # die 3,044.16 x 1,031.94 um, whole-half join frozen at 031118c
