@@ -171,7 +171,9 @@ sources.VSS = [
 ]
 
 # DECKS
-# The extra rules run on one core and had not finished after 57 minutes on
-# this die, so they are left out, as at a release of over 10,000 cells.
+# The extra rules run on one core for 80 to 90 minutes on this die, longer
+# than the rest of the run, so they are left out, as at a release of over
+# 10,000 cells. make drc-extra runs them to the end on its own, and they gave
+# no marker on the routed base of release 1.0 (run record drc_extra).
 [decks]
 extra_rules = false
