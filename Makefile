@@ -145,7 +145,7 @@ drc-extra: $(RESULTS)/final.gds
 # Our own checks, beside the sign-off: floorplan and scan targets, the scan
 # shift through the final netlist, the four-state reset, each with its fault.
 own-checks: check check-routed
-	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault
+	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault
 
 # The routed layout again, with its clock leaves and the spare sink.
 check-routed: $(RESULTS)/final.def

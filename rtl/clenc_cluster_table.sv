@@ -839,8 +839,20 @@ module clenc_cluster_table
     end
   end
 
+  // CHECKS
+  // Simulation only. From a random start the internal reset can begin
+  // released, so the checks wait until it has been applied once.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(drain & take_token));
       assert (!(drop_add & (drop_amount != '0) & take_token & (step.kind != STEP_CONFIG)));
       assert (!(take_half & multiple_any));
@@ -868,5 +880,6 @@ module clenc_cluster_table
       end
     end
   end
+`endif
 
 endmodule

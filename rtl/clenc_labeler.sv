@@ -757,11 +757,23 @@ module clenc_labeler
   );
 
   // CHECKS
+  // Simulation only. From a random start the internal reset can begin
+  // released, so the checks wait until it has been applied once.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(read_request & write_request & (read_set == result_set_q)));
       assert (!(tail_push & (tail_count_q[result_set_q] == TAIL_WORDS[2:0])));
     end
   end
+`endif
 
 endmodule

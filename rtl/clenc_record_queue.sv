@@ -44,10 +44,23 @@ module clenc_record_queue
     end
   end
 
+  // CHECKS
+  // Simulation only. From a random start the internal reset can begin
+  // released, so the checks wait until it has been applied once.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(push & full));
     end
   end
+`endif
 
 endmodule

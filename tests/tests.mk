@@ -1,6 +1,6 @@
 include tools/sim.mk
 
-.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault
+.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault
 
 SIM_DIR := build/sim
 SIM_LIMIT := timeout 900
@@ -73,3 +73,42 @@ reset-sim-fault:
 	@status=$$(cat $(RESET_DIR)/fault.status); \
 	  if [ "$$status" != 0 ] && grep -q '^RESET X: ' $(RESET_DIR)/fault.log; then echo "reset-sim-fault: the fault was reported"; \
 	  else echo "reset-sim-fault: FAIL, the fault went unreported (simulator exit $$status)"; exit 1; fi
+
+# RANDOM START
+# The bench's resets run from random register values, one run for each seed
+# of the start state. The power-on reset must clear them before the first
+# word is compared, and no assertion may fire ahead of it.
+RANDOM_DIR := $(SIM_DIR)/random_start
+RANDOM_SEEDS := 1 2 3
+RANDOM_RUN := +test=resets +seed=8 +gap=20 +stall=30 +long=300 +stream_resets +cases=$(abspath tests/cases)
+
+# Arguments: name, RTL files. Each seed leaves its log and the simulator's
+# exit status.
+define random_runs
+@rm -rf $(RANDOM_DIR)/$(1) && mkdir -p $(RANDOM_DIR)/$(1)
+@printf '%s\n' $(SIM_MODELS) $(abspath $(2) tb/clenc_tb.sv) > $(RANDOM_DIR)/$(1)/files.f
+@for seed in $(RANDOM_SEEDS); do \
+  cd $(RANDOM_DIR)/$(1) && $(SIM_LIMIT) $(call SIMULATE_RANDOM_START,files.f,clenc_tb,$$seed,$(RANDOM_RUN)) \
+    > seed$$seed.log 2>&1; echo $$? > seed$$seed.status; cd $(CURDIR); \
+  echo "seed $$seed: exit $$(cat $(RANDOM_DIR)/$(1)/seed$$seed.status), $$(grep -h '^BENCH' $(RANDOM_DIR)/$(1)/seed$$seed.log || echo 'no verdict')"; \
+done
+endef
+
+random-start-sim:
+	$(call random_runs,good,$(SIM_RTL))
+	@failed=""; for seed in $(RANDOM_SEEDS); do \
+	  if [ "$$(cat $(RANDOM_DIR)/good/seed$$seed.status)" != 0 ] || ! grep -q '^BENCH PASS' $(RANDOM_DIR)/good/seed$$seed.log; then failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -z "$$failed" ]; then echo "random-start-sim: pass"; else echo "random-start-sim: FAIL on seeds$$failed"; exit 1; fi
+
+# Passes only when the bench fails on every seed with the RTL whose output
+# skid has no reset.
+random-start-sim-fault:
+	rm -rf $(RANDOM_DIR)/fault_rtl && mkdir -p $(RANDOM_DIR)/fault_rtl
+	cp -r rtl $(RANDOM_DIR)/fault_rtl/
+	patch -s -p1 -d $(RANDOM_DIR)/fault_rtl < $(RESET_FAULT)
+	$(call random_runs,fault,$(addprefix $(RANDOM_DIR)/fault_rtl/,$(SIM_RTL)))
+	@missed=""; for seed in $(RANDOM_SEEDS); do \
+	  grep -q '^BENCH FAIL' $(RANDOM_DIR)/fault/seed$$seed.log || missed="$$missed $$seed"; \
+	done; \
+	if [ -z "$$missed" ]; then echo "random-start-sim-fault: every seed failed"; else echo "random-start-sim-fault: FAIL, no failed bench on seeds$$missed"; exit 1; fi
