@@ -205,9 +205,9 @@ samples, in every simulator and on netlists without delays.
 Scan and reset simulations
 --------------------------
 
-Two short simulations of our own cover what the bench and sign-off do not:
-shifting through the scan chains of the final netlist, and the reset from an
-unknown start. The block is flat, so there is no timing across a hierarchy
+Three short simulations of our own cover what the bench and sign-off do not:
+shifting through the scan chains of the final netlist, the reset from an
+unknown start, and the bench from random register values. The block is flat, so there is no timing across a hierarchy
 to check with a script of our own. The simulator commands are in ``tools/``.
 
 The scan run takes the newest of ``final.v`` and the stage databases from scan
@@ -241,8 +241,26 @@ nothing.
    * - ``reset-sim-fault``
      - the RTL with ``tests/faults/out_fifo_skid_reset.patch`` applied reports
        an unknown ``pk_valid``
+   * - ``random-start-sim``
+     - the ``resets`` run passes from three random start states (seeds 1, 2
+       and 3), with no assertion fired
+   * - ``random-start-sim-fault``
+     - the same RTL fault fails the bench on every seed (1,268, 1,263 and
+       1,268 errors)
 
-Both runs are without delays. Shift timing belongs to sign-off's shift mode,
+The random-start run is the bench's ``resets`` run (``+test=resets +seed=8
++gap=20 +stall=30 +long=300 +stream_resets``) with every register of the
+design drawn at random in two states. The power-on reset must clear them
+before the first word is compared. The design's assertions wait until the
+internal reset has been applied once, because the reset register itself can
+start released, and the outputs are undefined until the second edge at
+which ``rst_n`` is sampled low (interface specification, section Reset). The assertions of the earlier RTL, which
+checked from the first edge with the internal reset high, fired on all five
+seeds that we tried (cluster table, lines 850 to 866). The guard and its flag
+lie outside synthesis, and the synthesized netlist kept its hash
+(``0e98f925...``, the same as at release 1.0's ``make signoff``).
+
+All runs are without delays. Shift timing belongs to sign-off's shift mode,
 and the capture cycle is not simulated.
 
 Plusargs
@@ -484,11 +502,6 @@ Known limits
   input buffering arms it less often.
 - The DR-10 candidate codes are loaded partially, so they are not prefix-free.
   The block does not check this, and the words are compared bit for bit.
-- In a Verilator run started from random register values, a labeler
-  assertion fired at 4 ns, before the internal reset had taken effect,
-  because the reset register can start released. The sign-off's runs start
-  from zeros and pass, and its netlist runs carry no assertions, so no run
-  here shows it.
 - The frame counter does not wrap in any run, and no record count or shape
   count saturates. Shape counts reach about 9,000 and costs about 72,000,
   so the upper bits of both are not exercised.
