@@ -419,8 +419,11 @@ earlier stimulus it caught 30, 6 and 0 of them. The run now takes about
 0.5 s in Verilator.
 
 The survivors are listed below with their lines from ``mutants.csv``,
-where each has the verdict ``survived``. The analysis of 4, 8, 25 and 28 was
-made on the run-at-a-time join and was not repeated on this RTL.
+where each has the verdict ``survived``. We analysed 4, 8, 25 and 28 again
+on the frozen RTL. Each was also built as a mutated copy of the RTL and run
+through the twelve runs in the simulator, and every copy passes them all. A
+second copy of the RTL carries counters at the four mutated places, so that
+each run shows how often it reaches them.
 
 .. list-table::
    :header-rows: 1
@@ -428,11 +431,11 @@ made on the run-at-a-time join and was not repeated on this RTL.
    * - Mutant
      - Outcome
    * - 4 ``rtl/clenc_out_fifo.sv:76: u_out_fifo.read_enable is never reset``
-     - open, reloaded before use
+     - open, the extra read is replaced before use
    * - 8 ``rtl/clenc_sram_2p_256x32.sv:14:
        u_cluster_table.g_entry[0].u_entry.u_gate.clk inverted at pin B_CLK of
        u_out_fifo.u_fifo_hi.u_sram`` (the net is the core clock)
-     - open, no read meets a write
+     - open, the FIFO never holds the 255 words that a meeting needs
    * - 25 ``rtl/clenc_labeler.sv:632: 'result_set_q == s[0]' stuck at 1 in
        'result_valid_q & (result_set_q == s[0])', in the logic of
        u_labeler.edge_first_valid_q``
@@ -440,50 +443,71 @@ made on the run-at-a-time join and was not repeated on this RTL.
    * - 28 ``rtl/clenc_code_select.sv:213: u_code_select.count_write_data[26]
        stuck at 0 in 'count_forward = count_write_data;', in the logic of
        u_code_select.count_forward (Yosys's $mux, pin B, bit 26 of 32)``
-     - open, needs 2^26 records of one shape
+     - open, needs 2^26 records of one shape, more than the bench's files hold
    * - 106 (control) ``rtl/clenc_code_select.sv:122:
        u_code_select.queue_token stuck at 1 as the condition of 'end else if
        (queue_token) begin', in the logic of u_code_select.stage1_kind``
      - open, no output reads the kind of an empty stage
 
-Mutant 4 removes the reset from ``read_enable`` of the output FIFO. During
-the clear the FIFO is empty, so no read is issued and ``read_enable`` loads
-0 at the first edge of the clear. The only difference is one read of
-address 255 at that edge. Its data reaches the skid only on an arrival, and
-the first arrival after the reset belongs to a new read, which has replaced
-the data by then.
+Mutant 4 removes the reset from ``read_enable`` of the output FIFO. The
+clear takes effect just after an edge at which ``read_enable`` loads
+``issue`` as usual, and only the RTL then clears it. The mutant keeps it for
+one cycle, so when a read was issued at that edge the memories read address
+255 (the cleared ``read_address``) at the next one. The FIFO is empty during
+the clear, so ``read_enable`` then loads 0, and a reset of two cycles always
+covers that edge. ``arrive`` and the skid stay cleared, so the data read is
+never taken. After the release every arrival follows a read of its own,
+which has replaced that data. The counters found ``issue`` at 1 at the edge
+ahead of the clear at 2 of the 6 resets of the ``shapes`` run and at none in
+the other runs. The mutated copy passes the ``shapes`` run, and the
+``resets`` run from three random start states as well. No input can change
+an output.
 
 Mutant 8 clocks the write port of the upper FIFO memory on the falling edge.
 The port's inputs come from flops of the rising edge, so every word lands at
-the same address half a cycle early. A read sees the difference only when it
-falls on the edge of a write to its own address. That needs 255 words in the
-FIFO, and the space limit of 252 words, with the packer's words in flight,
-lets it fill to 254 at most. With a probe bound into a copy of the bench,
-the ``stalls`` run reached 254 words, and no read met a write in it.
+its address half a cycle early. A read sees the difference only when it
+falls on the edge at which its own address is written, which needs 255 words
+in the FIFO. The packer starts a word only while ``in_space`` is 1, that is
+with at most 252 words in the FIFO, and the word is written two edges later.
+At most two words are therefore in flight, and the FIFO holds 254 words at
+most. The counters saw 254 words in the ``stalls`` and ``table`` runs, and
+no read that met a write to its own address in any run. No input can change
+an output.
 
-Mutant 25 marks the tag of a segment's first pixel valid in both row sets.
-The extra mark lands in the set that the current row reads, at a segment
-that the row has already passed. From then on the row reads only higher
-segments, and any other row reads the set only after the first step of the
-next row of the other parity has cleared it. A clear that meets a mark on
-one edge wins. The mark is therefore read only when a row goes back to a
-lower segment. For example, in one frame row 10 hits column
-160, row 11 columns 161 to 176 and row 12 column 177. Row 13 then sends
-segment 5 with hits in both halves (the second half with three runs, so the
-mark has landed) and then segment 4 with a hit at column 159. On the
-run-at-a-time join the mutant joined that hit to the stale tag of the track
-at column 160 and the run failed with 8 errors, while the RTL matched the
-model. The interface specification (section Frames) leaves the records of
-such a stream unspecified, so we keep no case that compares them word for
-word.
+Mutant 25 marks the tag of a segment's first pixel valid in both row sets,
+where only the set of its own row receives the tag. The extra mark lands in
+the set that the current row reads, at a segment that the row has already
+passed, and the tag under it is stale. A row that is not adjacent to the
+row before it sees an empty previous row and reads no edge tag. Of the
+others, the current row reads the set until its last step, and the row
+after next reads it once the next row has started. The first step of the
+next row clears the set, and a clear that meets a mark on one edge wins. A
+main step that would read the set at the edge of that clear waits a cycle
+(the hazard in the labeler's sequencer). The mark is therefore read only
+when a row goes back to a lower segment, and the interface specification
+(section Frames) leaves the records of such a stream unspecified. In the
+twelve runs the mark landed 8 to 2,805 times a run and was never read.
 
-Mutant 28 clears bit 26 of the forwarded shape count. The bit is set only
-when one shape reaches a count of 2^26 (67,108,864). Every frame end halves
-the counts, so this needs at least 2^25 records of one shape in a frame and
-2^26 in all. The block takes at most one record per cycle, and the bench
-runs at no more than about 200,000 cycles per second, so such a run takes
-more than five minutes, against 40 s for all runs together. The stimulus
-file also holds at most 65,536 transfers.
+For example, in one frame row 10 hits column 160, row 11 columns 161 to 176
+and row 12 column 177. Row 13 then sends segment 5 with hits in both halves,
+one ``CTRL`` packet, and segment 4 with a hit at column 159. The mutated copy
+joins that hit to the stale tag of the track at column 160 and the run fails
+with 5 errors, while the RTL matches the model. Without the packet both
+pass, because the whole-half join loads the step of segment 4 before the
+mark lands. We keep no case that compares such records word for word.
+
+Mutant 28 clears bit 26 of the count that the code select forwards from
+stage 3 to a cluster of the same shape in stage 1 (shape sequence k, j, k).
+The bit is set only when one shape reaches a count of 2^26 (67,108,864).
+Every frame end halves the counts, so this needs more than 2^25 records of
+one shape in one frame and at least 2^26 in all. The specification allows
+such a stream, but the bench reads at most 65,536 stimulus lines and
+65,536 expected words, while 2^26 records of at least 40 bits fill about
+42 million words. At one record per cycle the run would also take about
+8 minutes in Verilator, which ran the ``shapes`` run at about 140,000 cycles
+per second in sign-off, against 40 s for all runs together. The largest
+count written in the twelve runs is 8,960, and none of the 14,324 forwards
+from stage 3 in the ``shapes`` run had bit 26 set.
 
 Mutant 106 loads ``stage1_kind`` in every cycle instead of only with a
 token. The kind of each stage is read only while that stage is valid
