@@ -12,8 +12,9 @@ ECO_TOOL_FILES = tools/eco.mk tools/eco_stage.tcl
 # answer on the base's routed netlist either ("INCONCLUSIVE (exit 2):
 # no-proof no relation between the registers was found", after 530 to
 # 580 s), while each of the two steps takes seconds. The checker runs in the
-# real build folder with its inputs one level below.
-ECO_EQUIV_DIR = $(realpath build)/eco/equiv
+# real build folder with its inputs one level below. A wrong copy of the RTL
+# (ECO_FAULT) has its jobs and logs in its own folder.
+ECO_EQUIV_DIR = $(realpath build)/$(patsubst build/%,%,$(ECO_COPY_DIR))/equiv
 RTL_REFERENCE = gatesyn ref --top clenc -G CT_ENTRIES=$(CT_ENTRIES) $(addprefix --lib ,$(KIT_LIBS))
 NETLIST_REFERENCE = gatesyn ref --top clenc --remove-port scan_out $(addprefix --lib ,$(KIT_LIBS))
 
@@ -23,23 +24,23 @@ sed -e "s|@LIBS@|$(shell echo $(KIT_LIBS) | tr ' ' ',')|" tools/equiv.yaml > $(1
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/inputs/findings.txt; then \
   sed -i 's/^golden_x: free/golden_x: dont_care/' $(1)/job.yaml; fi
 test -d $(1)/inputs/stages || sed -i '/^hints:/d' $(1)/job.yaml
-cd $(1) && $(LIMIT) eqcheck --config job.yaml > $(abspath $(ECO_LOGS))/$(2).log 2>&1; \
-  status=$$?; tail -1 $(abspath $(ECO_LOGS))/$(2).log | cut -c1-200; exit $$status
+cd $(1) && $(LIMIT) eqcheck --config job.yaml > $(abspath $(ECO_COPY_LOGS))/$(2).log 2>&1; \
+  status=$$?; printf '%s: ' $(2); tail -1 $(abspath $(ECO_COPY_LOGS))/$(2).log | cut -c1-200; exit $$status
 endef
 
 define CHECK_ECO_EQUIVALENCE
 rm -rf $(ECO_EQUIV_DIR) && mkdir -p $(ECO_EQUIV_DIR)/synthesis/inputs $(ECO_EQUIV_DIR)/layout/inputs
 $(LIMIT) $(RTL_REFERENCE) --findings $(ECO_EQUIV_DIR)/synthesis/inputs/findings.txt \
   -o $(ECO_EQUIV_DIR)/synthesis/inputs/reference.v $(ECO_RTL_FILES) \
-  > $(ECO_LOGS)/equiv_reference.log 2>&1 || { tail -20 $(ECO_LOGS)/equiv_reference.log; exit 1; }
+  > $(ECO_COPY_LOGS)/equiv_reference.log 2>&1 || { tail -20 $(ECO_COPY_LOGS)/equiv_reference.log; exit 1; }
 cp $(ECO_SYNTH)/clenc.v $(ECO_EQUIV_DIR)/synthesis/inputs/netlist.v
 cp -r $(ECO_SYNTH)/stages $(ECO_EQUIV_DIR)/synthesis/inputs/stages
 $(call eco_equiv_job,$(ECO_EQUIV_DIR)/synthesis,equiv_synthesis)
 $(LIMIT) $(NETLIST_REFERENCE) --findings $(ECO_EQUIV_DIR)/layout/inputs/findings.txt \
   -o $(ECO_EQUIV_DIR)/layout/inputs/reference.v $(ECO_SYNTH)/clenc.v \
-  > $(ECO_LOGS)/equiv_synthesis_reference.log 2>&1 || { tail -20 $(ECO_LOGS)/equiv_synthesis_reference.log; exit 1; }
+  > $(ECO_COPY_LOGS)/equiv_synthesis_reference.log 2>&1 || { tail -20 $(ECO_COPY_LOGS)/equiv_synthesis_reference.log; exit 1; }
 LAYOUT_DB=$(abspath $(ECO_RESULTS))/final.odb NETLIST_OUT=$(ECO_EQUIV_DIR)/layout/inputs/netlist.v \
-  $(LIMIT) laypnr -threads $(THREADS) -exit tools/write_netlist.tcl > $(ECO_LOGS)/equiv_netlist.log 2>&1 \
-  || { tail -20 $(ECO_LOGS)/equiv_netlist.log; exit 1; }
+  $(LIMIT) laypnr -threads $(THREADS) -exit tools/write_netlist.tcl > $(ECO_COPY_LOGS)/equiv_netlist.log 2>&1 \
+  || { tail -20 $(ECO_COPY_LOGS)/equiv_netlist.log; exit 1; }
 $(call eco_equiv_job,$(ECO_EQUIV_DIR)/layout,equiv_layout)
 endef
