@@ -581,6 +581,14 @@ The make targets are in ``eco/eco.mk``.
      - Writes ``eco/rtl.patch`` again from the copy's RTL, after the patch
        has been fitted by hand to a changed join
 
+``make eco-check`` runs ``eco-bench`` ahead of its checks of the ECO
+layout, so it fails when the patched RTL does not give the words of the
+copy's cases. With ``ECO_FAULT=eco/faults/NAME.patch`` that patch is applied
+after the ECO's own, and the copy, its bench runs, its synthesis and its
+equivalence jobs go to ``build/eco/faults/NAME``. ``eco-bench``,
+``eco-synth``, ``eco-equiv`` and ``eco-check`` then run on the wrong copy,
+while the layout stays the ECO layout made on the routed base.
+
 Write timing
 ~~~~~~~~~~~~
 
@@ -591,9 +599,40 @@ loaded next sees the new value, and the register holds it from then on.
 Every step after the packet is loaded while the packet is in the step
 register or later, and every step ahead of it was loaded before. The two
 ``diagonal`` runs pass on this RTL, and all six runs that write ``CTRL``
-differ from the base revision's words. The copies of the ECO RTL that are
-wrong on purpose were checked on the run-at-a-time join only and have not
-been run on this one.
+differ from the base revision's words.
+
+Seven copies of the ECO RTL are wrong on purpose. Each is a patch in
+``eco/faults/``, applied after ``eco/rtl.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - What is wrong
+   * - ``no_bypass``
+     - The mask reads the register alone. The register takes the bit at the
+       first edge with the packet in the step register, which also loads the
+       next step when the packet is taken at once, so that step sees the old
+       value
+   * - ``head_job``
+     - The bit is taken from a ``CTRL`` job at the head of the job queue.
+       A step loaded from the rest register while the packet waits there
+       (the second half of the segment before it) sees the new value one
+       step early
+   * - ``address_any``
+     - Every configuration packet writes the bit
+   * - ``address_bit13``
+     - Address bit 13 is not decoded, so a write to 0x2000 writes the bit
+   * - ``data_byte``
+     - Any of data bits 7:0 sets the flop
+   * - ``reset_one``
+     - The flop resets to 1
+   * - ``table_unmasked``
+     - The runs' untagged bits read the masked columns, and the table reads
+       the unmasked ones
+
+``make eco-equiv`` and ``make eco-check`` refuse every one of them (run
+record "Run eco: the diagonal-join disable on the routed base").
 
 Cases
 ~~~~~
@@ -684,6 +723,8 @@ The sign-off's bench and coverage groups on the copy passed: 16 of 16 bench
 items, 99.8% of lines and 99.6% of branches. The workload run gives 1.704
 cycles per segment and the dense run 1.953.
 
-Not yet run on the ECO revision: the netlist simulations, the mutants, the
-equivalence check, and the scan and reset simulations. No netlist of the
-ECO revision exists until the layout change is made.
+The ECO revision's own sign-off runs the bench on its RTL and on its
+netlists, and its mutants, and ``make eco-equiv`` and ``make eco-check``
+prove and check its layout (run record eco). The four-state reset
+simulation and the random-start runs are made on the base RTL only, not on
+the patched copy.

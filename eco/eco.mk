@@ -4,11 +4,18 @@
 .PHONY: eco-src eco-model eco-bench eco-signoff-bench eco-rtl-patch
 
 ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_BENCH := $(ECO_DIR)/bench
 ECO_PARTS := rtl model tests tb design.json
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tests.patch
 ECO_LIMIT := timeout 600
+
+# WRONG COPIES
+# ECO_FAULT=eco/faults/NAME.patch applies one more patch after the ECO's own,
+# and the copy, its bench runs, its synthesis and its equivalence jobs go to
+# build/eco/faults/NAME. The ECO layout stays the one made by the ECO stage.
+ECO_FAULT :=
+ECO_COPY_DIR := $(if $(ECO_FAULT),$(ECO_DIR)/faults/$(basename $(notdir $(ECO_FAULT))),$(ECO_DIR))
+ECO_SRC := $(ECO_COPY_DIR)/src
+ECO_BENCH := $(ECO_COPY_DIR)/bench
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tests.patch $(ECO_FAULT)
 
 # PATCHED COPY
 # The copy is taken from the commit ECO_BASE, so that work in progress in the
@@ -30,6 +37,7 @@ eco-src:
 # no longer fits. Edit the copy's RTL until it holds the change again, then
 # this target writes the patch from the difference to ECO_BASE.
 eco-rtl-patch:
+	@test -z "$(ECO_FAULT)" || { echo "eco-rtl-patch: not from a wrong copy (ECO_FAULT=$(ECO_FAULT))"; exit 1; }
 	@test -d $(ECO_SRC)/rtl || { echo "eco-rtl-patch: no copy in $(ECO_SRC)"; exit 1; }
 	rm -rf $(ECO_BENCH)/rtl && mkdir -p $(ECO_BENCH)
 	git archive $(ECO_BASE) rtl | tar -x -C $(ECO_BENCH)
@@ -70,7 +78,8 @@ eco-bench: eco-src
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
 	    passed=$$((passed + 1)); echo "pass  $$plusargs"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$plusargs (exit $$status, $$log)"; \
+	    failed=$$((failed + 1)); verdict=$$(grep -m1 '^BENCH FAIL' $$log); \
+	    echo "FAIL  $$plusargs ($${verdict:-no verdict}, exit $$status, $$log)"; \
 	  fi; \
 	done < $(ECO_RUNS)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

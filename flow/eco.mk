@@ -5,13 +5,17 @@
 include tools/eco.mk
 
 ECO_BUILD := build/eco
-ECO_RTL_DIR := $(ECO_BUILD)/src/rtl
-ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_RESULTS := $(ECO_BUILD)/results
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_START := $(ECO_BUILD)/base_start.def
 ECO_FAULTS := $(ECO_BUILD)/faults
+
+# Patched copy and its synthesis, in the wrong copy's folder under ECO_FAULT
+ECO_RTL_DIR := $(ECO_SRC)/rtl
+ECO_SYNTH := $(ECO_COPY_DIR)/synth
+ECO_COPY_REPORTS := $(ECO_COPY_DIR)/reports
+ECO_COPY_LOGS := $(ECO_COPY_DIR)/logs
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(ECO_RTL_DIR)/*.sv)))
 
 .PHONY: eco-synth eco-layout eco-equiv eco-check eco-check-changes eco-check-fault eco-check-routed \
@@ -21,16 +25,19 @@ eco-layout: $(ECO_RESULTS)/final.gds
 
 # SYNTHESIS
 # The patched RTL is the copy that make eco-src writes, synthesized with the
-# settings of the base.
+# settings of the base. The copy is written again before it is synthesized,
+# because its files keep the dates of the commit and would not show a newer
+# patch.
 $(ECO_RTL_DIR)/clenc.sv:
 	$(ECO_MAKE) eco-src
 
-$(ECO_SYNTH)/clenc.v: $(ECO_RTL_DIR)/clenc.sv flow/settings.tcl constraints/clenc_func.sdc $(TOOL_FILES)
-	@mkdir -p $(ECO_SYNTH) $(ECO_REPORTS) $(ECO_LOGS)
+$(ECO_SYNTH)/clenc.v: $(ECO_RTL_DIR)/clenc.sv flow/settings.tcl constraints/clenc_func.sdc $(TOOL_FILES) $(ECO_PATCHES)
+	$(ECO_MAKE) eco-src
+	@mkdir -p $(ECO_SYNTH) $(ECO_COPY_REPORTS) $(ECO_COPY_LOGS)
 	rm -rf $(ECO_SYNTH)/stages
-	RTL_FILES="$(ECO_RTL_FILES)" FLOW_RESULTS=$(abspath $(ECO_SYNTH)) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) \
-	  $(LIMIT) $(SYNTHESIZE) > $(ECO_LOGS)/synth.log 2>&1 || { tail -30 $(ECO_LOGS)/synth.log; exit 1; }
-	grep -h "FLOW-040" $(ECO_LOGS)/synth.log
+	RTL_FILES="$(ECO_RTL_FILES)" FLOW_RESULTS=$(abspath $(ECO_SYNTH)) FLOW_REPORTS=$(abspath $(ECO_COPY_REPORTS)) \
+	  $(LIMIT) $(SYNTHESIZE) > $(ECO_COPY_LOGS)/synth.log 2>&1 || { tail -30 $(ECO_COPY_LOGS)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(ECO_COPY_LOGS)/synth.log
 
 # ECO STAGE
 # The stage reads the routed base from the flow's results. Its DEF is kept
@@ -64,9 +71,10 @@ eco-equiv: $(ECO_SYNTH)/clenc.v $(ECO_RESULTS)/final.odb
 
 # OWN CHECKS
 # Every check runs even after a failure, and the last line names those that
-# failed.
+# failed. The bench runs of the patched copy come first. Under ECO_FAULT they
+# run on the wrong copy, and the layout checks still on the ECO layout.
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-ECO_CHECKS := eco-check-changes eco-check-fault eco-check-routed eco-scan-sim eco-scan-sim-fault
+ECO_CHECKS := eco-bench eco-check-changes eco-check-fault eco-check-routed eco-scan-sim eco-scan-sim-fault
 
 eco-check: $(ECO_RESULTS)/final.odb
 	@failed=""; \

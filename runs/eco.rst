@@ -112,3 +112,94 @@ labeler's region, no cell moved, the macros and supply wires are unchanged,
 each of two broken copies is refused, the floorplan and scan check with the
 ECO register passes 141 items, and the scan shift runs through all eight
 chains with its two broken copies caught.
+
+Wrong copies of the patched RTL
+-------------------------------
+
+``make eco-check`` used to look only at the layout, so a wrong patched RTL
+could not fail it. It now starts with ``eco-bench``, the copy's twelve runs
+and two more. ``ECO_FAULT=eco/faults/NAME.patch`` applies one of the seven
+wrong copies (verification plan, section Write timing) after
+``eco/rtl.patch``. The copy, its synthesis, its bench runs and its
+equivalence jobs then go to ``build/eco/faults/NAME``, and both targets
+still read the ECO layout made by ``flow/eco.tcl`` on the routed base.
+
+.. code-block:: text
+
+   make eco-synth eco-layout
+   make eco-equiv
+   make eco-check
+   make eco-equiv ECO_FAULT=eco/faults/NAME.patch
+   make eco-check ECO_FAULT=eco/faults/NAME.patch
+
+The copies ran one at a time. Without
+``ECO_FAULT`` both targets passed, before the copies and again after them:
+
+.. code-block:: text
+
+   equiv_synthesis: equivalent (exit 0)
+   equiv_layout: equivalent (exit 0)
+   14 passed, 0 failed
+   141 passed, 0 failed
+   eco-check: all passed
+
+For every copy the first proof, the copy's RTL against its own synthesis,
+passed (exit 0). The second, that synthesis against the
+netlist of the ECO layout, failed, and make stopped with the checker's exit
+code. ``make eco-check`` failed on ``eco-bench`` alone
+(``eco-check: failed: eco-bench``). Its layout checks passed as on the
+ECO itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``eco-equiv``, last line of the layout proof
+     - ``eco-check``, bench runs that fail (errors)
+   * - ``no_bypass``
+     - inconclusive (exit 2), a difference at ``u_labeler.step_runs_q[0]``
+       under a pairing of registers that the names do not give
+     - ``diagonal`` seed 11 (15), ``diagonal`` seed 13 (15)
+   * - ``head_job``
+     - inconclusive (exit 2), a difference at ``u_labeler.no_diagonal_q``
+       under a guessed pairing
+     - ``diagonal`` seed 11 (16), ``diagonal`` seed 13 (16)
+   * - ``address_any``
+     - the same as ``head_job``
+     - ``random`` seed 9 (1,143), ``diagonal`` seed 11 (48),
+       ``random_dense`` (2,566), ``random`` seed 11 (1,144), ``diagonal``
+       seed 13 (49)
+   * - ``address_bit13``
+     - the same as ``head_job``
+     - ``diagonal`` seed 11 (48), ``diagonal`` seed 13 (49)
+   * - ``data_byte``
+     - the same as ``head_job``
+     - ``random`` seed 9 (1,301), ``diagonal`` seed 11 (71),
+       ``random_dense`` (1,748), ``random`` seed 11 (1,299), ``diagonal``
+       seed 13 (71)
+   * - ``reset_one``
+     - not equivalent (exit 1), with ``seg_ready`` named as the output
+       that differs
+     - 11 of 14, all but ``config``, ``table`` and ``shapes``, from 206
+       errors (``frames``) to 2,513 (``random_dense``), 369 in each
+       ``diagonal`` run
+   * - ``table_unmasked``
+     - the same as ``no_bypass``
+     - ``config`` (4), ``random`` seed 9 (818), ``diagonal`` seed 11 (198),
+       ``random_dense`` (1,459), ``random`` seed 11 (828), ``diagonal`` seed
+       13 (198), each also stopped by an assertion of the cluster table
+       (exit 1)
+
+Only exit 0 passes the proof, so the inconclusive verdicts refuse the copy
+as well. In each of them the checker named the points that differ (the data
+of ``step_runs_q`` or of ``no_diagonal_q``) and the ECO's mask gates as
+suspects, but found no input sequence that shows the difference. The layout
+proof took 6.5 to 8 minutes on a wrong copy (under 2 for ``reset_one``),
+against seconds on the ECO, and each ``eco-check`` took about a minute.
+
+The two timing faults and ``address_bit13`` are caught by the two
+``diagonal`` runs alone. That case is the one with corners right before and
+after packets inside a frame, and with a write to 0x2000.
+
+Not run on the wrong copies: ``eco-model`` (the fault patches leave the
+model alone), ``eco-signoff-bench`` and the sign-off.

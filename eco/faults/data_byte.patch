@@ -1,0 +1,11 @@
+--- a/rtl/clenc_labeler.sv
++++ b/rtl/clenc_labeler.sv
+@@ -475,7 +475,7 @@
+   logic no_diagonal_q;
+ 
+   assign control_step = step_valid_q & (step_q.kind == STEP_CONFIG) & (step_q.payload[13:0] == clenc_pkg::ADDR_CTRL);
+-  assign no_diagonal = control_step ? step_q.payload[14] : no_diagonal_q;
++  assign no_diagonal = control_step ? (step_q.payload[21:14] != 8'd0) : no_diagonal_q;
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
