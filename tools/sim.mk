@@ -17,3 +17,8 @@ WRITE_NETLIST = mkdir -p $(dir $(2)) \
 # seed of the start state, plusargs.
 SIMULATE_RANDOM_START = poppy sim --seed 1 -nospecify --threads 2 -f $(1) --top $(2) \
   --two-state=random:$(3) --two-state-module clenc $(4)
+
+# ACTIVITY DUMP
+# A run that dumps every signal of the design. Arguments: file list, top,
+# dump file, plusargs.
+SIMULATE_DUMP = poppy sim --seed 1 -nospecify --threads 4 -f $(1) --top $(2) -vcd $(3) $(4)
