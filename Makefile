@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks check-routed readme-image drc-extra clean FORCE
+.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks check-routed readme-image drc-extra power-estimate clean FORCE
 all: gds check demand image route_image
 
 synth: $(RESULTS)/clenc.v
@@ -153,3 +153,23 @@ check-routed: $(RESULTS)/final.def
 
 clean:
 	rm -rf $(BUILD)
+
+# POWER ESTIMATE
+# Before routing: the workload run on the netlist of a stage database, and
+# that stage's power at the typical corner with the run's activity. The
+# estimate counts wires by placement, so it serves to compare layouts, not
+# as a sign-off figure.
+POWER_STAGE := cts
+POWER_DIR := build/power
+POWER_RUN := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][0])')
+
+power-estimate: $(RESULTS)/$(POWER_STAGE).odb
+	@mkdir -p $(POWER_DIR) $(LOGS)
+	$(call WRITE_NETLIST,$<,$(POWER_DIR)/$(POWER_STAGE).v)
+	@printf '%s\n' $(SIM_MODELS) $(abspath $(POWER_DIR)/$(POWER_STAGE).v tb/clenc_tb.sv) > $(POWER_DIR)/files.f
+	$(SIM_LIMIT) $(call SIMULATE_DUMP,$(POWER_DIR)/files.f,clenc_tb,$(POWER_DIR)/workload.vcd,$(POWER_RUN) +cases=tests/cases) \
+	  > $(POWER_DIR)/workload.log 2>&1; grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
+	POWER_STAGE=$(POWER_STAGE) POWER_VCD=$(abspath $(POWER_DIR))/workload.vcd $(LIMIT) $(ESTIMATE_POWER) \
+	  > $(LOGS)/power_$(POWER_STAGE).log 2>&1 || { tail -20 $(LOGS)/power_$(POWER_STAGE).log; exit 1; }
+	rm -f $(POWER_DIR)/workload.vcd
+	@grep -A 10 '^Group' $(REPORTS)/power_$(POWER_STAGE).rpt
