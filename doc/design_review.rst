@@ -315,3 +315,126 @@ it was adopted. Findings BR-1 to BR-5:
        was (56,890 cells after the last fix); the layout's own cell count
        is recorded beside it.
      - Run record join2
+
+Review of the clock gating
+--------------------------
+
+The clock gating of release 1.1 (plan, section Clock gating) was reviewed on
+the requirements and the plan alone, before its RTL was written, by a
+reviewer who had no part in the plan. Findings CG-1 to CG-15:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - A clear of the bypass words or edge tags in a cycle with no push
+       never reaches flops whose gate opens only on a push, and the next
+       row takes a stale word.
+     - high
+     - The data banks (``tail_word_q``, ``tail_address_q``,
+       ``edge_first_q``, ``edge_last_q``) have no synchronous clear: their
+       validity lives in the valid bank, whose gate opens on the set's clear
+       as well as on a write. The plan now says so.
+     - ``frames``, ``resets``, ``random``, every run; the enable
+       assertions
+   * - CG-2
+     - A synchronous reset behind a closed gate: ``pk_valid`` would stay 1
+       under back-pressure while ``pk_data`` clears.
+     - high
+     - The handshake flops and the output register stay ungated, and every
+       gated register that clears synchronously has the clear in its
+       enable.
+     - ``resets`` (resets under held words), ``reset-sim``,
+       ``random-start-sim``
+   * - CG-3
+     - Enable setup for a gate at the root of a wide bank, whose clock runs
+       0.7 to 0.9 ns ahead of its flops.
+     - high
+     - Enables come from registers where the exact term allows; the
+       sign-off times every gate's enable at the slow corner.
+     - sign-off ``slack`` (clock-gating setup, slow corner)
+   * - CG-4
+     - ``job_q`` and ``older_q`` gated by late terms (``take``,
+       ``take_half``) miss setup on the critical loop.
+     - high
+     - Each gate takes an earlier term that is a superset of the exact one
+       in the same cycle; a simulation check in every run asserts that the
+       exact term implies the enable.
+     - enable assertions in all twelve runs; sign-off ``slack``
+   * - CG-5
+     - Hold at the fast corner on gated leaves that run later than the
+       free leaves; removal of the asynchronous clear at gated flops; shift
+       hold from free into gated leaves.
+     - high
+     - Hold repair after the tree, as before, at both corners.
+     - sign-off ``slack`` (hold and removal, func and shift, fast corner)
+   * - CG-6
+     - A gate whose test enable is not on the ``scan_en`` tree stays closed
+       in shift and breaks its chain. Capture through the gates is not
+       simulated.
+     - medium
+     - Every gate has ``test_en`` from ``scan_en``; the floorplan and scan
+       check traces ``scan_en`` to every scan flop and gate.
+     - ``scan-sim`` through all eight chains; capture remains unsimulated
+   * - CG-7
+     - The ECO's ``CTRL.NO_DIAGONAL`` flop lands on a gated leaf and misses
+       the configuration write.
+     - high
+     - The clock tree stage reserves its spare sink on an ungated leaf, and
+       the floorplan check refuses a spare or ECO leaf with a gate above it.
+     - ``check-routed``, ``eco-check-routed``, ECO ``diagonal`` runs
+   * - CG-8
+     - With ``NO_DIAGONAL`` set, a gate enable taken ahead of the mask
+       misses allocations that only the ECO makes.
+     - medium
+     - No enable is taken from the kept column net; ``older_q``'s enable
+       covers every allocation.
+     - ECO bench (14 runs), with the enable assertions
+   * - CG-9
+     - The ``rest_*`` enable leaves out steps outside the main phase.
+     - medium
+     - The gate opens on every valid load; the registers keep their own
+       phase condition.
+     - ``config``, ``frames``, ``joins``; enable assertions
+   * - CG-10
+     - The frame-gap code choice: choice registers behind the cost gate, or
+       extra cycles in the 270-cycle choice.
+     - medium
+     - Only ``product`` and ``cost`` are gated; the choice registers stay
+       free, and no stage is added.
+     - ``shapes``, ``config``, ``dense`` (gap of 400)
+   * - CG-11
+     - A skid enable that depends on ``pk_ready`` shortens the port budget.
+     - medium
+     - The skid enable is ``arrive``, a register, with the write pointer.
+     - sign-off ``slack`` (port budgets)
+   * - CG-12
+     - An enable that is too wide passes every functional test and shows
+       only as power.
+     - medium
+     - Duty of every enable measured in the workload; power estimated
+       before routing.
+     - ``make power-estimate``; sign-off ``power``
+   * - CG-13
+     - The gate's latch has no reset, so an unknown enable in reset gives
+       an unknown gated clock.
+     - low
+     - Enables are cleared by the asynchronous reset of their registers.
+     - ``reset-sim`` (four states), ``random-start-sim``
+   * - CG-14
+     - The change adds tree buffers and hold cells after the freeze.
+     - low
+     - Cells, area and utilization are counted again at the freeze.
+     - ``make unit-cells``, the floorplan check, the run record
+   * - CG-15
+     - The power target must be shown on the routed netlist with
+       parasitics and gate-level activity, on both revisions.
+     - medium
+     - The sign-off's power check gives it for both revisions.
+     - sign-off ``power`` and the ``power_mw`` goal, base and ECO

@@ -409,6 +409,151 @@ Clocks, reset and test
   is stitched by location after global placement into 8 chains, balanced
   within one flop. ``scan_en`` gets a buffer tree.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.0 draws 48.0 mW on the workload, and 30.9 mW of it is in flops.
+About 5,100 flops have a free-running clock and draw about 5.5 uW each,
+against about 0.5 uW behind a closed gate. Most of them are storage that
+loads one slot at a time: in the workload the labeler pushes a tail word
+in 36% of cycles, the output FIFO takes a word in 2.8% and the code select
+sweeps in 22%. Release 1.1 puts each of these banks behind gates of its
+own, with a target of 36.0 mW on both revisions.
+
+The rules for every new gate:
+
+- The gate is a ``clenc_clock_gate`` at the root of its bank, so the tree
+  below it is gated too. Its test enable is ``scan_en``, so every gate is
+  open during shift.
+- The enable covers every cycle in which a flop of the bank can change,
+  including each synchronous clear. A register keeps its own load
+  condition inside the gated block, so an enable that is wider than needed
+  costs power but never function.
+- Where the exact condition arrives late (``take``, ``take_half``), the gate
+  takes an earlier, wider term, because the gate sits about 0.4 ns ahead of
+  its flops in the tree and its enable must settle before the gate's clock.
+- Asynchronous clears reach the flops directly and need no enable. The
+  data banks (``tail_word_q``, ``tail_address_q``, ``edge_first_q``,
+  ``edge_last_q``, ``job_q``, the queue slots and the skid) have no
+  synchronous clear. Their validity lives in separate bits, and the gate of
+  the labeler's valid bits opens on the set's clear as well as on a write.
+- The handshake flops (``seg_ready``, ``pk_valid``), the output register and
+  the code select's choice registers (``best_cost``, ``best_candidate``,
+  ``serving``) stay ungated.
+- Every gate's enable has a simulation check in every bench run: the exact
+  load or clear condition implies the enable.
+- The step registers (``step_q``, ``step_runs_q``) stay behind their gate
+  as they are. It is open in 95% of cycles, and the ECO's bypass reads
+  ``step_q`` while a configuration step waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gates x flops
+     - Enable of gate (slot ``i``)
+     - Duty
+     - Power now
+     - Saving
+   * - ``u_labeler.tail_word_q``, ``tail_address_q``
+     - 10 x 86 (set x word)
+     - ``tail_push`` to set ``s`` at count ``i``
+     - 3.6%
+     - 4.60 mW
+     - 4.0 mW
+   * - ``u_labeler.edge_first_q``, ``edge_last_q``
+     - 8 x 78 (set x first or last x upper or lower 16 segments)
+     - ``result_valid_q`` to set ``s`` with the matching address bits
+     - about 5%
+     - 3.32 mW
+     - 2.8 mW
+   * - ``u_labeler.job_q``
+     - 4 x 73 (slot)
+     - ``take`` with ``job_tail == i``
+     - 8.6%
+     - 1.51 mW
+     - 1.2 mW
+   * - ``u_labeler.word_valid_q``, ``edge_first_valid_q``, ``edge_last_valid_q``
+     - 2 x 128 (set)
+     - the set's synchronous clear, or ``result_valid_q`` to set ``s``
+     - about 30%
+     - 1.45 mW
+     - 1.0 mW
+   * - ``u_labeler.rest_step_q``, ``rest_row_q``, ``rest_sequence_q``
+     - 1 x about 190
+     - ``load`` with a valid step in the main phase
+     - about 34%
+     - 1.0 mW
+     - 0.5 mW
+   * - ``u_code_select.product``
+     - 1 x 144
+     - ``sweep_value``
+     - 22%
+     - 0.82 mW
+     - 0.6 mW
+   * - ``u_code_select.cost``
+     - 1 x 176
+     - ``sweep_product``, or the clear in ``DRAIN``
+     - 22%
+     - 0.97 mW
+     - 0.7 mW
+   * - ``u_code_select.queue_bits``, ``queue_kind``, ``queue_length``
+     - 5 x 60 (slot)
+     - ``stage3_valid`` with ``write_slot == i``
+     - 0.7%
+     - 1.46 mW
+     - 1.3 mW
+   * - ``u_out_fifo.skid``
+     - 4 x 64 (slot)
+     - ``arrive`` with ``skid_write == i``
+     - 0.7%
+     - 1.22 mW
+     - 1.1 mW
+   * - ``u_cluster_table.u_queue.slot_q``
+     - 2 x 107 (slot)
+     - ``push`` into slot ``i``
+     - 1.8%
+     - 1.07 mW
+     - 1.0 mW
+   * - ``u_cluster_table.older_q``
+     - 1 x 190
+     - ``take_half`` with an entry allocated, or a wider early term
+     - 3.8%
+     - 1.08 mW
+     - 0.9 mW
+
+Duty is the share of clock edges at which the enable is 1 in the workload
+run of the RTL. The saving is the bank's power times the closed share, less
+0.5 uW a flop. Together the banks should save about 15 mW in flops. The
+tree below the gates, about 3,300 sinks of 8,700, should save about 4 mW of
+the 12.1 mW in clock buffers, so we expect about 29 mW. The 39 gates add
+about 0.1 mW.
+
+Hazards and their checks:
+
+- Enable setup at the slow corner, for gates at the root of a bank and for
+  gates deep in the tree. Every gate's enable path is timed by the
+  sign-off as a clock-gating check.
+- Hold at the fast corner on the new gated leaves, and skew between gated
+  and free-running branches, which the tree builder balances coarsely.
+- A synchronous clear behind a closed gate: the valid bits clear when the
+  next row starts, so their gate's enable includes the clear.
+- The frame-gap code choice loads ``product`` and ``cost`` only in the gap.
+- Scan: ``scan_en`` opens every gate in shift. The chains are stitched after
+  placement as before, and the scan shift simulation runs through every
+  chain.
+- The ECO's ``CTRL.NO_DIAGONAL`` flop joins an existing leaf and reloads in
+  every cycle. That leaf must be free-running, so the clock tree stage
+  reserves its spare sink on a leaf with no gate above it, and the
+  floorplan check refuses a spare or ECO leaf below a gate.
+- Power is judged before routing with ``make power-estimate``: the workload
+  run on the netlist of the clock tree stage, and that stage's power at the
+  typical corner with the run's activity. The estimate counts wires by
+  placement and gave 35.2 mW on release 1.0's layout, against 48.0 mW at
+  sign-off, almost all of the difference in the flops' internal power. We
+  therefore compare layouts by the estimate and take the sign-off's figure
+  as 48.0 mW scaled by the change of each group.
+
 Reset
 ~~~~~
 
