@@ -248,7 +248,8 @@ close $macro_report
 # SPARE SINK
 # A later functional change adds one flop to the labeler's join, next to the
 # line buffers. Of the leaves that drive labeler registers only, the one
-# nearest a line buffer with a free sink is named for it.
+# nearest a line buffer with a free sink is named for it. The flop reloads in
+# every cycle, so its leaf must have no clock gate above it.
 set line_buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} {
@@ -274,7 +275,7 @@ foreach {net output gated} $tree_nets {
     incr x $sink_x
     incr y $sink_y
   }
-  if {!$labeler || $sinks == 0 || $sinks >= $leaf_sinks} continue
+  if {$gated || !$labeler || $sinks == 0 || $sinks >= $leaf_sinks} continue
   set x [expr {$x / $sinks}]
   set y [expr {$y / $sinks}]
   set gap ""

@@ -123,4 +123,5 @@ set placed_utilization_max 60           ;# percent, cells after repair and macro
 # CLOCK TREE CHECK
 set leaf_sinks 8                        ;# Liberty fanout limit on the clock tree too
 set spare_leaf_reach 100.0              ;# um from a line buffer to the spare sink's leaf driver
+set clock_gate_cell sg13g2_slgcp_1
 set labeler_macros {u_labeler.u_lb_*}

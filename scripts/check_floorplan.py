@@ -351,7 +351,9 @@ def main():
     checks.expect(len(stitched) == len(set(stitched)) and set(stitched) == flops,
                   f"every scan flop in exactly one chain ({len(set(stitched))} of {len(flops)})")
 
-    # scan_en reaches every scan flop, uninverted, through a tree of buffers.
+    # scan_en reaches every scan flop and every clock gate's test enable,
+    # uninverted, through a tree of buffers.
+    gates = {name for name, component in components.items() if component["master"] == settings["clock_gate_cell"]}
     enable_net = net_of.get(("PIN", "scan_en"))
     reached, inverted, fanout, frontier = set(), set(), 0, [(enable_net, False)]
     while frontier:
@@ -359,12 +361,14 @@ def main():
         sinks = loads.get(net, [])
         fanout = max(fanout, len(sinks))
         for owner, pin in sinks:
-            if owner in flops and pin == "SCE":
+            if (owner in flops or owner in gates) and pin == "SCE":
                 (inverted if inverting else reached).add(owner)
             elif owner != "PIN" and through(owner):
                 frontier.append((through(owner), inverting != components[owner]["master"].startswith("sg13g2_inv")))
-    checks.expect(reached == flops and not inverted,
-                  f"scan_en reaches every scan flop ({len(reached)} of {len(flops)}, {len(inverted)} inverted)")
+    checks.expect(reached & flops == flops and not inverted,
+                  f"scan_en reaches every scan flop ({len(reached & flops)} of {len(flops)}, {len(inverted)} inverted)")
+    checks.expect(bool(gates) and reached & gates == gates,
+                  f"scan_en reaches the test enable of every clock gate ({len(reached & gates)} of {len(gates)})")
     checks.expect(fanout <= 16, f"scan_en tree fans out at most 16 a net ({fanout})")
 
     # CLOCK LEAVES
@@ -387,6 +391,21 @@ def main():
         crowded = [net for net, (driver, sinks) in leaves.items() if len(sinks) > leaf_limit]
         checks.expect(not crowded, f"every leaf drives at most {leaf_limit} sinks", f"{len(crowded)}, such as {crowded[:3]}")
 
+        def gated(driver):
+            """Whether a clock gate lies between the clock port and a tree cell."""
+            seen = set()
+            while driver in components and driver not in seen:
+                seen.add(driver)
+                if components[driver]["master"] == settings["clock_gate_cell"]:
+                    return True
+                source = net_of.get((driver, "A"))
+                upstream = [owner for owner, pin in nets.get(source, [])
+                            if owner in components and pin in outputs + ("GCLK",)]
+                if not upstream:
+                    return False
+                driver = upstream[0]
+            return False
+
         def distance_um(name):
             x, y = components[name]["x"], components[name]["y"]
             gaps = [math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3])) for box in buffers.values()]
@@ -398,6 +417,8 @@ def main():
             checks.expect(len(hosts) == 1 and distance_um(hosts[0][1]) <= reach_um,
                           f"{arguments.eco_flop} sits on a leaf within {reach_um:.0f} um of the line buffers",
                           f"{hosts}")
+            checks.expect(len(hosts) == 1 and not gated(hosts[0][1]),
+                          f"{arguments.eco_flop} sits on a leaf with no clock gate above it", f"{hosts}")
             print(f"{checks.passed} passed, {checks.failed} failed")
             return 1 if checks.failed else 0
 
@@ -405,10 +426,10 @@ def main():
         # the other sinks of its leaf are on.
         spares = []
         for net, (driver, sinks) in leaves.items():
-            if len(sinks) < leaf_limit and distance_um(driver) <= reach_um:
+            if len(sinks) < leaf_limit and distance_um(driver) <= reach_um and not gated(driver):
                 spares.append((distance_um(driver), net, len(sinks)))
         spares.sort()
-        checks.expect(bool(spares), f"a leaf within {reach_um:.0f} um of the line buffers has a free sink",
+        checks.expect(bool(spares), f"an ungated leaf within {reach_um:.0f} um of the line buffers has a free sink",
                       "none found")
         if spares:
             gap, net, used = spares[0]
