@@ -170,6 +170,13 @@ sources.VSS = [
   ["TopMetal1", 2910.08, 950.0], ["TopMetal1", 2970.08, 950.0], ["TopMetal1", 3030.08, 950.0],
 ]
 
+# GOALS
+# Release 1.1 draws a quarter less than release 1.0's 48.0 mW on the
+# workload, by clock gating.
+[[goal]]
+figure = "power_mw"
+max = 36.0
+
 # DECKS
 # The extra rules run on one core for 80 to 90 minutes on this die, longer
 # than the rest of the run, so they are left out, as at a release of over

@@ -50,6 +50,10 @@ max = 150
 figure = "cells_moved"
 max = 300
 
+[[goal]]
+figure = "power_mw"                # release 1.1, as for the base
+max = 36.0
+
 # POWER
 # The grid is frozen, so the feed points are those of the base: where the
 # chip's TopMetal2 straps cross the block's TopMetal1 straps (Integration,
