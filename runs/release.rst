@@ -80,3 +80,25 @@ synthesis and the ECO stage built again), passed every step:
    signoff: every step passed
 
 Both revisions are open only on the die-area goal.
+
+Release 1.0
+-----------
+
+After the ``make signoff`` of release 1.0 (run record release10), both
+configurations ran with ``--release`` in the same clone of commit b69fd7d,
+one after the other, each into a folder of its own
+(``build/signoff/release_clenc`` and ``build/signoff/release_clenc_eco``).
+Both passed, the record check included, with nothing open:
+
+.. code-block:: text
+
+   signoff/clenc.toml --release:
+   PASS  goals        3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS clenc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   signoff/clenc_eco.toml --release:
+   PASS  goals        5 of 5 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS clenc_eco: 31 passed; not applicable: rebuilt, levels, faults
+

@@ -17,3 +17,4 @@ release_eco,2026-12-23 13:44,7db7242,release bars (ECO),0.20,0,0.08,0,0,3.141,57
 make_signoff,2026-12-23 14:14,aa0c575,make signoff (both revisions),0.21,0,0.08,0,0,3.141,57311
 drc_extra2,2026-12-23 14:19,0d94700,DRC extra rules (to the end),,,,,0,3.141,
 release10,2026-12-23 17:39,b69fd7d,make signoff from a clean clone (both revisions PASS),0.21,0,0.08,0,0,3.141,57311
+release_1_0,2026-12-23 18:07,b69fd7d,release bars (both revisions PASS),0.21,0,0.08,0,0,3.141,57311
