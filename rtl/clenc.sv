@@ -162,6 +162,7 @@ module clenc
   clenc_code_select u_code_select (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_en(scan_en),
     .in_valid(shape_valid),
     .in_ready(shape_ready),
     .in_kind(shape_kind),
@@ -196,6 +197,7 @@ module clenc
   clenc_out_fifo u_out_fifo (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_en(scan_en),
     .port_rst_n(port_rst_n),
     .in_valid(word_valid),
     .in_data(word_data),

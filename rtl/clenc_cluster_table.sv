@@ -771,7 +771,23 @@ module clenc_cluster_table
   // An entry started now is younger than every other, and of the entries
   // started in one half the lower is older, since its run lies further left.
   // Only the pairs i < j are kept.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate opens for a half that could be taken and has a new run by its
+  // registered runs and neighbour, which holds every half that allocates. The
+  // exact term, take_half with an entry allocated, comes late through the sets.
+  logic older_enable;
+  logic older_clock;
+
+  assign older_enable = step_valid & (step.kind == STEP_HALF) & ~merge_valid_q & ~update_left
+                      & (~row_end_due | row_end_ready) & (new_run != '0);
+
+  clenc_clock_gate u_older_gate (
+    .clk(clk),
+    .enable(older_enable),
+    .test_en(test_en),
+    .gated_clk(older_clock)
+  );
+
+  always_ff @(posedge older_clock or negedge rst_n) begin
     if (!rst_n) begin
       older_q <= '0;
     end else if (take_half) begin
@@ -820,6 +836,7 @@ module clenc_cluster_table
   clenc_record_queue u_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .test_en(test_en),
     .push(drain | take_token),
     .push_record(drain ? cluster_record : token),
     .full(queue_full),
@@ -864,6 +881,7 @@ module clenc_cluster_table
       assert (!(move & ~bit_of(open, move_target)));
       assert ((write & free) == '0);
       assert ((write & moved) == '0);
+      assert (!(take_half & (allocated != '0)) || older_enable);
       for (int e = 0; e < E; e++) begin
         assert (!(aliased[e] & ~bit_of(open, target_q[e])));
       end

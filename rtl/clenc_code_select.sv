@@ -4,6 +4,7 @@ module clenc_code_select
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic in_valid,
   output logic in_ready,
   input  logic [1:0] in_kind,
@@ -351,15 +352,38 @@ module clenc_code_select
     end
   end
 
+  // The cost gate also opens in DRAIN, where the costs clear.
+  logic product_enable;
+  logic product_clock;
+  logic cost_enable;
+  logic cost_clock;
+
+  assign product_enable = sweep_value;
+  assign cost_enable = sweep_product || state == DRAIN;
+
+  clenc_clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_enable),
+    .test_en(test_en),
+    .gated_clk(product_clock)
+  );
+
+  clenc_clock_gate u_cost_gate (
+    .clk(clk),
+    .enable(cost_enable),
+    .test_en(test_en),
+    .gated_clk(cost_clock)
+  );
+
   for (genvar index = 0; index < 4; index++) begin : gen_cost
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge product_clock or negedge rst_n) begin
       if (!rst_n)
         product[index] <= '0;
       else if (sweep_value)
         product[index] <= count_value * codes_word[16*index+12 +: 4];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge cost_clock or negedge rst_n) begin
       if (!rst_n)
         cost[index] <= '0;
       else if (state == DRAIN)
@@ -507,8 +531,21 @@ module clenc_code_select
     end
   end
 
+  logic [QUEUE_DEPTH-1:0] queue_enable;
+
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : gen_queue
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic queue_clock;
+
+    assign queue_enable[slot] = stage3_valid && write_slot == 3'(slot);
+
+    clenc_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(queue_enable[slot]),
+      .test_en(test_en),
+      .gated_clk(queue_clock)
+    );
+
+    always_ff @(posedge queue_clock or negedge rst_n) begin
       if (!rst_n) begin
         queue_kind[slot] <= '0;
         queue_length[slot] <= '0;
@@ -546,5 +583,29 @@ module clenc_code_select
     else
       in_ready <= state_next == RUN && occupancy_next < 3'(QUEUE_DEPTH);
   end
+
+  // CHECKS
+  // Simulation only. From a random start the internal reset can begin
+  // released, so the checks wait until it has been applied once.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Gate enables cover every load and clear of their banks
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!sweep_value || product_enable);
+      assert (!(sweep_product || state == DRAIN) || cost_enable);
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        assert (!(stage3_valid && write_slot == 3'(slot)) || queue_enable[slot]);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -160,16 +160,39 @@ module clenc_labeler
     if (!rst_n) begin
       job_count_q <= '0;
       job_head_q <= '0;
-      for (int j = 0; j < JOBS; j++) begin
-        job_q[j] <= '0;
-      end
     end else begin
       job_count_q <= job_count_q + {2'd0, take} - {2'd0, releasing};
       if (releasing) begin
         job_head_q <= job_head_q + 2'd1;
       end
-      if (take) begin
-        job_q[job_tail] <= job_in;
+    end
+  end
+
+  // The slot gates open on a command that finds a free slot, without the
+  // row-start room check of take, so that the enable comes from registers
+  // and the input stage's valid.
+  logic            job_offered;
+  logic [JOBS-1:0] job_enable;
+
+  assign job_offered = cmd_valid & ~issue_second_q & (job_count_q != 3'(JOBS));
+
+  for (genvar j = 0; j < JOBS; j++) begin : g_job_slot
+    logic job_clock;
+
+    assign job_enable[j] = job_offered & (job_tail == j);
+
+    clenc_clock_gate u_job_gate (
+      .clk(clk),
+      .enable(job_enable[j]),
+      .test_en(test_en),
+      .gated_clk(job_clock)
+    );
+
+    always_ff @(posedge job_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        job_q[j] <= '0;
+      end else if (take & (job_tail == j)) begin
+        job_q[j] <= job_in;
       end
     end
   end
@@ -496,10 +519,7 @@ module clenc_labeler
       step_valid_q <= 1'b0;
       phase_q <= PHASE_CLOSE_ROW;
       rest_second_q <= 1'b0;
-      rest_step_q <= '0;
       rest_close_q <= '0;
-      rest_row_q <= '0;
-      rest_sequence_q <= '0;
     end else if (load) begin
       step_valid_q <= next_valid;
       if (next_valid) begin
@@ -510,14 +530,37 @@ module clenc_labeler
         end else if (phase == PHASE_MAIN) begin
           phase_q <= PHASE_CLOSE_ROW;
           rest_second_q <= ~head.configuration & (head_filled == 2'b11);
-          rest_step_q <= second_step;
           rest_close_q <= head.close_after ? 2'd2 : 2'd0;
-          rest_row_q <= head.data[45:37];
-          rest_sequence_q <= head.sequence_number;
         end else begin
           phase_q <= phase + 2'd1;
         end
       end
+    end
+  end
+
+  // The rest gate opens on every valid step, loaded or not, because load
+  // carries the table's late accept.
+  logic rest_enable;
+  logic rest_clock;
+
+  assign rest_enable = next_valid;
+
+  clenc_clock_gate u_rest_gate (
+    .clk(clk),
+    .enable(rest_enable),
+    .test_en(test_en),
+    .gated_clk(rest_clock)
+  );
+
+  always_ff @(posedge rest_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      rest_step_q <= '0;
+      rest_row_q <= '0;
+      rest_sequence_q <= '0;
+    end else if (releasing) begin
+      rest_step_q <= second_step;
+      rest_row_q <= head.data[45:37];
+      rest_sequence_q <= head.sequence_number;
     end
   end
 
@@ -610,60 +653,129 @@ module clenc_labeler
   assign clear = taken & step_clear_q;
   assign clear_set = step_q.row[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_valid_q <= '0;
-      edge_first_valid_q <= '0;
-      edge_last_valid_q <= '0;
-      tail_valid_q <= '0;
-      tail_count_q <= '0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (clear & (clear_set == s[0])) begin
-          word_valid_q[s] <= '0;
-          edge_first_valid_q[s] <= '0;
-          edge_last_valid_q[s] <= '0;
-          tail_valid_q[s] <= '0;
-          tail_count_q[s] <= '0;
-        end else begin
-          if (write_request & (result_set_q == s[0])) begin
-            word_valid_q[s][result_address_q] <= 1'b1;
+  // The valid bank of a set opens on any result for the set, and on a clearing
+  // step of the set before the table has accepted it.
+  logic [1:0] valid_enable;
+
+  for (genvar s = 0; s < 2; s++) begin : g_valid_set
+    logic valid_clock;
+
+    assign valid_enable[s] = (step_valid_q & step_clear_q & (clear_set == s)) | (result_valid_q & (result_set_q == s));
+
+    clenc_clock_gate u_valid_gate (
+      .clk(clk),
+      .enable(valid_enable[s]),
+      .test_en(test_en),
+      .gated_clk(valid_clock)
+    );
+
+    always_ff @(posedge valid_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        word_valid_q[s] <= '0;
+        edge_first_valid_q[s] <= '0;
+        edge_last_valid_q[s] <= '0;
+        tail_valid_q[s] <= '0;
+        tail_count_q[s] <= '0;
+      end else if (clear & (clear_set == s)) begin
+        word_valid_q[s] <= '0;
+        edge_first_valid_q[s] <= '0;
+        edge_last_valid_q[s] <= '0;
+        tail_valid_q[s] <= '0;
+        tail_count_q[s] <= '0;
+      end else begin
+        if (write_request & (result_set_q == s)) begin
+          word_valid_q[s][result_address_q] <= 1'b1;
+        end
+        if (result_valid_q & (result_set_q == s) & ~result_address_q[0]) begin
+          edge_first_valid_q[s][result_address_q[5:1]] <= 1'b1;
+        end
+        if (result_valid_q & (result_set_q == s) & result_address_q[0]) begin
+          edge_last_valid_q[s][result_address_q[5:1]] <= 1'b1;
+        end
+        if (tail_push & (result_set_q == s)) begin
+          tail_valid_q[s][tail_count_q[s]] <= 1'b1;
+          tail_count_q[s] <= tail_count_q[s] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // EDGE TAGS
+  // One gate for each set, first or last tag, and upper or lower 16 segments.
+  logic [1:0][1:0][1:0] edge_enable;  // set, last, upper
+
+  for (genvar s = 0; s < 2; s++) begin : g_edge_set
+    for (genvar upper = 0; upper < 2; upper++) begin : g_edge_range
+      logic first_clock;
+      logic last_clock;
+
+      assign edge_enable[s][0][upper] = result_valid_q & (result_set_q == s) & ~result_address_q[0] & (result_address_q[5] == upper);
+      assign edge_enable[s][1][upper] = result_valid_q & (result_set_q == s) & result_address_q[0] & (result_address_q[5] == upper);
+
+      clenc_clock_gate u_first_gate (
+        .clk(clk),
+        .enable(edge_enable[s][0][upper]),
+        .test_en(test_en),
+        .gated_clk(first_clock)
+      );
+
+      clenc_clock_gate u_last_gate (
+        .clk(clk),
+        .enable(edge_enable[s][1][upper]),
+        .test_en(test_en),
+        .gated_clk(last_clock)
+      );
+
+      for (genvar segment = 16 * upper; segment < 16 * upper + 16; segment++) begin : g_segment
+        always_ff @(posedge first_clock or negedge rst_n) begin
+          if (!rst_n) begin
+            edge_first_q[s][segment] <= '0;
+          end else if (result_valid_q & (result_set_q == s) & ~result_address_q[0] & (result_address_q[5:1] == segment)) begin
+            edge_first_q[s][segment] <= result_word_q[0];
           end
-          if (result_valid_q & (result_set_q == s[0]) & ~result_address_q[0]) begin
-            edge_first_valid_q[s][result_address_q[5:1]] <= 1'b1;
-          end
-          if (result_valid_q & (result_set_q == s[0]) & result_address_q[0]) begin
-            edge_last_valid_q[s][result_address_q[5:1]] <= 1'b1;
-          end
-          if (tail_push & (result_set_q == s[0])) begin
-            tail_valid_q[s][tail_count_q[s]] <= 1'b1;
-            tail_count_q[s] <= tail_count_q[s] + 3'd1;
+        end
+
+        always_ff @(posedge last_clock or negedge rst_n) begin
+          if (!rst_n) begin
+            edge_last_q[s][segment] <= '0;
+          end else if (result_valid_q & (result_set_q == s) & result_address_q[0] & (result_address_q[5:1] == segment)) begin
+            edge_last_q[s][segment] <= result_word_q[HALF_PIXELS - 1];
           end
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      edge_first_q <= '0;
-      edge_last_q <= '0;
-      tail_address_q <= '0;
-      for (int s = 0; s < 2; s++) begin
-        for (int e = 0; e < TAIL_WORDS; e++) begin
+  // TAIL WORDS
+  // A result can go to the tail only when its row differs from the sequence
+  // of the last job taken or from that of a new row offered now. The gates
+  // take this wider term, so that the enable does not wait for take.
+  logic tail_possible;
+  logic [1:0][TAIL_WORDS-1:0] tail_enable;
+
+  assign tail_possible = result_valid_q & ((result_sequence_q != issue_sequence_q) | (cmd_valid & first_of_row));
+
+  for (genvar s = 0; s < 2; s++) begin : g_tail_set
+    for (genvar e = 0; e < TAIL_WORDS; e++) begin : g_tail_word
+      logic tail_clock;
+
+      assign tail_enable[s][e] = tail_possible & (result_set_q == s) & (tail_count_q[s] == e);
+
+      clenc_clock_gate u_tail_gate (
+        .clk(clk),
+        .enable(tail_enable[s][e]),
+        .test_en(test_en),
+        .gated_clk(tail_clock)
+      );
+
+      always_ff @(posedge tail_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          tail_address_q[s][e] <= '0;
           tail_word_q[s][e] <= '0;
+        end else if (tail_push & (result_set_q == s) & (tail_count_q[s] == e)) begin
+          tail_address_q[s][e] <= result_address_q;
+          tail_word_q[s][e] <= result_word_q;
         end
-      end
-    end else begin
-      if (result_valid_q & ~result_address_q[0]) begin
-        edge_first_q[result_set_q][result_address_q[5:1]] <= result_word_q[0];
-      end
-      if (result_valid_q & result_address_q[0]) begin
-        edge_last_q[result_set_q][result_address_q[5:1]] <= result_word_q[HALF_PIXELS - 1];
-      end
-      if (tail_push) begin
-        tail_address_q[result_set_q][tail_count_q[result_set_q]] <= result_address_q;
-        tail_word_q[result_set_q][tail_count_q[result_set_q]] <= result_word_q;
       end
     end
   end
@@ -772,6 +884,22 @@ module clenc_labeler
     if (rst_n && reset_seen) begin
       assert (!(read_request & write_request & (read_set == result_set_q)));
       assert (!(tail_push & (tail_count_q[result_set_q] == TAIL_WORDS[2:0])));
+
+      // Gate enables cover every load and clear of their banks
+      for (int j = 0; j < JOBS; j++) begin
+        assert (!(take & (job_tail == j)) || job_enable[j]);
+      end
+      assert (!(load & next_valid) || rest_enable);
+      for (int s = 0; s < 2; s++) begin
+        assert (!((clear & (clear_set == s)) | (result_valid_q & (result_set_q == s))) || valid_enable[s]);
+        for (int e = 0; e < TAIL_WORDS; e++) begin
+          assert (!(tail_push & (result_set_q == s) & (tail_count_q[s] == e)) || tail_enable[s][e]);
+        end
+        for (int upper = 0; upper < 2; upper++) begin
+          assert (!(result_valid_q & (result_set_q == s) & ~result_address_q[0] & (result_address_q[5] == upper)) || edge_enable[s][0][upper]);
+          assert (!(result_valid_q & (result_set_q == s) & result_address_q[0] & (result_address_q[5] == upper)) || edge_enable[s][1][upper]);
+        end
+      end
     end
   end
 `endif

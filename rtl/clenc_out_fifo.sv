@@ -2,6 +2,7 @@
 module clenc_out_fifo (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic port_rst_n,          // synchronous clear of pk_valid alone
   input  logic in_valid,
   input  logic [63:0] in_data,
@@ -86,8 +87,21 @@ module clenc_out_fifo (
     end
   end
 
+  logic [SKID_DEPTH-1:0] skid_enable;
+
   for (genvar slot = 0; slot < SKID_DEPTH; slot++) begin : gen_skid
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic skid_clock;
+
+    assign skid_enable[slot] = arrive && skid_write == 2'(slot);
+
+    clenc_clock_gate u_skid_gate (
+      .clk(clk),
+      .enable(skid_enable[slot]),
+      .test_en(test_en),
+      .gated_clk(skid_clock)
+    );
+
+    always_ff @(posedge skid_clock or negedge rst_n) begin
       if (!rst_n)
         skid[slot] <= '0;
       else if (arrive && skid_write == 2'(slot))
@@ -132,5 +146,27 @@ module clenc_out_fifo (
     else if (load)
       pk_valid <= skid_count != 3'd0;
   end
+
+  // CHECKS
+  // Simulation only. From a random start the internal reset can begin
+  // released, so the checks wait until it has been applied once.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Gate enables cover every load of the skid
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      for (int slot = 0; slot < SKID_DEPTH; slot++) begin
+        assert (!(arrive && skid_write == 2'(slot)) || skid_enable[slot]);
+      end
+    end
+  end
+`endif
 
 endmodule

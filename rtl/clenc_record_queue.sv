@@ -4,6 +4,7 @@ module clenc_record_queue
 (
   input  logic    clk,
   input  logic    rst_n,
+  input  logic    test_en,
   input  logic    push,
   input  record_t push_record,
   output logic    full,
@@ -30,16 +31,33 @@ module clenc_record_queue
     if (!rst_n) begin
       head_q <= '0;
       count_q <= '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_q[i] <= '0;
-      end
     end else begin
       count_q <= count_q + {1'b0, push} - {1'b0, pop};
       if (pop) begin
         head_q <= ~head_q;
       end
-      if (push) begin
-        slot_q[tail] <= push_record;
+    end
+  end
+
+  logic [DEPTH-1:0] slot_enable;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic slot_clock;
+
+    assign slot_enable[i] = push & (tail == i);
+
+    clenc_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_enable[i]),
+      .test_en(test_en),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_q[i] <= '0;
+      end else if (push & (tail == i)) begin
+        slot_q[i] <= push_record;
       end
     end
   end
@@ -59,6 +77,9 @@ module clenc_record_queue
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       assert (!(push & full));
+      for (int i = 0; i < DEPTH; i++) begin
+        assert (!(push & (tail == i)) || slot_enable[i]);
+      end
     end
   end
 `endif
