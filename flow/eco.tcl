@@ -279,10 +279,9 @@ start_place $bypass $x $y
 
 # COLUMN MASK
 # Columns 1 to 16 keep their tag while the bit is clear or the hit below
-# them is set, and the edge columns only while the bit is clear. Every load
-# of a kept net moves to the masked net, and the AND gate starts at the
-# driver to keep the added wire off the late side of the path. The hits are
-# the D nets of step_q[151:136].
+# them is set, and the edge columns only while the bit is clear. The mask
+# starts at the column's driver to keep the added wire off the late side of
+# the path. The hits are the D nets of step_q[151:136].
 set column_x 0
 set column_y 0
 dict for {column net} $present {
@@ -301,24 +300,46 @@ foreach half {0 1} {
   lappend enabled $net
 }
 
-for {set column 0} {$column < 18} {incr column} {
-  set net [dict get $present $column]
-  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-  set counted [add_net "${module}counted_present\\\[$column\\\]"]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $counted
+# The layout's repairs may hang loads of the column on buffers and inverters
+# ahead of the kept net, so the mask goes in at the root of that tree: the
+# output of the first gate that is neither, with the tree's polarity there.
+proc column_root {net} {
+  set inverted 0
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return [list $net $inverted]
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  lassign [driver_place $net] x y
-  if {$column == 0 || $column == 17} {
-    set mask [add_gate sg13g2_nor2b_2 ${module}eco_mask_$column [dict create A $no_diagonal_now B_N $net Y $counted]]
+}
+
+for {set column 0} {$column < 18} {incr column} {
+  lassign [column_root [dict get $present $column]] net inverted
+  set output [$net getFirstOutput]
+  set raw [add_net ${module}eco_net_present_$column]
+  $output disconnect
+  $output connect $raw
+  lassign [driver_place $raw] x y
+  set edge [expr {$column == 0 || $column == 17}]
+  if {$edge && !$inverted} {
+    set mask [add_gate sg13g2_nor2b_2 ${module}eco_mask_$column [dict create A $no_diagonal_now B_N $raw Y $net]]
+  } elseif {$edge} {
+    set mask [add_gate sg13g2_or2_2 ${module}eco_mask_$column [dict create A $raw B $no_diagonal_now X $net]]
   } else {
     set hit [register_net "step_q\[[expr {135 + $column}]\]" D]
     set keep [add_net ${module}eco_net_keep_$column]
     set gate [add_gate sg13g2_or2_1 ${module}eco_keep_$column [dict create \
       A $hit B [lindex $enabled [expr {$column > 8}]] X $keep]]
     start_place $gate $x $y
-    set mask [add_gate sg13g2_and2_2 ${module}eco_mask_$column [dict create A $net B $keep X $counted]]
+    if {$inverted} {
+      set mask [add_gate sg13g2_nand2b_2 ${module}eco_mask_$column [dict create A_N $raw B $keep Y $net]]
+    } else {
+      set mask [add_gate sg13g2_and2_2 ${module}eco_mask_$column [dict create A $raw B $keep X $net]]
+    }
   }
   start_place $mask $x $y
 }
