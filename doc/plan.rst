@@ -457,44 +457,47 @@ The rules for every new gate:
      - Saving
    * - ``u_labeler.tail_word_q``, ``tail_address_q``
      - 10 x 86 (set x word)
-     - ``tail_push`` to set ``s`` at count ``i``
-     - 3.6%
+     - a result that can go to the tail (its sequence differs from the last
+       job's, or a new row is offered), to set ``s`` at count ``i``
+     - 0.8 to 12.0%
      - 4.60 mW
      - 4.0 mW
    * - ``u_labeler.edge_first_q``, ``edge_last_q``
      - 8 x 78 (set x first or last x upper or lower 16 segments)
      - ``result_valid_q`` to set ``s`` with the matching address bits
-     - about 5%
+     - 3.8 to 6.2%
      - 3.32 mW
      - 2.8 mW
    * - ``u_labeler.job_q``
      - 4 x 73 (slot)
-     - ``take`` with ``job_tail == i``
-     - 8.6%
+     - a command offered with room in the queue, ``job_tail == i`` (``take``
+       without the row-start check)
+     - 10.0 to 10.6%
      - 1.51 mW
      - 1.2 mW
    * - ``u_labeler.word_valid_q``, ``edge_first_valid_q``, ``edge_last_valid_q``
      - 2 x 128 (set)
-     - the set's synchronous clear, or ``result_valid_q`` to set ``s``
-     - about 30%
+     - a valid clearing step of set ``s`` (without ``taken``), or
+       ``result_valid_q`` to set ``s``
+     - 32.9%, 32.0%
      - 1.45 mW
      - 1.0 mW
    * - ``u_labeler.rest_step_q``, ``rest_row_q``, ``rest_sequence_q``
      - 1 x about 190
-     - ``load`` with a valid step in the main phase
-     - about 34%
+     - ``next_valid`` (every valid step, without the late ``load``)
+     - 44.6%
      - 1.0 mW
      - 0.5 mW
    * - ``u_code_select.product``
      - 1 x 144
      - ``sweep_value``
-     - 22%
+     - 21.6%
      - 0.82 mW
      - 0.6 mW
    * - ``u_code_select.cost``
      - 1 x 176
      - ``sweep_product``, or the clear in ``DRAIN``
-     - 22%
+     - 22.0%
      - 0.97 mW
      - 0.7 mW
    * - ``u_code_select.queue_bits``, ``queue_kind``, ``queue_length``
@@ -517,13 +520,17 @@ The rules for every new gate:
      - 1.0 mW
    * - ``u_cluster_table.older_q``
      - 1 x 190
-     - ``take_half`` with an entry allocated, or a wider early term
-     - 3.8%
+     - a half step that can be taken and starts a new run (``take_half``
+       and allocation without the late ``multiple_any`` and
+       ``wait_for_entry``)
+     - 7.3%
      - 1.08 mW
      - 0.9 mW
 
 Duty is the share of clock edges at which the enable is 1 in the workload
-run of the RTL. The saving is the bank's power times the closed share, less
+run of the frozen RTL (commit 90caeb7); the tail, job, valid, rest and seed
+order gates take the wider terms given, and their savings are estimated
+from the exact terms (3.6%, 8.6%, 30%, 34% and 3.8%). The saving is the bank's power times the closed share, less
 0.5 uW a flop. Together the banks should save about 15 mW in flops. The
 tree below the gates, about 3,300 sinks of 8,700, should save about 4 mW of
 the 12.1 mW in clock buffers, so we expect about 29 mW. The 39 gates add
@@ -625,8 +632,12 @@ over the core).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 031118c, with the open-cluster table at 20
-entries and the whole-half join of four banked update ports. The first full
+The RTL is frozen at commit 90caeb7, the clock gating of release 1.1 (section
+Clock gating) on the RTL of release 1.0. Release 1.0 froze it at commit
+031118c, with the open-cluster table at 20 entries and the whole-half join
+of four banked update ports. The clock gating changed no register, took the
+flat synthesis from 57,311 to 56,987 cells and kept the outline, macros,
+pins and power grid. The first full
 synthesis, with 28 entries and a join of every run of a half in one cycle,
 gave 112,415 cells and missed the clock by about 3 ns. The front end was
 then rebuilt to join one run per cycle (45,831 cells, frozen at 32d03b2),
@@ -661,8 +672,8 @@ it. A report by module of a run that optimizes across the unit borders left
 cells at the top level with no unit, so we keep the borders instead. Cells
 are standard cells, without the eight macros. The top level holds the tie
 cells and the inverters and buffers between units. The figures are from
-commit 031118c (``make unit-cells``, which must be run again after every
-change of the RTL).
+commit 90caeb7, the clock-gated RTL of release 1.1 (``make unit-cells``,
+which must be run again after every change of the RTL).
 
 .. list-table::
    :header-rows: 1
@@ -673,44 +684,44 @@ change of the RTL).
      - Area (um2)
      - Macros
    * - Input stage
-     - 851
+     - 864
      - 208
-     - 15,774
+     - 15,885
      - 0
    * - Labeler
-     - 15,453
-     - 3,438
-     - 273,380
+     - 15,545
+     - 3,456
+     - 275,300
      - 4
    * - Open-cluster table
-     - 26,549
+     - 26,422
      - 2,886
-     - 362,122
+     - 360,732
      - 0
    * - Centroid and shape
-     - 4,183
+     - 4,295
      - 555
-     - 62,748
+     - 63,690
      - 0
    * - Code select
-     - 7,886
+     - 7,809
      - 1,054
-     - 113,816
+     - 113,272
      - 2
    * - Configuration
-     - 81
+     - 80
      - 12
-     - 1,190
+     - 1,197
      - 0
    * - Packer
-     - 1,359
+     - 1,375
      - 153
-     - 18,459
+     - 18,541
      - 0
    * - Output FIFO
-     - 1,462
+     - 1,465
      - 356
-     - 27,164
+     - 27,231
      - 2
    * - Reset and clock wrappers
      - 4
@@ -718,24 +729,24 @@ change of the RTL).
      - 127
      - 0
    * - Top level
-     - 181
+     - 201
      - 0
-     - 1,490
+     - 1,586
      - 0
    * - Sum
-     - 58,009
-     - 8,664
-     - 876,269
+     - 58,060
+     - 8,682
+     - 877,560
      - 8
    * - Flat synthesis
-     - 56,882
-     - 8,664
-     - 868,787
+     - 56,987
+     - 8,682
+     - 869,785
      - 8
    * - Sum less flat
-     - +1,127
+     - +1,073
      - +0
-     - +7,482
+     - +7,775
      - +0
 
 The kept units add about 2% to the flat run, which shares logic across the

@@ -509,6 +509,16 @@ per second in sign-off, against 40 s for all runs together. The largest
 count written in the twelve runs is 8,960, and none of the 14,324 forwards
 from stage 3 in the ``shapes`` run had bit 26 set.
 
+The clock-gated RTL of release 1.1 moved the draw. Survivors 3, 8 and 27
+of its draw are 4, 8 and 28 above, with the same lines, and two are new
+(run record gating): 4, ``result_address_q[5]`` stuck at 1 in the load
+condition of an upper-range edge tag, which the range's gate already
+decides on that bit, and 28, ``job_q`` never reset, whose slots are written
+before every read. Neither changes an output with ``scan_en`` at 0, so both
+revisions catch 25 of 30, one short of the bar, and the shortfall stands in
+``signoff/pending``. The control draw is unchanged at 19 of 20, with
+mutant 106 now numbered 111.
+
 Mutant 106 loads ``stage1_kind`` in every cycle instead of only with a
 token. The kind of each stage is read only while that stage is valid
 (``stage1_cluster`` and its copies, and the write into the output queue),
