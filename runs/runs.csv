@@ -18,3 +18,5 @@ make_signoff,2026-12-23 14:14,aa0c575,make signoff (both revisions),0.21,0,0.08,
 drc_extra2,2026-12-23 14:19,0d94700,DRC extra rules (to the end),,,,,0,3.141,
 release10,2026-12-23 17:39,b69fd7d,make signoff from a clean clone (both revisions PASS),0.21,0,0.08,0,0,3.141,57311
 release_1_0,2026-12-23 18:07,b69fd7d,release bars (both revisions PASS),0.21,0,0.08,0,0,3.141,57311
+gating,2026-12-23 18:45,90caeb7,sign-off (base; open: mutants),0.22,0,0.08,0,0,3.141,56987
+gating_eco,2026-12-23 19:20,c5a00a2,sign-off (ECO; open: mutants),0.14,0,0.08,0,0,3.141,57881
