@@ -174,3 +174,19 @@ and without the synthesis hints. With ``patience = 4`` the sign-off gave the
 same verdicts. The bench is locked and takes no further run, so no test
 can be added to the sign-off's runs. Both revisions list the shortfall in
 ``signoff/pending``.
+
+Hand-off views
+--------------
+
+The first ``make signoff`` from a clean clone of this layout (commit
+8930afb) ended ``SIGNOFF OPEN`` on ``mutants`` for both revisions and
+passed every own check but the hand-off views. Their session stopped on one
+pin over its capacitance limit at the slow corner, the output of repair
+buffer ``rebuffer2849`` at 0.30 pF against 0.30 pF, which the sign-off's
+electrical check had let pass. Release 1.0's layout had no such pin. The
+global-route repair now keeps a 15% capacitance margin instead of 10%. The
+layout built again in the working tree had no pin over a limit, the hand-off
+views passed (38 of 38), and ``--only slack,electrical,power,clocks,routing``
+passed with setup +0.239 ns, hold +0.079 ns and 26.86 mW. The ECO stage on
+it added 64 cells and moved none, and ``make eco-equiv`` proved both steps.
+Run record release11 has the figures of the clean run of that layout.

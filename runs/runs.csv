@@ -20,3 +20,5 @@ release10,2026-12-23 17:39,b69fd7d,make signoff from a clean clone (both revisio
 release_1_0,2026-12-23 18:07,b69fd7d,release bars (both revisions PASS),0.21,0,0.08,0,0,3.141,57311
 gating,2026-12-23 18:45,90caeb7,sign-off (base; open: mutants),0.22,0,0.08,0,0,3.141,56987
 gating_eco,2026-12-23 19:20,c5a00a2,sign-off (ECO; open: mutants),0.14,0,0.08,0,0,3.141,57881
+gating_handoff,2026-12-23 20:20,ea09d98,slack electrical power clocks routing (base),0.24,0,0.08,0,0,3.141,56987
+release11,2026-12-23 20:51,ea09d98,make signoff from a clean clone (both revisions OPEN: mutants),0.24,0,0.08,0,0,3.141,56987
