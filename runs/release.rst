@@ -102,3 +102,24 @@ Both passed, the record check included, with nothing open:
    PASS  record       16 of 16 items passed
    SIGNOFF PASS clenc_eco: 31 passed; not applicable: rebuilt, levels, faults
 
+
+Release 1.1
+-----------
+
+After the ``make signoff`` of release 1.1 (run record release11), both
+configurations ran with ``--release`` in the same clone of commit ea09d98.
+A release allows nothing open, so the mutant bar, which stands in
+``signoff/pending``, fails both. Every other check passed, the record and
+the power goal included:
+
+.. code-block:: text
+
+   signoff/clenc.toml --release:
+   FAIL  mutants      1 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL clenc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+   signoff/clenc_eco.toml --release:
+   FAIL  mutants      1 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL clenc_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults

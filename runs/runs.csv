@@ -22,3 +22,4 @@ gating,2026-12-23 18:45,90caeb7,sign-off (base; open: mutants),0.22,0,0.08,0,0,3
 gating_eco,2026-12-23 19:20,c5a00a2,sign-off (ECO; open: mutants),0.14,0,0.08,0,0,3.141,57881
 gating_handoff,2026-12-23 20:20,ea09d98,slack electrical power clocks routing (base),0.24,0,0.08,0,0,3.141,56987
 release11,2026-12-23 20:51,ea09d98,make signoff from a clean clone (both revisions OPEN: mutants),0.24,0,0.08,0,0,3.141,56987
+release_1_1,2026-12-23 21:18,ea09d98,release bars (both revisions FAIL: mutants),0.24,0,0.08,0,0,3.141,56987
