@@ -46,6 +46,7 @@ step flow make ci-flow
 # OWN SIMULATIONS
 step scan make scan-sim scan-sim-fault
 step reset make reset-sim reset-sim-fault
+step proof make edge-tag-proof
 
 # CONSTRAINTS ON THE PLACED DESIGN
 step early signoff_step ci-early --early build/flow/results/detail_place.def

@@ -1,6 +1,7 @@
 include tools/sim.mk
 
-.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault
+.PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
+  edge-tag-proof edge-tag-proof-eco
 
 SIM_DIR := build/sim
 SIM_LIMIT := timeout 900
@@ -112,3 +113,20 @@ random-start-sim-fault:
 	  grep -q '^BENCH FAIL' $(RANDOM_DIR)/fault/seed$$seed.log || missed="$$missed $$seed"; \
 	done; \
 	if [ -z "$$missed" ]; then echo "random-start-sim-fault: every seed failed"; else echo "random-start-sim-fault: FAIL, no failed bench on seeds$$missed"; exit 1; fi
+
+# EDGE-TAG PROOF
+# Mutant 4 of the sign-off's draw holds an address bit at 1 in the load
+# condition of an upper-range edge tag, which its clock gate already decides.
+# The sign-off sets such a mutant aside only when its own analysis finishes,
+# and on this block it does not. This proof stands in: the mutated and the
+# design's condition agree at every edge that the gate passes in function
+# mode. Its variants with the test enable free and on the lower range must
+# fail, and a load of every upper-range tag must be reachable.
+FORMAL_DIR := build/formal
+
+edge-tag-proof:
+	python3 scripts/edge_tag_proof.py --work $(FORMAL_DIR)/edge_tag_base
+
+# The same on the ECO revision's patched copy of the RTL.
+edge-tag-proof-eco: eco-src
+	python3 scripts/edge_tag_proof.py --rtl $(ECO_SRC)/rtl --work $(FORMAL_DIR)/edge_tag_eco
