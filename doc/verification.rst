@@ -519,6 +519,62 @@ revisions catch 25 of 30, one short of the bar, and the shortfall stands in
 ``signoff/pending``. The control draw is unchanged at 19 of 20, with
 mutant 106 now numbered 111.
 
+The sign-off sets aside a mutant that shows only while a clock gate's test
+enable is up, where the scan ports are held at 0, but its analysis of
+mutant 4 runs out of its time on this block, with ``patience`` at 1 and at
+16 alike, and the mutant stays a survivor. The row in ``signoff/pending``
+therefore starts with ``tool:``, and our own proof stands in
+(``make edge-tag-proof``, and ``make edge-tag-proof-eco`` on the ECO's
+patched copy; ``scripts/edge_tag_proof.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Property
+     - Must end
+   * - ``function``
+     - At every rising edge that an upper-range first-tag gate passes, with
+       the reset released and the test enable at 0, the load condition of
+       each of its 16 tags equals the mutated one (bit 5 held at 1)
+     - proved
+   * - ``test_en``
+     - The same with the test enable free
+     - failed
+   * - ``lower``
+     - The same mutated condition on the lower range, test enable at 0
+     - failed
+   * - ``reach``
+     - A load of each of the 32 upper-range first tags, test enable at 0
+     - reached
+
+Each variant is a copy of the labeler's RTL with the property added after
+the tags' load, taken alone: every input and the line buffers' read data
+are free, from any start state, and the clock gate is a latch open while the
+clock is low, as the kit's cell is. The first variant is proved by PDR; the
+second and third fail at their first step, which shows the property
+discriminates, and the fourth shows that the proof is not empty. A flop
+that loads only at those edges then takes the same value under both
+conditions, so the mutant changes no register and no output in function
+mode. The 32 flops of the draw's line each carry the property, so the proof
+holds for whichever of them the mutant names. With mutant 4 set aside, 25 of
+the other 29 are caught (86%, where the sign-off's bar is 85%); the mutant
+that would be drawn in its place is not known, so the item stays open.
+
+An equivalence proof of the whole block with the mutated RTL did not serve
+in its place: the mutated synthesis against the RTL was still searching
+after 600 s, and a copy mutated on the lower range, which is wrong, ended
+without a verdict, while the same job on the unmutated synthesis proved
+equivalence within the two and a half minutes that synthesis and proof took
+together (run record edge_tag).
+
+Mutant 28 has no such proof. A comparison of two copies of the labeler
+alone, the design's and one whose ``job_q`` has no reset, from a reset, with
+the line buffers' read data shared, fails in the first cycles after the reset:
+the labeler's ``step`` payload differs while ``step_valid`` is 0, before
+the slot is written. Whether the cluster table ever reads that payload was not
+proved; the twelve runs pass on the mutated copy.
+
 Mutant 106 loads ``stage1_kind`` in every cycle instead of only with a
 token. The kind of each stage is read only while that stage is valid
 (``stage1_cluster`` and its copies, and the write into the output queue),

@@ -1,0 +1,94 @@
+Run edge_tag: the mutant bar of release 1.1 and the edge-tag proof
+==================================================================
+
+Release 1.1 (commit ea09d98, RTL of 90caeb7) catches 25 of 30 mutants over
+all modules, one short of the bar of 26 (run record release11). This record
+gives what was run on 2026-12-23 to settle survivors 4 and 28, on the
+working tree of commit c73f7fd, whose RTL is that of release 1.1.
+
+Sign-off, mutants alone
+-----------------------
+
+``signoff run signoff/clenc.toml --only mutants -j 8``, once as committed
+and once from a copy of the configuration with ``patience = 16``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patience
+     - Time
+     - Verdict
+   * - 1
+     - 206 s
+     - 25 of 30 caught (1 others proved equivalent, 1 set aside); 18 set
+       aside by rule and drawn again
+   * - 16
+     - 191 s
+     - the same five survivors, 3, 4, 8, 27 and 28
+
+The logs of both runs show the same time limits for the proof steps of
+survivor 4, so ``patience`` does not reach them. The sign-off's help says
+that its set-aside analysis for a mutant that shows only with a clock
+gate's test pin up may not finish on a large design, and that the mutant
+then stays a survivor. The pending row of each revision therefore starts
+with ``tool:``.
+
+Equivalence of the mutated block
+--------------------------------
+
+Each copy of the RTL was synthesized by the project's synthesis script and
+proved against the reference of the committed RTL, with the job of
+``make equiv`` (scan enable held at 0, from a reset):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Outcome
+   * - the committed RTL
+     - equivalent; synthesis, reference and proof took about 2.5 minutes
+   * - survivor 4 on all 16 upper-range tags of both sets
+     - still searching after 600 s, stopped
+   * - the same change on the lower range (a real fault)
+     - no verdict (exit 2) after about 9 minutes: it paired no
+       registers and found no run that parts the designs; the first
+       suspect it named is an edge tag's data
+   * - ``job_q`` without reset (survivor 28)
+     - no verdict (exit 2) after about 7 minutes, for the same reasons;
+       the suspect it named is a ``job_q`` flop's clear
+
+So the equivalence proof of the whole block settles neither a real fault
+nor the survivor, and it does not serve as the stand-in. For the copy
+without the reset it suggested letting the registers that the reset leaves
+unset take whatever value serves; that would prove the copy for one choice
+of ``job_q`` after a reset, not for every one, so it was not tried.
+
+The edge-tag proof
+------------------
+
+``make edge-tag-proof`` and ``make edge-tag-proof-eco`` (verification plan,
+section Mutants) run ``scripts/edge_tag_proof.py`` on the committed RTL and
+on the ECO's patched copy. Both printed:
+
+.. code-block:: text
+
+   edge-tag proof function: PASS (must be PASS) ok
+   edge-tag proof test_en: FAIL (must be FAIL) ok
+   edge-tag proof lower: FAIL (must be FAIL) ok
+   edge-tag proof reach: PASS (must be PASS) ok
+   edge-tag proof: all 4 variants ended as they must
+
+The tools' own lines are in the tools' README, section Messages met. The
+four variants take about 50 s together: the proof 4 s, the two
+failing variants 13 to 16 s each (a counterexample at the first step), and
+the 32 covers 14 s.
+
+Survivor 28
+-----------
+
+A comparison of two copies of the labeler alone, one with ``job_q``
+without reset, from a reset, with the line buffers' pins made ports and
+their read data shared, fails at its fourth step (the second rising edge of
+the clock): the ``step`` output differs while ``step_valid`` is 0. The unit
+alone therefore does not settle the survivor, and no proof of the whole
+block finished. It stays listed.
