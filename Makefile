@@ -143,11 +143,13 @@ drc-extra: $(RESULTS)/final.gds
 	  > $(DRC_EXTRA)/signoff.log 2>&1; tail -40 $(DRC_EXTRA)/signoff.log
 
 # Our own checks, beside the sign-off: floorplan and scan targets, the scan
-# shift through the final netlist, the four-state reset, each with its fault,
-# and the proof that stands in for the sign-off's analysis of one mutant.
+# shift through the final netlist, the four-state reset and the bench from
+# random start states, each with its fault and also on the ECO's patched
+# copy, and the proof that stands in for the sign-off's analysis of one
+# mutant.
 own-checks: check check-routed
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
-	  edge-tag-proof edge-tag-proof-eco
+	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco
 
 # The routed layout again, with its clock leaves and the spare sink.
 check-routed: $(RESULTS)/final.def

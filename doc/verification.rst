@@ -247,6 +247,9 @@ nothing.
    * - ``random-start-sim-fault``
      - the same RTL fault fails the bench on every seed (1,268, 1,263 and
        1,268 errors)
+   * - ``reset-sim-eco``, ``random-start-sim-eco``
+     - ``reset-sim`` and ``random-start-sim`` on the ECO revision's patched
+       copy (``build/eco/src``), the second with the copy's bench and cases
 
 The random-start run is the bench's ``resets`` run (``+test=resets +seed=8
 +gap=20 +stall=30 +long=300 +stream_resets``) with every register of the
@@ -792,5 +795,6 @@ cycles per segment and the dense run 1.953.
 The ECO revision's own sign-off runs the bench on its RTL and on its
 netlists, and its mutants, and ``make eco-equiv`` and ``make eco-check``
 prove and check its layout (run record eco). The four-state reset
-simulation and the random-start runs are made on the base RTL only, not on
-the patched copy.
+simulation and the random-start runs are also made on the patched copy
+(``reset-sim-eco``, ``random-start-sim-eco``); their broken copies are made
+on the base RTL alone.

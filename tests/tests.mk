@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
-  edge-tag-proof edge-tag-proof-eco
+  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco
 
 SIM_DIR := build/sim
 SIM_LIMIT := timeout 900
@@ -59,11 +59,21 @@ $(SIM_LIMIT) $(call SIMULATE,$(RESET_DIR)/$(1).f,reset_x_tb) > $(RESET_DIR)/$(1)
 @grep -h '^RESET' $(RESET_DIR)/$(1).log || tail -5 $(RESET_DIR)/$(1).log
 endef
 
+# Argument: name. Passes when the run exited 0 and reported no unknown output.
+define reset_verdict
+@status=$$(cat $(RESET_DIR)/$(1).status); \
+  if [ "$$status" = 0 ] && grep -q '^RESET X PASS' $(RESET_DIR)/$(1).log; then echo "$@: pass"; \
+  else echo "$@: FAIL (simulator exit $$status)"; exit 1; fi
+endef
+
 reset-sim:
 	$(call reset_run,good,$(SIM_RTL))
-	@status=$$(cat $(RESET_DIR)/good.status); \
-	  if [ "$$status" = 0 ] && grep -q '^RESET X PASS' $(RESET_DIR)/good.log; then echo "reset-sim: pass"; \
-	  else echo "reset-sim: FAIL (simulator exit $$status)"; exit 1; fi
+	$(call reset_verdict,good)
+
+# The same on the ECO revision's patched copy.
+reset-sim-eco: eco-src
+	$(call reset_run,eco,$(addprefix $(ECO_SRC)/,$(SIM_RTL)))
+	$(call reset_verdict,eco)
 
 # Passes only when the simulation of the patched RTL reports an unknown output.
 reset-sim-fault:
@@ -81,26 +91,37 @@ reset-sim-fault:
 # word is compared, and no assertion may fire ahead of it.
 RANDOM_DIR := $(SIM_DIR)/random_start
 RANDOM_SEEDS := 1 2 3
-RANDOM_RUN := +test=resets +seed=8 +gap=20 +stall=30 +long=300 +stream_resets +cases=$(abspath tests/cases)
+RANDOM_RUN := +test=resets +seed=8 +gap=20 +stall=30 +long=300 +stream_resets
 
-# Arguments: name, RTL files. Each seed leaves its log and the simulator's
+# Arguments: name, RTL files, and optionally the bench and the cases folder
+# (default those of the tree). Each seed leaves its log and the simulator's
 # exit status.
 define random_runs
 @rm -rf $(RANDOM_DIR)/$(1) && mkdir -p $(RANDOM_DIR)/$(1)
-@printf '%s\n' $(SIM_MODELS) $(abspath $(2) tb/clenc_tb.sv) > $(RANDOM_DIR)/$(1)/files.f
+@printf '%s\n' $(SIM_MODELS) $(abspath $(2) $(or $(3),tb/clenc_tb.sv)) > $(RANDOM_DIR)/$(1)/files.f
 @for seed in $(RANDOM_SEEDS); do \
-  cd $(RANDOM_DIR)/$(1) && $(SIM_LIMIT) $(call SIMULATE_RANDOM_START,files.f,clenc_tb,$$seed,$(RANDOM_RUN)) \
+  cd $(RANDOM_DIR)/$(1) && $(SIM_LIMIT) $(call SIMULATE_RANDOM_START,files.f,clenc_tb,$$seed,$(RANDOM_RUN) +cases=$(abspath $(or $(4),tests/cases))) \
     > seed$$seed.log 2>&1; echo $$? > seed$$seed.status; cd $(CURDIR); \
   echo "seed $$seed: exit $$(cat $(RANDOM_DIR)/$(1)/seed$$seed.status), $$(grep -h '^BENCH' $(RANDOM_DIR)/$(1)/seed$$seed.log || echo 'no verdict')"; \
 done
 endef
 
+# Argument: name. Passes when every seed's run passed.
+define random_verdict
+@failed=""; for seed in $(RANDOM_SEEDS); do \
+  if [ "$$(cat $(RANDOM_DIR)/$(1)/seed$$seed.status)" != 0 ] || ! grep -q '^BENCH PASS' $(RANDOM_DIR)/$(1)/seed$$seed.log; then failed="$$failed $$seed"; fi; \
+done; \
+if [ -z "$$failed" ]; then echo "$@: pass"; else echo "$@: FAIL on seeds$$failed"; exit 1; fi
+endef
+
 random-start-sim:
 	$(call random_runs,good,$(SIM_RTL))
-	@failed=""; for seed in $(RANDOM_SEEDS); do \
-	  if [ "$$(cat $(RANDOM_DIR)/good/seed$$seed.status)" != 0 ] || ! grep -q '^BENCH PASS' $(RANDOM_DIR)/good/seed$$seed.log; then failed="$$failed $$seed"; fi; \
-	done; \
-	if [ -z "$$failed" ]; then echo "random-start-sim: pass"; else echo "random-start-sim: FAIL on seeds$$failed"; exit 1; fi
+	$(call random_verdict,good)
+
+# The same on the ECO revision's patched copy, with its bench and cases.
+random-start-sim-eco: eco-src
+	$(call random_runs,eco,$(addprefix $(ECO_SRC)/,$(SIM_RTL)),$(ECO_SRC)/tb/clenc_tb.sv,$(ECO_SRC)/tests/cases)
+	$(call random_verdict,eco)
 
 # Passes only when the bench fails on every seed with the RTL whose output
 # skid has no reset.
