@@ -22,21 +22,24 @@ REFERENCE = gatesyn ref --top clenc -G CT_ENTRIES=$(CT_ENTRIES) --remove-port sc
 
 # The checker refuses linked paths and inputs in its own folder, so it runs in
 # the real build folder with its inputs one level below. Where the RTL leaves
-# a value open, the netlist may take any value there.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+# a value open, the netlist may take any value there. EQUIV_STAGE names the
+# stage database whose netlist is proved, and EQUIV_NAME the folder and logs.
+EQUIV_STAGE = scan_stitch
+EQUIV_NAME = equiv
+EQUIV_DIR = $(realpath $(BUILD))/$(EQUIV_NAME)
 define CHECK_EQUIVALENCE
 rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
-LAYOUT_DB=$(abspath $(RESULTS))/scan_stitch.odb NETLIST_OUT=$(EQUIV_DIR)/inputs/netlist.v \
-  $(LIMIT) laypnr -threads $(THREADS) -exit tools/write_netlist.tcl > $(LOGS)/equiv_netlist.log 2>&1 \
-  || { tail -20 $(LOGS)/equiv_netlist.log; exit 1; }
+LAYOUT_DB=$(abspath $(RESULTS))/$(EQUIV_STAGE).odb NETLIST_OUT=$(EQUIV_DIR)/inputs/netlist.v \
+  $(LIMIT) laypnr -threads $(THREADS) -exit tools/write_netlist.tcl > $(LOGS)/$(EQUIV_NAME)_netlist.log 2>&1 \
+  || { tail -20 $(LOGS)/$(EQUIV_NAME)_netlist.log; exit 1; }
 $(LIMIT) $(REFERENCE) --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL) \
-  > $(LOGS)/equiv_reference.log 2>&1 || { tail -20 $(LOGS)/equiv_reference.log; exit 1; }
+  > $(LOGS)/$(EQUIV_NAME)_reference.log 2>&1 || { tail -20 $(LOGS)/$(EQUIV_NAME)_reference.log; exit 1; }
 cp -r $(RESULTS)/stages $(EQUIV_DIR)/inputs/stages
 sed -e "s|@LIBS@|$(shell echo $(KIT_LIBS) | tr ' ' ',')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/inputs/findings.txt; then \
   sed -i 's/^golden_x: free/golden_x: dont_care/' $(EQUIV_DIR)/job.yaml; fi
-cd $(EQUIV_DIR) && $(LIMIT) eqcheck --config job.yaml > $(abspath $(LOGS))/equiv.log 2>&1; \
-  status=$$?; tail -5 $(abspath $(LOGS))/equiv.log; exit $$status
+cd $(EQUIV_DIR) && $(LIMIT) eqcheck --config job.yaml > $(abspath $(LOGS))/$(EQUIV_NAME).log 2>&1; \
+  status=$$?; tail -5 $(abspath $(LOGS))/$(EQUIV_NAME).log; exit $$status
 endef
 
 TOOL_FILES = tools/flow.mk tools/synth.tcl tools/stage.tcl
