@@ -17,7 +17,7 @@ export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth layout ci ci-flow check demand image equiv feed-points signoff own-checks check-routed readme-image drc-extra power-estimate clean FORCE
+.PHONY: all synth layout ci ci-flow check demand image equiv equiv-final feed-points signoff own-checks check-routed readme-image drc-extra power-estimate clean FORCE
 all: gds check demand image route_image
 
 synth: $(RESULTS)/clenc.v
@@ -99,6 +99,13 @@ readme-image: $(RESULTS)/final.def scripts/layout_image.tcl
 equiv: $(RESULTS)/scan_stitch.odb $(RTL)
 	$(CHECK_EQUIVALENCE)
 
+# The routed netlist against the RTL, with the clock tree, the repairs and
+# the fill. The sign-off's own comparison leaves a few points to simulation.
+equiv-final: EQUIV_STAGE = final
+equiv-final: EQUIV_NAME = equiv_final
+equiv-final: $(RESULTS)/final.odb $(RTL)
+	$(CHECK_EQUIVALENCE)
+
 # SIGN-OFF
 # The drop analysis is fed where the chip's straps cross the block's, so its
 # feed points follow the routed straps. After a change of the outline,
@@ -145,9 +152,9 @@ drc-extra: $(RESULTS)/final.gds
 # Our own checks, beside the sign-off: floorplan and scan targets, the scan
 # shift through the final netlist, the four-state reset and the bench from
 # random start states, each with its fault and also on the ECO's patched
-# copy, and the proof that stands in for the sign-off's analysis of one
-# mutant.
-own-checks: check check-routed
+# copy, the proof that stands in for the sign-off's analysis of one mutant,
+# and the equivalence of the routed netlist with the RTL.
+own-checks: check check-routed equiv-final
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
 	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco
 
