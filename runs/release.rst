@@ -123,3 +123,17 @@ the power goal included:
    FAIL  mutants      1 of 2 items passed
    PASS  record       16 of 16 items passed
    SIGNOFF FAIL clenc_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Release 1.1, second clean run (commit 7e48bf7)
+----------------------------------------------
+
+In the clone of the second clean run of release 1.1 (run record
+release11), after its ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL clenc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL clenc_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The same bar fails as in the first run: 25 of 30 mutants over all modules.
+The ``tool:`` rows count as open, and a release run allows nothing open.

@@ -71,3 +71,61 @@ section Mutants). The power goal of 36.0 mW passed on both.
 
 The record that the run wrote is committed as ``runs/signoff.csv``. The
 extra DRC rules were not run on this layout.
+
+Second clean run, commit 7e48bf7
+--------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+7e48bf7, with an empty build folder, from 22:37 to 23:18 UTC (41 minutes;
+the extra DRC rules ran beside it on two cores). The RTL, constraints and
+flow are those of ea09d98; the commit adds the edge-tag proof, the reset and
+random-start runs on the ECO's patched copy, and the ``tool:`` mark on both
+mutant rows (run record edge_tag).
+
+.. code-block:: text
+
+   SIGNOFF OPEN clenc (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN clenc_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   139 passed, 0 failed        (floorplan and scan check, placed)
+   142 passed, 0 failed        (the same with the clock tree, routed, base)
+   reset-sim: pass
+   random-start-sim: pass
+   random-start-sim-fault: every seed failed
+   reset-sim-eco: pass
+   random-start-sim-eco: pass
+   edge-tag proof: all 4 variants ended as they must (rtl)
+   edge-tag proof: all 4 variants ended as they must (build/eco/src/rtl)
+   equiv_synthesis: equivalent (exit 0)
+   equiv_layout: equivalent (exit 0)
+   14 passed, 0 failed         (ECO bench runs on the patched copy)
+   143 passed, 0 failed        (the same check with the clock tree, routed, ECO)
+   eco-check: all passed
+   38 passed, 0 failed         (hand-off views, base and ECO)
+   signoff: every step passed
+
+The routed DEF and the synthesized netlist are byte for byte those built
+in the working tree, and every figure equals the first run's (table
+above): setup +0.239 / +0.175 ns, hold +0.079 ns, 26.86 / 26.88 mW,
+utilization 55.4%, IR drop 0.035%, 25 of 30 and 19 of 20 mutants.
+``runs/signoff.csv`` came out unchanged.
+
+The sign-off's ``rtl`` check passed with the note that 8 of 28,406
+compare points of the base (9 of 28,409 on the ECO) rest on 20,000 random
+cycles, not on a proof: bits of ``u_cluster_table.dropped_q`` and a few
+more. Whether the first run gave the same note was not recorded.
+``make equiv-final`` (commit df3ed46), run afterwards on the working tree,
+whose routed DEF has the same hash, proves the whole routed netlist of the
+base equal to the RTL with scan held off and from a reset, in under a
+minute. The ECO's routed netlist is proved by the two steps of
+``make eco-equiv`` above.
+
+``signoff run --release`` on both configurations, in the same clone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 808 s
+   SIGNOFF FAIL clenc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 848 s
+   SIGNOFF FAIL clenc_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Release 1.1 stays not signed off, on the mutant bar alone.
