@@ -250,6 +250,11 @@ nothing.
    * - ``reset-sim-eco``, ``random-start-sim-eco``
      - ``reset-sim`` and ``random-start-sim`` on the ECO revision's patched
        copy (``build/eco/src``), the second with the copy's bench and cases
+   * - ``equiv-final``
+     - the routed netlist of the base, with its clock tree, repairs and
+       fill, is proved equal to the RTL (scan held off, from a reset); the
+       sign-off's own comparison of that netlist rests 8 of 28,406 points
+       on random cycles (run record release11)
 
 The random-start run is the bench's ``resets`` run (``+test=resets +seed=8
 +gap=20 +stall=30 +long=300 +stream_resets``) with every register of the
