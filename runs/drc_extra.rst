@@ -54,3 +54,22 @@ layout of so4 and of release 1.0; its DEF has SHA-256 fb46b52d...), die
 Again all 292 rules of the extra deck gave 0 markers. The run took 88
 minutes on one core, beside other runs.
 
+
+Third run: the clock-gated layout of release 1.1
+------------------------------------------------
+
+The same target on the routed base of release 1.1 (RTL of 90caeb7, built
+from commit c73f7fd; its DEF is the one of both clean runs of release 1.1,
+run record release11), die 3,044.16 x 1,031.94 um:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7969 s
+   KLayout DRC run for maximum ruleSet completed in 7713.47 seconds
+   Number of DRC errors for maximum rule set: 0
+
+All 292 rules of the extra deck gave 0 markers again. The run took 133
+minutes, beside a whole ``make signoff``, two release runs and CI; the main
+rules in the same check took 253 s (wells), 415 s (front end) and 428 s
+(back end), with 0 markers. The check notes that the SRAM macros are black
+boxes, not checked inside, and that density was not checked.

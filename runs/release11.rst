@@ -70,7 +70,8 @@ section Mutants). The power goal of 36.0 mW passed on both.
      - 64, 0
 
 The record that the run wrote is committed as ``runs/signoff.csv``. The
-extra DRC rules were not run on this layout.
+extra DRC rules were not run in this run; they were run to the end on the
+same layout later (run record drc_extra, third run: 0 markers).
 
 Second clean run, commit 7e48bf7
 --------------------------------
