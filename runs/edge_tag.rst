@@ -33,6 +33,19 @@ gate's test pin up may not finish on a large design, and that the mutant
 then stays a survivor. The pending row of each revision therefore starts
 with ``tool:``.
 
+A run with every gate held open
+-------------------------------
+
+The locked bench, unchanged, with a module bound into it that holds
+``scan_en`` at 1 from time 0 (every clock gate then open by its test
+enable), failed the ``joins`` run on the committed RTL, with no mutant:
+573 errors, the first words wrong from the first section, and the cluster
+table's assertions firing. Several gated banks (the cluster table's among
+them) take their gate as their only load condition, so the function
+depends on the gates, as designed. No run with the test enable up can
+therefore tell survivor 4 apart, and none was added. The bound module was
+a probe and is not in the project.
+
 Equivalence of the mutated block
 --------------------------------
 
