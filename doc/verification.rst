@@ -569,8 +569,9 @@ holds for whichever of them the mutant names. With mutant 4 set aside, 25 of
 the other 29 are caught (86%, where the sign-off's bar is 85%); the mutant
 that would be drawn in its place is not known, so the item stays open.
 No bench run can catch the mutant either: with every gate held open by its
-test enable the bench fails without any mutant, since several gated banks
-take their gate as their only load condition (run record edge_tag).
+test enable the bench fails without any mutant, since the cluster
+table's entries, gated since release 1.0, load at every edge that their gate
+passes (run record edge_tag).
 
 An equivalence proof of the whole block with the mutated RTL did not serve
 in its place: the mutated synthesis against the RTL was still searching

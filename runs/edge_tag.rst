@@ -40,9 +40,12 @@ The locked bench, unchanged, with a module bound into it that holds
 ``scan_en`` at 1 from time 0 (every clock gate then open by its test
 enable), failed the ``joins`` run on the committed RTL, with no mutant:
 573 errors, the first words wrong from the first section, and the cluster
-table's assertions firing. Several gated banks (the cluster table's among
-them) take their gate as their only load condition, so the function
-depends on the gates, as designed. No run with the test enable up can
+table's assertions firing. The cluster table's entries, gated since
+release 1.0 (``rtl/clenc_cluster_entry.sv``), load their figures at every
+edge that their gate passes, so their gate is their only load condition and
+the function depends on it. Whether any of release 1.1's gates also does,
+against the plan's rule (plan, section Clock gating), this probe cannot
+tell, and it was not traced further. No run with the test enable up can
 therefore tell survivor 4 apart, and none was added. The bound module was
 a probe and is not in the project.
 
