@@ -153,10 +153,11 @@ drc-extra: $(RESULTS)/final.gds
 # shift through the final netlist, the four-state reset and the bench from
 # random start states, each with its fault and also on the ECO's patched
 # copy, the proof that stands in for the sign-off's analysis of one mutant,
-# and the equivalence of the routed netlist with the RTL.
+# the bench with release 1.1's clock gates held open, and the equivalence of
+# the routed netlist with the RTL.
 own-checks: check check-routed equiv-final
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
-	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco
+	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco open-gates-sim
 
 # The routed layout again, with its clock leaves and the spare sink.
 check-routed: $(RESULTS)/final.def

@@ -250,6 +250,12 @@ nothing.
    * - ``reset-sim-eco``, ``random-start-sim-eco``
      - ``reset-sim`` and ``random-start-sim`` on the ECO revision's patched
        copy (``build/eco/src``), the second with the copy's bench and cases
+   * - ``open-gates-sim``
+     - every bench run passes with the 39 clock gates of release 1.1 held
+       open (each gate's output forced to its clock), as the plan's rule for
+       those gates asks (plan, section Clock gating); with the 38 gates of
+       release 1.0 held open instead, the ``joins`` run must fail, and fails
+       with 573 errors
    * - ``equiv-final``
      - the routed netlist of the base, with its clock tree, repairs and
        fill, is proved equal to the RTL (scan held off, from a reset); the
@@ -571,7 +577,12 @@ that would be drawn in its place is not known, so the item stays open.
 No bench run can catch the mutant either: with every gate held open by its
 test enable the bench fails without any mutant, since the cluster
 table's entries, gated since release 1.0, load at every edge that their gate
-passes (run record edge_tag).
+passes (run record edge_tag). With only the 39 gates of release 1.1 held
+open (``open-gates-sim``), the twelve runs pass on the RTL and also on the
+mutated copy: the mutant then writes a lower segment's first pixel into the
+upper tag 16 segments on, which a row whose segments come in order has not
+written yet (its valid bit is clear), and the row writes it again before it
+is read.
 
 An equivalence proof of the whole block with the mutated RTL did not serve
 in its place: the mutated synthesis against the RTL was still searching

@@ -43,9 +43,18 @@ enable), failed the ``joins`` run on the committed RTL, with no mutant:
 table's assertions firing. The cluster table's entries, gated since
 release 1.0 (``rtl/clenc_cluster_entry.sv``), load their figures at every
 edge that their gate passes, so their gate is their only load condition and
-the function depends on it. Whether any of release 1.1's gates also does,
-against the plan's rule (plan, section Clock gating), this probe cannot
-tell, and it was not traced further. No run with the test enable up can
+the function depends on it.
+
+A second probe forces the output of each of the 39 gates of release 1.1 to
+its clock and leaves the rest as they are. All twelve runs pass, as the
+plan's rule for those gates asks, and the same forces on the 38 gates of
+release 1.0 fail the ``joins`` run with 573 errors. This probe is now
+``make open-gates-sim`` (``scripts/open_gates_sim.py``). The copy with
+survivor 4 on all upper-range first tags also passes all twelve runs with
+the gates of release 1.1 held open: while the segments of a row come in
+order, its extra loads land in upper tags that the row has not written yet,
+whose valid bits are clear, and the row writes them again before they are
+read. No run with the test enable up can
 therefore tell survivor 4 apart, and none was added. The bound module was
 a probe and is not in the project.
 

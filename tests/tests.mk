@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
-  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco
+  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco open-gates-sim
 
 SIM_DIR := build/sim
 SIM_LIMIT := timeout 900
@@ -151,3 +151,11 @@ edge-tag-proof:
 # The same on the ECO revision's patched copy of the RTL.
 edge-tag-proof-eco: eco-src
 	python3 scripts/edge_tag_proof.py --rtl $(ECO_SRC)/rtl --work $(FORMAL_DIR)/edge_tag_eco
+
+# OPEN GATES
+# Every run of the bench with the 39 clock gates of release 1.1 held open,
+# which the plan's rule for those gates says changes no word, and with the
+# gates of release 1.0 held open, which must fail.
+open-gates-sim:
+	python3 scripts/open_gates_sim.py --work $(SIM_DIR)/open_gates $(addprefix --model ,$(SIM_MODELS)) \
+	  --simulate '$(call SIMULATE,{files},{top},{args})'
