@@ -33,6 +33,22 @@ gate's test pin up may not finish on a large design, and that the mutant
 then stays a survivor. The pending row of each revision therefore starts
 with ``tool:``.
 
+Tried again with sign-off 1.6d
+------------------------------
+
+On 2026-12-24 the mutant check was run again on commit 3a092cf, whose RTL is
+that of release 1.1, with sign-off 1.6d:
+``signoff run signoff/clenc.toml --only mutants -j 6`` (327 s), and the same
+for ``signoff/clenc_eco.toml`` with ``-j 8`` (301 s). The base gave the same verdict as above:
+25 of 30 caught (1 others proved equivalent, 1 set aside), 18 set aside by
+rule and drawn again, and the same five survivors, 3, 4, 8, 27 and 28. The
+control draw caught 19 of 20, with survivor 111. The ECO's patched copy
+gave the same counts and the same six survivors. The logs of survivor 4's
+two proof steps (``proofs/proof4.log`` and ``proofs/spread4.log``) are
+empty, with no verdict, and their command lines carry the same limits of 20
+and 31 s of processor time.
+The pending rows therefore still start with ``tool:``.
+
 A run with every gate held open
 -------------------------------
 
