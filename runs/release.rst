@@ -137,3 +137,17 @@ release11), after its ``make signoff``:
 
 The same bar fails as in the first run: 25 of 30 mutants over all modules.
 The ``tool:`` rows count as open, and a release run allows nothing open.
+
+Release 1.1, third clean run (commit 30140e6)
+---------------------------------------------
+
+In the clone of the third clean run of release 1.1 (run record release11),
+after its ``make signoff``, with sign-off 1.6d:
+
+.. code-block:: text
+
+   SIGNOFF FAIL clenc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL clenc_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The ``record`` check passed on both (16 of 16 items). The result is that of
+the first two runs.
