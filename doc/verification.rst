@@ -536,7 +536,8 @@ mutant 106 now numbered 111.
 The sign-off sets aside a mutant that shows only while a clock gate's test
 enable is up, where the scan ports are held at 0, but its analysis of
 mutant 4 runs out of its time on this block, with ``patience`` at 1 and at
-16 alike, and the mutant stays a survivor. The row in ``signoff/pending``
+16 alike and again with sign-off 1.6d (run record edge_tag), and the mutant
+stays a survivor. The row in ``signoff/pending``
 therefore starts with ``tool:``, and our own proof stands in
 (``make edge-tag-proof``, and ``make edge-tag-proof-eco`` on the ECO's
 patched copy; ``scripts/edge_tag_proof.py``):
