@@ -597,7 +597,13 @@ alone, the design's and one whose ``job_q`` has no reset, from a reset, with
 the line buffers' read data shared, fails in the first cycles after the reset:
 the labeler's ``step`` payload differs while ``step_valid`` is 0, before
 the slot is written. Whether the cluster table ever reads that payload was not
-proved; the twelve runs pass on the mutated copy.
+proved; the twelve runs pass on the mutated copy. Two more probes ran on a
+copy of the RTL of commit 204b9e4 with that reset taken out (the copy is
+not kept): ``make random-start-sim`` passed on all three seeds, so the
+resets run passes with ``job_q`` holding random values from time 0 and
+keeping its jobs across every reset of the stream, and ``make
+open-gates-sim`` passed as on the RTL, the run with release 1.0's gates
+open failing as it must. Neither is a proof.
 
 Mutant 106 loads ``stage1_kind`` in every cycle instead of only with a
 token. The kind of each stage is read only while that stage is valid
