@@ -80,3 +80,23 @@ the random-start runs joined the own checks, the ECO checks gained the bench
 on the patched copy, and the lock of the second freeze was taken. The extra
 DRC rules were not run here (run record drc_extra has them on the same
 layout).
+
+Release 1.0 built again from its commit
+---------------------------------------
+
+On 2026-12-24, after release 1.1's third clean run, commit b69fd7d was
+checked out in a fresh clone with an empty build folder and ``make
+signoff`` (without ``--record``) ran there from 03:19 to 04:20 UTC
+(62 minutes, with sign-off 1.6d). It built release 1.0 from RTL to GDS,
+laid the ECO revision on it, and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS clenc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS clenc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   signoff: every step passed
+
+The ``record`` check compared the figures with those that the commit
+holds and passed on both revisions (16 of 16 items): setup +0.206 /
++0.205 ns, 57,311 / 57,188 cells synthesized, 48.05 / 48.07 mW. Release 1.0
+therefore still builds from its commit and is still signed off.
