@@ -771,3 +771,192 @@ the columns masked in the run windows, needed 234 cells. Made by hand on
 the kept net, it takes 63 (run record eco). The labeler region beside the line-buffer column is placed at lower
 density, so that up to 150 added cells fit with at most 300 moved, and a
 clock leaf beside the join keeps a free sink on one of the short scan chains.
+
+Spare cells
+-----------
+
+Release 1.1 lays the ECO revision as a placement change: its 64 cells are
+new instances, so the revision would need new masks for wells, diffusion,
+poly and contacts. Release 1.2 puts spare cells into the base, so that a
+later change of function, ``CTRL.NO_DIAGONAL`` first among them, is made
+on Metal1 to Metal5 and Via1 to Via4 alone. The RTL stays frozen at commit
+90caeb7; the spares are added by the layout and have no RTL.
+
+Mix of a group
+~~~~~~~~~~~~~~
+
+Every group has the same mix, taken from the needs of the diagonal-join
+ECO (section Functional ECO provision and run record eco), with general
+gates for changes that are not known yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Serves in the diagonal-join ECO
+   * - ``sg13g2_buf_1``
+     - 3
+     - taps of ``step_q`` and ``step_valid_q`` beside their registers
+   * - ``sg13g2_buf_2``
+     - 1
+     - the fanout of a new net over 8 loads, or a long net
+   * - ``sg13g2_inv_1``
+     - 2
+     - the two halves' enable of the diagonal terms
+   * - ``sg13g2_or2_1``
+     - 2
+     - the keep term of an inner column (hit below or bit clear)
+   * - ``sg13g2_and2_2``
+     - 2
+     - the mask of an inner column whose tree is not inverted, and the
+       synchronous reset of the new bit
+   * - ``sg13g2_nand2b_2``
+     - 2
+     - the mask of an inner column whose tree is inverted
+   * - ``sg13g2_nor2b_2``, ``sg13g2_or2_2``
+     - 1 each
+     - the mask of an edge column, for either polarity of its tree
+   * - ``sg13g2_nor4_1``, ``sg13g2_and4_1``
+     - 1 each
+     - the decode of address 0x0000 and of the configuration kind (a
+       ``nor4`` with one input left on its tie serves as a ``nor3``)
+   * - ``sg13g2_mux2_2``
+     - 1
+     - the bypass from the configuration step that waits in ``step_q``
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - none: general gates for later changes
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold delay on the new flop's D or on a mask path
+   * - ``sg13g2_antennanp``
+     - 1
+     - an antenna diode on a new route, joined in metal
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - the ``CTRL.NO_DIAGONAL`` register (the design's scan flop)
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6, 1
+     - the ties of every input, at most 8 inputs on a tie
+   * - Sum
+     - 32 cells, 362.9 um2
+     -
+
+The new bit is cleared by a synchronous reset built from a spare
+``and2``: the flop's D is the bypass output ANDed with the labeler's
+``core_rst_n``, which ``clenc_reset`` drives from a register and which
+``scan_mode`` holds inactive. The spare flop's own clear stays tied
+inactive, so the new register needs no wire into the asynchronous reset
+tree. The patched RTL of the ECO revision states the bit with that
+synchronous reset.
+
+Ties, dont_touch and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every input of a spare is tied: D, the logic inputs and the delay cell's
+  input to a ``tielo``, the flop's ``RESET_B`` to the group's ``tiehi``.
+  Outputs stay open. The diode's pin is left open, since it has no gate.
+- Spare gates and ties carry dont_touch, so that repair and buffer
+  removal leave them alone. The spare flops stay free of it, since a
+  dont_touch flop stops the clock tree builder; repair has nothing to
+  change on a flop with an open output.
+- The spare flops take their clock from the net that clocks the reset
+  registers, the ungated root below the clock mux, so the tree builder
+  puts them on ungated leaves, and the new bit loads on every edge,
+  whatever the gates do. Their scan enable is that of the other flops,
+  and the stitching after global placement puts them into the chains
+  like every other flop (D tied, ``SCD`` from the chain, ``Q`` to the
+  next flop's ``SCD``).
+- Power: a flop on a free-running leaf draws about 5.5 uW on the
+  workload (run record gating), so the 46 spare flops draw about
+  0.25 mW, with their share of the leaves. The gates do not switch.
+
+Groups and places
+~~~~~~~~~~~~~~~~~
+
+The spares are added by their own layout stage after global placement,
+when the drivers of the kept columns and the step registers have places,
+and legalized with the rest of the cells. A group's cells start in a block
+of about 40 x 23 um around its place.
+
+- Dense groups over the labeler's region: 10 over the drivers of the
+  kept columns ``next_tag_present``, at the places of the column roots
+  taken two at a time (most lie at x 860 to 1,150 um, y 435 to 600 um in
+  the layout of release 1.1), and 6 over the step registers, in their
+  three clusters (x 830 to 970 um and y 760 to 890 um; x 1,350 um,
+  y 765 um; x 1,430 um, y 875 um).
+- A sparser grid of 12 groups over the rest of the labeler's region
+  (3 rows by 4 columns), and a grid of 18 groups over the rest of the
+  core (3 rows by 6 columns). A grid place that falls on a macro or its
+  halo is moved to the nearest row clear of it.
+- The stage reports the largest distance from any standard cell to the
+  nearest group. With the grid pitches (about 390 x 300 um in the
+  labeler, 240 x 336 um elsewhere) we expect it under 350 um.
+
+Size: 46 groups, 1,472 cells and 16,690 um2, 1.5% of the 1,105,560 um2 of
+standard cells of release 1.1. Placed utilization rises by about 0.5
+points, from 55.4% to about 55.9%.
+
+Planned use in the diagonal-join ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the change
+     - Spares
+     - Groups
+     - Wire to the loads (planned)
+   * - Taps of ``step_q`` bits 0 to 14 and 169 to 171 and of
+       ``step_valid_q``
+     - 19 ``buf_1``
+     - step groups, the nearest free buffer to each register
+     - under 40 um from the register
+   * - Address and kind decode
+     - 4 ``nor4_1``, 2 ``and4_1``
+     - step groups
+     - under 300 um, the bits 1, 5, 7 and 169 to 171 lying 450 to 600 um
+       east of the others
+   * - Bypass, synchronous reset, register
+     - ``mux2_2``, ``and2_2``, ``sdfrbpq_1``
+     - the step group nearest the decode
+     - under 50 um between them
+   * - Enables of the two halves
+     - 2 ``inv_1``
+     - a column group
+     - about 500 um from the bypass to the columns, the longest new net
+   * - Masks and keep terms of the 18 columns
+     - 16 ``or2_1``, 16 ``and2_2`` or ``nand2b_2``, 2 ``nor2b_2`` or
+       ``or2_2``
+     - the column groups, the nearest free gate to each column root
+     - under 40 um from the root; the column's loads as in the base
+   * - Hold
+     - ``dlygate4sd3_1`` as needed
+     - the group of the path
+     -
+
+Nothing of the change needs a new place: any free spare of the right kind
+in the labeler's region serves, the nearest first, and the change is
+routed on Metal2 to Metal5 with the wiring of every other net kept as it
+is. The new flop is a spare on an ungated leaf that is already in a scan
+chain, so the clock tree and the chains are those of the base.
+
+Hazards and their checks, before the flow changes:
+
+- A long new route can break the antenna rule, and no diode can be added
+  in metal alone: the spare diodes can be joined in metal, and the change
+  stage counts antenna violations.
+- Hold at the fast corner on the new flop's D and on the mask paths, with
+  only spare cells and wiring to delay them.
+- Setup at the slow corner on the mask path, from its spare group to the
+  loads of the kept columns: the placement ECO of release 1.1 had
+  +0.175 ns with its gates at their drivers.
+- Scan shift through the spare flops in the base and through the new
+  flop after the change.
+- ``NO_DIAGONAL`` at 0 after the synchronous reset.
+- The base-layer fill unchanged by the change; the flow draws no metal
+  fill.
+- The base's equivalence, structure and electrical checks with unused
+  spares.
