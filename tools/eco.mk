@@ -5,7 +5,9 @@ ECO_STAGE = laypnr --no-guess -threads $(THREADS) -exit tools/eco_stage.tcl
 ECO_TOOL_FILES = tools/eco.mk tools/eco_stage.tcl
 
 # EQUIVALENCE
-# Two proofs, each passing on exit 0 alone. The patched RTL against its
+# Two proofs, each passing on exit 0 alone. The spare flop that holds the
+# new bit takes the name of its register in the patched synthesis in the
+# checker's copy of the ECO netlist, so that the two are paired by name. The patched RTL against its
 # synthesis, with the synthesis stages as hints, as for the base; then that
 # synthesis against the netlist of the ECO database, without the scan
 # outputs. The direct proof of a routed netlist against the RTL gave no
@@ -42,5 +44,9 @@ $(LIMIT) $(NETLIST_REFERENCE) --findings $(ECO_EQUIV_DIR)/layout/inputs/findings
 LAYOUT_DB=$(abspath $(ECO_RESULTS))/final.odb NETLIST_OUT=$(ECO_EQUIV_DIR)/layout/inputs/netlist.v \
   $(LIMIT) laypnr -threads $(THREADS) -exit tools/write_netlist.tcl > $(ECO_COPY_LOGS)/equiv_netlist.log 2>&1 \
   || { tail -20 $(ECO_COPY_LOGS)/equiv_netlist.log; exit 1; }
+register=$$(grep -o '\\u_labeler\.no_diagonal_q[$$][^ ]*' $(ECO_SYNTH)/clenc.v | head -1); \
+  test -n "$$register" -a -n "$(ECO_REGISTER)" || { echo "eco-equiv: no register to pair"; exit 1; }; \
+  sed -i "s/ $(ECO_REGISTER) (/ $$(printf '%s' "$$register" | sed 's/[\\$$]/\\&/g')  (/" $(ECO_EQUIV_DIR)/layout/inputs/netlist.v; \
+  grep -c "no_diagonal_q[$$]" $(ECO_EQUIV_DIR)/layout/inputs/netlist.v
 $(call eco_equiv_job,$(ECO_EQUIV_DIR)/layout,equiv_layout)
 endef

@@ -7,6 +7,7 @@ set stage_checks {
   power_grid   {clocked timed power_grid}
   scan_swap    {clocked timed power_grid}
   global_place {clocked timed}
+  spares       {clocked timed}
   scan_stitch  {clocked timed}
   detail_place {clocked timed power_grid placement}
 }
