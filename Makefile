@@ -9,6 +9,10 @@ LIMIT := timeout 3600
 
 include tools/flow.mk
 
+# A stage that fails leaves no database behind for the next run to take as
+# done.
+.DELETE_ON_ERROR:
+
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/clenc_func.sdc constraints/clenc_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(TOOL_FILES)
@@ -17,7 +21,7 @@ export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth layout ci ci-flow check demand image equiv equiv-final feed-points signoff own-checks check-routed readme-image drc-extra power-estimate clean FORCE
+.PHONY: all synth layout ci ci-flow check demand image spare-image equiv equiv-final feed-points signoff own-checks check-routed readme-image drc-extra power-estimate clean FORCE
 all: gds check demand image route_image
 
 synth: $(RESULTS)/clenc.v
@@ -63,7 +67,8 @@ $(eval $(call layout_stage,floorplan,$(RESULTS)/clenc.v flow/pins_north.txt))
 $(eval $(call layout_stage,power_grid,$(RESULTS)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(RESULTS)/power_grid.odb))
 $(eval $(call layout_stage,global_place,$(RESULTS)/scan_swap.odb))
-$(eval $(call layout_stage,scan_stitch,$(RESULTS)/global_place.odb))
+$(eval $(call layout_stage,spares,$(RESULTS)/global_place.odb))
+$(eval $(call layout_stage,scan_stitch,$(RESULTS)/spares.odb))
 $(eval $(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb))
 
 include flow/backend.mk
@@ -94,6 +99,14 @@ $(REPORTS)/layout.png: $(RESULTS)/detail_place.odb scripts/layout_image.tcl
 readme-image: $(RESULTS)/final.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/final.def LAYOUT_IMAGE=$(abspath doc/layout.png) IMAGE_WIDTH=800 \
 	  $(LIMIT) openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/readme_image.log 2>&1 || { tail -20 $(LOGS)/readme_image.log; exit 1; }
+
+# The floorplan of the routed base with its spare cells and the labeler's
+# region, as the ECO stage found it, committed with the run record of the
+# spares.
+spare-image: $(RESULTS)/final.def build/eco/logs/eco.log scripts/spare_map.py
+	$(LIMIT) $(PYTHON_KLAYOUT) scripts/spare_map.py $(RESULTS)/final.def doc/spares.png \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) \
+	  --region $$(sed -n 's/^labeler region: x \(\S*\) to \(\S*\) um, y \(\S*\) to \(\S*\) um$$/\1 \3 \2 \4/p' build/eco/logs/eco.log)
 
 # EQUIVALENCE
 equiv: $(RESULTS)/scan_stitch.odb $(RTL)

@@ -55,6 +55,35 @@ proc save_stage {stage} {
   write_db $results/$stage.odb
 }
 
+# LABELER REGION
+# The line-buffer column, the sparse strip east of it, and the box of the
+# labeler's own cells, in database units: xMin yMin xMax yMax.
+proc labeler_region {} {
+  global labeler_macros labeler_cells macro_halo labeler_width north_strip
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set right 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $labeler_macros [$inst getName]]} {
+      set right [expr {max($right, [[$inst getBBox] xMax])}]
+    }
+  }
+  if {$right == 0} {
+    fail "no line buffer matches $labeler_macros"
+  }
+  set region [list [$core xMin] [$core yMin] \
+    [expr {$right + [ord::microns_to_dbu $macro_halo] + [ord::microns_to_dbu $labeler_width]}] \
+    [expr {[$core yMax] - [ord::microns_to_dbu $north_strip]}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![string match $labeler_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    lassign $region left bottom right top
+    set region [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  }
+  return $region
+}
+
 # CHECKS
 proc fail {message} {
   puts stderr "FAIL: $message"

@@ -117,6 +117,22 @@ set place_seed 1
 set port_buffer sg13g2_buf_4
 set case_ports {scan_mode scan_en}
 
+# SPARES
+# One mix in every group, with its count of each cell. Every input goes to a
+# tie of the group, at most spare_tie_loads on one tie.
+set spare_mix {
+  sg13g2_buf_1 3  sg13g2_buf_2 1  sg13g2_inv_1 2  sg13g2_or2_1 2  sg13g2_and2_2 2
+  sg13g2_nand2b_2 2  sg13g2_nor2b_2 1  sg13g2_or2_2 1  sg13g2_nor4_1 1  sg13g2_and4_1 1
+  sg13g2_mux2_2 1  sg13g2_nand2_1 1  sg13g2_nor2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1
+  sg13g2_xor2_1 1  sg13g2_dlygate4sd3_1 1  sg13g2_antennanp 1  sg13g2_sdfrbpq_1 1
+}
+set spare_tie_loads 8
+set spare_step_group_size 4             ;# step registers a group serves
+set spare_labeler_grid {4 4}            ;# columns and rows over the rest of the labeler region
+set spare_core_grid {6 3}               ;# over the rest of the core
+set spare_block_width 40.0              ;# um, a group's starting block
+set spare_block_rows 6
+
 # CHECKS
 set placed_utilization_max 60           ;# percent, cells after repair and macros
 

@@ -411,6 +411,14 @@ def main():
             gaps = [math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3])) for box in buffers.values()]
             return um(min(gaps)) if gaps else float("inf")
 
+        # Spare flops load on every edge whatever the clock gates do.
+        spare_flops = {name for name in flops if fnmatch.fnmatchcase(name, "spare_*")}
+        hosted = {owner: driver for net, (driver, sinks) in leaves.items() for owner, pin in sinks if owner in spare_flops}
+        stray = sorted(name for name in spare_flops if name not in hosted or gated(hosted[name]))
+        checks.expect(bool(spare_flops) and not stray,
+                      f"every spare flop sits on an ungated leaf ({len(spare_flops) - len(stray)} of {len(spare_flops)})",
+                      f"{stray[:3]}")
+
         if arguments.eco_flop:
             hosts = [(net, driver) for net, (driver, sinks) in leaves.items()
                      if any(owner == arguments.eco_flop for owner, pin in sinks)]
