@@ -8,7 +8,7 @@ diff -ruN a/rtl/clenc_labeler.sv b/rtl/clenc_labeler.sv
 +  // DIAGONAL-JOIN DISABLE
 +  // The bit takes effect with the configuration step that writes it: while
 +  // that step waits in the step register, the step loaded next sees the new
-+  // value through the bypass, and the register holds it from then on.
++  // value through the bypass. The register clears with the labeler's reset.
 +  logic control_step;
 +  logic no_diagonal;
 +  logic no_diagonal_q;
@@ -16,7 +16,7 @@ diff -ruN a/rtl/clenc_labeler.sv b/rtl/clenc_labeler.sv
 +  assign control_step = step_valid_q & (step_q.kind == STEP_CONFIG) & (step_q.payload[13:0] == clenc_pkg::ADDR_CTRL);
 +  assign no_diagonal = control_step ? step_q.payload[14] : no_diagonal_q;
 +
-+  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      no_diagonal_q <= 1'b0;
 +    end else begin

@@ -42,14 +42,29 @@ $(ECO_SYNTH)/clenc.v: $(ECO_RTL_DIR)/clenc.sv flow/settings.tcl constraints/clen
 # ECO STAGE
 # The stage reads the routed base from the flow's results. Its DEF is kept
 # beside the change as the start that the sign-off compares with, so that a
-# later base cannot pass for the one that the change was made on.
-$(ECO_RESULTS)/final.odb: $(RESULTS)/final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_TOOL_FILES)
+# later base cannot pass for the one that the change was made on. The edit
+# takes spares and writes a DEF, the router's session routes the changed
+# nets with every other net held, and their wiring is spliced into the
+# edited DEF, which the last session reads, checks and times. The chains
+# are the base's.
+ECO_STAGES := flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl scripts/eco_splice.py
+
+$(ECO_RESULTS)/final.odb: $(RESULTS)/final.odb $(ECO_STAGES) $(FLOW_COMMON) $(ECO_TOOL_FILES)
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	cp $(RESULTS)/final.def $(ECO_START)
+	cp $(REPORTS)/scan_chains.rpt $(ECO_REPORTS)/scan_chains.rpt
 	BASE_RESULTS=$(abspath $(RESULTS)) FLOW_RESULTS=$(abspath $(ECO_RESULTS)) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) \
 	  STAGE_SCRIPT=flow/eco.tcl $(LIMIT) $(ECO_STAGE) > $(ECO_LOGS)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
-	@grep -h "^cells added:\|worst slack" $(ECO_LOGS)/eco.log
+	FLOW_RESULTS=$(abspath $(ECO_RESULTS)) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  STAGE_SCRIPT=flow/eco_route.tcl $(LIMIT) $(ECO_STAGE) > $(ECO_LOGS)/eco_route.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/eco_route.log; exit 1; }
+	python3 scripts/eco_splice.py $(ECO_RESULTS)/eco_edit.def $(ECO_RESULTS)/eco_routed.def \
+	  $(ECO_RESULTS)/eco_routed.txt $(ECO_RESULTS)/eco_spliced.def
+	FLOW_RESULTS=$(abspath $(ECO_RESULTS)) FLOW_REPORTS=$(abspath $(ECO_REPORTS)) \
+	  STAGE_SCRIPT=flow/eco_final.tcl $(LIMIT) $(ECO_STAGE) > $(ECO_LOGS)/eco_final.log 2>&1 \
+	  || { tail -30 $(ECO_LOGS)/eco_final.log; exit 1; }
+	@grep -h "^spares used:\|^router violations\|^antenna violations\|worst slack" $(ECO_LOGS)/eco.log $(ECO_LOGS)/eco_route.log $(ECO_LOGS)/eco_final.log
 
 $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v $(ECO_RESULTS)/final.slow.spef $(ECO_RESULTS)/final.fast.spef \
   $(ECO_REPORTS)/scan_chains.rpt: $(ECO_RESULTS)/final.odb
@@ -81,37 +96,37 @@ eco-check: $(ECO_RESULTS)/final.odb
 	for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "eco-check: failed:$$failed"; exit 1; fi; echo "eco-check: all passed"
 
-# Added and moved cells lie in the labeler, macros and supply wires stay.
-ECO_CHANGES = python3 scripts/check_eco.py $(ECO_START) $(1) flow/settings.tcl
+# What the sign-off cannot judge: the spares in use lie in the labeler,
+# the new register is a spare on an ungated leaf and in a chain, and the
+# Metal5 supply straps are the base's.
+ECO_REGISTER = $(shell sed -n 's/^register: //p' $(ECO_REPORTS)/eco.rpt)
+ECO_CHANGES = python3 scripts/check_eco.py $(ECO_START) $(1) flow/settings.tcl $(ECO_REPORTS)/scan_chains.rpt
 
 eco-check-changes: $(ECO_RESULTS)/final.def
 	$(call ECO_CHANGES,$(ECO_RESULTS)/final.def)
 
-# Two broken copies of the ECO layout: a line buffer moved up by 20 um, and
-# a cell of the cluster table moved east by two sites. Passes only when the
-# change check refuses both.
-ECO_FAULT_MACRO := u_labeler.u_lb_a1.u_sram
-ECO_FAULT_CELL := u_cluster_table
+# Three broken copies of the ECO layout, each of which one check must
+# refuse: a spare outside the labeler in use, the register on a gated
+# leaf, and a Metal5 strap moved by one track.
+ECO_GATED_FLOP := u_labeler.step_q\[0\]$$_DFF_PP0_
+ECO_FAULT_CHECKS := stray_spare:every.spare.in.use.lies.in.the.labeler.region \
+  gated_register:sits.on.an.ungated.leaf moved_strap:Metal5.supply.straps.unchanged
 
 eco-check-fault: $(ECO_RESULTS)/final.def
 	@mkdir -p $(ECO_FAULTS)
-	awk -v name=$(ECO_FAULT_MACRO) '$$2 == name { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 2) += 20000; break } } { print }' \
-	  $< > $(ECO_FAULTS)/moved_macro.def
-	awk -v prefix=$(ECO_FAULT_CELL). '!done && index($$2, prefix) == 1 && / PLACED / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 960; break }; done = 1 } { print }' \
-	  $< > $(ECO_FAULTS)/moved_cell.def
-	$(call ECO_CHANGES,$(ECO_FAULTS)/moved_macro.def) > $(ECO_FAULTS)/moved_macro.log; \
-	  status=$$?; grep '^FAIL' $(ECO_FAULTS)/moved_macro.log; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL  macros unmoved' $(ECO_FAULTS)/moved_macro.log; then echo "eco-check-fault: the moved macro was reported"; \
-	  else echo "eco-check-fault: FAIL, the moved macro went unreported (exit $$status)"; exit 1; fi
-	$(call ECO_CHANGES,$(ECO_FAULTS)/moved_cell.def) > $(ECO_FAULTS)/moved_cell.log; \
-	  status=$$?; grep '^FAIL' $(ECO_FAULTS)/moved_cell.log; \
-	  if [ $$status -ne 0 ] && grep -q '^FAIL  every moved cell in the labeler' $(ECO_FAULTS)/moved_cell.log; then echo "eco-check-fault: the moved cell was reported"; \
-	  else echo "eco-check-fault: FAIL, the moved cell went unreported (exit $$status)"; exit 1; fi
+	python3 scripts/eco_fault_defs.py $< $(ECO_REGISTER) '$(ECO_GATED_FLOP)' $(ECO_FAULTS)
+	@failed=""; for entry in $(ECO_FAULT_CHECKS); do \
+	  copy=$${entry%%:*}; label=$$(echo $${entry#*:} | tr . ' '); \
+	  $(call ECO_CHANGES,$(ECO_FAULTS)/$$copy.def) > $(ECO_FAULTS)/$$copy.log; status=$$?; \
+	  grep '^FAIL' $(ECO_FAULTS)/$$copy.log; \
+	  if [ $$status -ne 0 ] && grep '^FAIL' $(ECO_FAULTS)/$$copy.log | grep -q "$$label"; then \
+	    echo "eco-check-fault: $$copy refused"; \
+	  else echo "eco-check-fault: FAIL, $$copy passed (exit $$status)"; failed="$$failed $$copy"; fi; \
+	done; test -z "$$failed"
 
 # The floorplan, scan and clock-leaf check on the routed ECO layout.
 eco-check-routed: $(ECO_RESULTS)/final.def
-	python3 scripts/check_floorplan.py $< flow/settings.tcl flow/pins_north.txt --clock_tree \
-	  --eco_flop 'u_labeler.no_diagonal_q$$_DFFE_PP0P_'
+	python3 scripts/check_floorplan.py $< flow/settings.tcl flow/pins_north.txt --clock_tree
 
 # The scan shift through the ECO netlist and its chain report, and its two
 # broken copies, in a simulation folder of their own.

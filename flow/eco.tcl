@@ -19,107 +19,180 @@ set db [ord::get_db]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 proc dbu {microns} { ord::microns_to_dbu $microns }
 
-set eco_cells_max 150
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set module [string trimright $labeler_cells *]
-
-set base_cells {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_cells} continue
-  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Incremental global routing follows every edit from here on.
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$signal_layer_max 0.15
-global_route -start_incremental
-
-# LABELER REGION
-# The labeler's part of the floorplan: the line-buffer column, over and
-# between whose macros most of its logic sits, the strip beside it that the
-# floorplan keeps sparse, and wherever else the labeler's own cells lie.
-set line_buffers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match $labeler_macros [$inst getName]]} {
-    lappend line_buffers $inst
-  }
-}
-if {![llength $line_buffers]} {
-  fail "no line buffer matches $labeler_macros"
-}
-set lb_right [tcl::mathfunc::max {*}[lmap inst $line_buffers { [$inst getBBox] xMax }]]
-set core [$block getCoreArea]
-set region_left [$core xMin]
-set region_right [expr {$lb_right + [dbu $macro_halo] + [dbu $labeler_width]}]
-set region_bottom [$core yMin]
-set region_top [expr {[$core yMax] - [dbu $north_strip]}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![string match $labeler_cells [$inst getName]]} continue
-  set box [$inst getBBox]
-  set region_left [expr {min($region_left, [$box xMin])}]
-  set region_right [expr {max($region_right, [$box xMax])}]
-  set region_bottom [expr {min($region_bottom, [$box yMin])}]
-  set region_top [expr {max($region_top, [$box yMax])}]
-}
+lassign [labeler_region] region_left region_bottom region_right region_top
 puts [format "labeler region: x %.2f to %.2f um, y %.2f to %.2f um" \
   [um $region_left] [um $region_right] [um $region_bottom] [um $region_top]]
 
-# SPARE SINK
-# The leaf kept for the change drives labeler registers only and has a free
-# sink. The clock tree stage marks it dont_touch, and of several such leaves
-# the nearest to a line buffer serves, then the one with fewer sinks.
-proc box_gap {box x y} {
-  set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
-  set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
-  return [expr {$dx + $dy}]
+# SPARES
+# Every spare of the base inside the labeler's region is free to take, by
+# its master. A spare's inputs sit on the group's ties until the change
+# takes them.
+set free {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match *_tie* [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < $region_left || [$box xMax] > $region_right ||
+      [$box yMin] < $region_bottom || [$box yMax] > $region_top} continue
+  dict lappend free [[$inst getMaster] getName] $inst
+}
+puts "free spares in the labeler region: [join [lmap {master list} $free { string cat $master " " [llength $list] }] {, }]"
+
+# OPEN OUTPUTS
+# The base routed other nets over the spares' open outputs. A spare whose
+# output a clock net crosses on Metal1 or Metal2 is never taken, so that
+# the clock wiring stays, and one that a signal net crosses only where no
+# clear spare lies within 40 um more. The router's session reroutes such a
+# signal net.
+set bucket [dbu 20]
+set margin [dbu 0.3]
+set pin_boxes {}
+set buckets {}
+foreach master [dict keys $free] {
+  foreach inst [dict get $free $master] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+      set box [$iterm getBBox]
+      set pin [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      dict set pin_boxes $inst $pin
+      for {set kx [expr {[lindex $pin 0] / $bucket}]} {$kx <= [lindex $pin 2] / $bucket} {incr kx} {
+        for {set ky [expr {[lindex $pin 1] / $bucket}]} {$ky <= [lindex $pin 3] / $bucket} {incr ky} {
+          dict lappend buckets $kx,$ky $inst
+        }
+      }
+    }
+  }
 }
 
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || ![string match $labeler_cells [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    dict set leaves [[$iterm getNet] getName] [$iterm getNet]
-  }
-}
-set spare_leaf {}
-dict for {name net} $leaves {
-  if {[$net getFirstOutput] eq "NULL"} continue
-  set sinks 0
-  set x 0
-  set y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential] || ![string match $labeler_cells [$inst getName]]} {
-      set sinks 0
-      break
+proc near_pins {x0 y0 x1 y1} {
+  global bucket buckets
+  set found {}
+  for {set kx [expr {$x0 / $bucket}]} {$kx <= $x1 / $bucket} {incr kx} {
+    for {set ky [expr {$y0 / $bucket}]} {$ky <= $y1 / $bucket} {incr ky} {
+      if {[dict exists $buckets $kx,$ky]} {
+        lappend found {*}[dict get $buckets $kx,$ky]
+      }
     }
-    incr sinks
-    lassign [$inst getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
   }
-  if {$sinks == 0 || $sinks >= $leaf_sinks} continue
-  set gap [tcl::mathfunc::min {*}[lmap inst $line_buffers {
-    box_gap [$inst getBBox] [expr {$x / $sinks}] [expr {$y / $sinks}]
-  }]]
-  lappend spare_leaf [list [expr {![$net isDoNotTouch]}] $gap $sinks $net]
+  return $found
 }
-if {![llength $spare_leaf]} {
-  fail "no labeler leaf of the clock tree has a free sink"
+
+set blocked {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set bounds [[$net getWire] getBBox]
+  if {$bounds eq "NULL" || ![llength [near_pins [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]]} continue
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}]
+  set walk [odb::dbWirePathItr]
+  $walk begin [$net getWire]
+  while {[$walk getNextPath $path]} {
+    while {[$walk getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      if {"Metal1" ni $layers && "Metal2" ni $layers} continue
+      foreach inst [near_pins [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+        lassign [dict get $pin_boxes $inst] left bottom right top
+        if {[$shape xMin] < $right && $left < [$shape xMax] && [$shape yMin] < $top && $bottom < [$shape yMax]} {
+          if {![dict exists $blocked $inst] || $kind eq "clock"} {
+            dict set blocked $inst $kind
+          }
+        }
+      }
+    }
+  }
 }
-lassign [lindex [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -integer $spare_leaf]]] 0] \
-  - gap spare_sinks spare_net
-puts [format "spare sink: %s, %d of %d sinks used, %.1f um from a line buffer" \
-  [$spare_net getName] $spare_sinks $leaf_sinks [um $gap]]
+set clock_blocked [llength [lsearch -all [dict values $blocked] clock]]
+puts "spare outputs crossed by wiring: [dict size $blocked] of [dict size $pin_boxes], $clock_blocked by clock nets"
+
+set touched {}
+set used {}
+set detour [dbu 40]
+proc take_spare {master x y} {
+  global free used blocked detour
+  if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
+    fail "no free spare $master is left in the labeler region"
+  }
+  set best ""
+  foreach inst [dict get $free $master] {
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {[dict exists $blocked $inst]} {
+      if {[dict get $blocked $inst] eq "clock"} continue
+      incr distance $detour
+    }
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq ""} {
+    fail "every free spare $master has a clock wire over its output"
+  }
+  set inst [lindex $best 1]
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+  lappend used $inst
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+# A pin leaves its tie, or its old net, and both nets are rerouted.
+proc attach {inst pin net} {
+  global touched
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set touched $old 1
+    $old setDoNotTouch 0
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set touched $net 1
+}
+
+proc add_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+# A gate takes the free spare nearest to a place, and its output gets a new
+# net unless one is given.
+proc use_gate {master name x y pins} {
+  set inst [take_spare $master $x $y]
+  dict for {pin net} $pins {
+    attach $inst $pin $net
+  }
+  puts [format "%s: %s at %.2f %.2f um" $name [$inst getName] {*}[lmap value [$inst getLocation] { um $value }]]
+  return $inst
+}
+
+proc output_net {inst name} {
+  global module
+  set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+  set net [add_net ${module}eco_net_$name]
+  attach [$output getInst] [[$output getMTerm] getName] $net
+  return $net
+}
+
+proc place_of {net} {
+  return [[[$net getFirstOutput] getInst] getLocation]
+}
 
 # HAND CHANGE
-# The change is made in the database by hand, from nets of the base that
-# carry the signals it needs. Registers are found by RTL name, without the
-# suffix that synthesis gives them.
+# Registers are found by RTL name, without the suffix that synthesis gives
+# them. The specification allows 150 cells for the change, and IHP's
+# Liberty a fanout of 8.
+set eco_cells_max 150
+set fanout_limit 8
 set registers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || ![string match $labeler_cells [$inst getName]]} continue
@@ -149,160 +222,10 @@ if {[dict size $present] != 18} {
   fail "[dict size $present] of the 18 kept nets next_tag_present were found"
 }
 
-set place_margin [dbu 5.0]
-proc start_place {inst x y} {
-  global region_left region_right region_bottom region_top place_margin
-  set master [$inst getMaster]
-  set x [expr {min(max($x, $region_left + $place_margin), $region_right - $place_margin - [$master getWidth])}]
-  set y [expr {min(max($y, $region_bottom + $place_margin), $region_top - $place_margin - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-proc driver_place {net} {
-  return [[[$net getFirstOutput] getInst] getLocation]
-}
-
-set added {}
-set added_names {}
-proc add_gate {master name pins} {
-  global block db added added_names
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    fail "cannot add $name ($master)"
-  }
-  dict for {pin net} $pins {
-    [$inst findITerm $pin] connect $net
-  }
-  lappend added $inst
-  dict set added_names $name 1
-  return $inst
-}
-
-# Gates on the way to a register start at the mean place of their drivers.
-proc add_logic {master name pins} {
-  set inst [add_gate $master $name $pins]
-  set x 0
-  set y 0
-  set drivers 0
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    lassign [driver_place [$iterm getNet]] driver_x driver_y
-    incr x $driver_x
-    incr y $driver_y
-    incr drivers
-  }
-  start_place $inst [expr {$x / $drivers}] [expr {$y / $drivers}]
-  return $inst
-}
-
-proc add_net {name} {
-  global block
-  return [odb::dbNet_create $block $name]
-}
-
-# REGISTER
-# The new register starts among the sinks of the spare leaf, so that its
-# clock arrives with theirs, and takes the least loaded reset net of those
-# sinks.
-set leaf_x 0
-set leaf_y 0
-set reset ""
-foreach iterm [$spare_net getITerms] {
-  if {[$iterm isOutputSignal]} continue
-  lassign [[$iterm getInst] getLocation] x y
-  incr leaf_x $x
-  incr leaf_y $y
-  set net [[[$iterm getInst] findITerm RESET_B] getNet]
-  if {$net ne "NULL" && ($reset eq "" || [llength [$net getITerms]] < [llength [$reset getITerms]])} {
-    set reset $net
-  }
-}
-if {$reset eq ""} {
-  fail "no sink of [$spare_net getName] has a reset"
-}
-set no_diagonal [add_net ${module}no_diagonal_q]
-set register [add_gate $scan_flop ${module}no_diagonal_q\$_DFFE_PP0P_ \
-  [dict create RESET_B $reset Q $no_diagonal]]
-start_place $register [expr {$leaf_x / $spare_sinks}] [expr {$leaf_y / $spare_sinks}]
-
-# WRITE
-# The bit takes effect with the configuration step that writes it. While
-# that step waits in step_q, the step loaded next already sees the new value
-# through the bypass, and the register takes it at every edge of the wait.
-# All inputs are register outputs: kind bits 171 to 169 (configuration is
-# 101), payload bits 13 to 0 (the address) and 14 (data bit 0), and
-# step_valid_q.
-# Step bits are on the join's critical paths, so each tap is taken through
-# a small buffer beside its register, and the new wire hangs on the buffer.
-proc tapped {net name} {
-  global module
-  set output [add_net ${module}eco_net_tap_$name]
-  set buffer [add_gate sg13g2_buf_1 ${module}eco_tap_$name [dict create A $net X $output]]
-  lassign [driver_place $net] x y
-  start_place $buffer $x $y
-  return $output
-}
-
-proc step_bit {bit} {
-  return [tapped [register_net "step_q\[$bit\]" Q] step_$bit]
-}
-
-set zero_groups {{0 1 2 3} {4 5 6 7} {8 9 10 11} {12 13 170}}
-set address_zero {}
-foreach group $zero_groups {
-  set pins {}
-  foreach bit $group input {A B C D} {
-    if {$bit eq ""} continue
-    dict set pins $input [step_bit $bit]
-  }
-  set net [add_net ${module}eco_net_address_zero_[lindex $group 0]]
-  dict set pins Y $net
-  add_logic [expr {[llength $group] == 4 ? "sg13g2_nor4_1" : "sg13g2_nor3_1"}] ${module}eco_address_zero_[lindex $group 0] $pins
-  lappend address_zero $net
-}
-set control_address [add_net ${module}eco_net_control_address]
-add_logic sg13g2_and4_1 ${module}eco_control_address [dict create \
-  A [lindex $address_zero 0] B [lindex $address_zero 1] C [lindex $address_zero 2] D [lindex $address_zero 3] \
-  X $control_address]
-set control_step [add_net ${module}eco_net_control_step]
-add_logic sg13g2_and4_1 ${module}eco_control_step [dict create \
-  A $control_address B [step_bit 171] C [step_bit 169] D [tapped [register_net step_valid_q Q] step_valid] X $control_step]
-
-set no_diagonal_now [add_net ${module}eco_net_no_diagonal_now]
-set bypass [add_gate sg13g2_mux2_2 ${module}eco_no_diagonal_now [dict create \
-  A0 $no_diagonal A1 [step_bit 14] S $control_step X $no_diagonal_now]]
-[$register findITerm D] disconnect
-[$register findITerm D] connect $no_diagonal_now
-lassign [$register getLocation] x y
-start_place $bypass $x $y
-
-# COLUMN MASK
-# Columns 1 to 16 keep their tag while the bit is clear or the hit below
-# them is set, and the edge columns only while the bit is clear. The mask
-# starts at the column's driver to keep the added wire off the late side of
-# the path. The hits are the D nets of step_q[151:136].
-set column_x 0
-set column_y 0
-dict for {column net} $present {
-  lassign [driver_place $net] x y
-  incr column_x $x
-  incr column_y $y
-}
-set column_x [expr {$column_x / 18}]
-set column_y [expr {$column_y / 18}]
-
-set enabled {}
-foreach half {0 1} {
-  set net [add_net ${module}eco_net_diagonal_enabled_$half]
-  set inverter [add_gate sg13g2_inv_1 ${module}eco_diagonal_enabled_$half [dict create A $no_diagonal_now Y $net]]
-  start_place $inverter $column_x $column_y
-  lappend enabled $net
-}
-
-# The layout's repairs may hang loads of the column on buffers and inverters
+# The layout's repairs may hang loads of a column on buffers and inverters
 # ahead of the kept net, so the mask goes in at the root of that tree: the
 # output of the first gate that is neither, with the tree's polarity there.
+# Each root's setup slack in the base is read before any edit.
 proc column_root {net} {
   set inverted 0
   while {1} {
@@ -317,50 +240,241 @@ proc column_root {net} {
   }
 }
 
-for {set column 0} {$column < 18} {incr column} {
-  lassign [column_root [dict get $present $column]] net inverted
-  set output [$net getFirstOutput]
-  set raw [add_net ${module}eco_net_present_$column]
-  $output disconnect
-  $output connect $raw
-  lassign [driver_place $raw] x y
-  set edge [expr {$column == 0 || $column == 17}]
-  if {$edge && !$inverted} {
-    set mask [add_gate sg13g2_nor2b_2 ${module}eco_mask_$column [dict create A $no_diagonal_now B_N $raw Y $net]]
-  } elseif {$edge} {
-    set mask [add_gate sg13g2_or2_2 ${module}eco_mask_$column [dict create A $raw B $no_diagonal_now X $net]]
-  } else {
-    set hit [register_net "step_q\[[expr {135 + $column}]\]" D]
-    set keep [add_net ${module}eco_net_keep_$column]
-    set gate [add_gate sg13g2_or2_1 ${module}eco_keep_$column [dict create \
-      A $hit B [lindex $enabled [expr {$column > 8}]] X $keep]]
-    start_place $gate $x $y
-    if {$inverted} {
-      set mask [add_gate sg13g2_nand2b_2 ${module}eco_mask_$column [dict create A_N $raw B $keep Y $net]]
-    } else {
-      set mask [add_gate sg13g2_and2_2 ${module}eco_mask_$column [dict create A $raw B $keep X $net]]
-    }
-  }
-  start_place $mask $x $y
+set roots {}
+set root_slack {}
+dict for {column net} $present {
+  dict set roots $column [column_root $net]
+  set output [[lindex [dict get $roots $column] 0] getFirstOutput]
+  dict set root_slack $column [get_property [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]] slack_max]
 }
 
-puts "hand change: [llength $added] cells"
+# WRITE
+# The bit takes effect with the configuration step that writes it. While
+# that step waits in step_q, the step loaded next already sees the new value
+# through the bypass, and the register takes it at every edge of the wait.
+# All inputs are register outputs: kind bits 171 to 169 (configuration is
+# 101), payload bits 13 to 0 (the address) and 14 (data bit 0), and
+# step_valid_q. Step bits are on the join's critical paths, so each tap is
+# taken through a spare buffer near its register.
+proc step_tap {register name} {
+  set net [register_net $register Q]
+  lassign [[dict get $::registers $::module$register] getLocation] x y
+  set buffer [use_gate sg13g2_buf_1 tap_$name $x $y [dict create A $net]]
+  return [output_net $buffer tap_$name]
+}
+
+proc step_bit {bit} {
+  return [step_tap "step_q\[$bit\]" step_$bit]
+}
+
+proc mean_place {nets} {
+  set x 0
+  set y 0
+  foreach net $nets {
+    lassign [place_of $net] net_x net_y
+    incr x $net_x
+    incr y $net_y
+  }
+  return [list [expr {$x / [llength $nets]}] [expr {$y / [llength $nets]}]]
+}
+
+# A nor4 with its fourth input left on the tie serves as a nor3.
+set zero_groups {{0 1 2 3} {4 5 6 7} {8 9 10 11} {12 13 170}}
+set address_zero {}
+foreach group $zero_groups {
+  set pins {}
+  foreach bit $group input {A B C D} {
+    if {$bit eq ""} continue
+    dict set pins $input [step_bit $bit]
+  }
+  set gate [use_gate sg13g2_nor4_1 address_zero_[lindex $group 0] {*}[mean_place [dict values $pins]] $pins]
+  lappend address_zero [output_net $gate address_zero_[lindex $group 0]]
+}
+set gate [use_gate sg13g2_and4_1 control_address {*}[mean_place $address_zero] \
+  [dict create A [lindex $address_zero 0] B [lindex $address_zero 1] C [lindex $address_zero 2] D [lindex $address_zero 3]]]
+set control_address [output_net $gate control_address]
+set pins [dict create A $control_address B [step_bit 171] C [step_bit 169] D [step_tap step_valid_q step_valid]]
+set gate [use_gate sg13g2_and4_1 control_step {*}[mean_place [dict values $pins]] $pins]
+set control_step [output_net $gate control_step]
+
+# REGISTER
+# A spare flop near the decode holds the bit. It is already on an ungated
+# leaf and in a scan chain, and its output net, which carries the chain to
+# the next flop, takes the new loads. The synchronous reset ANDs the
+# bypass with the clear of the labeler's registers, whose leaf nearest the
+# flop has a free load.
+lassign [place_of $control_step] x y
+set register [take_spare $scan_flop $x $y]
+set no_diagonal [[$register findITerm Q] getNet]
+dict set touched $no_diagonal 1
+puts [format "register: %s at %.2f %.2f um" [$register getName] {*}[lmap value [$register getLocation] { um $value }]]
+
+set bypass [use_gate sg13g2_mux2_2 no_diagonal_now {*}[$register getLocation] \
+  [dict create A0 $no_diagonal A1 [step_bit 14] S $control_step]]
+set no_diagonal_now [output_net $bypass no_diagonal_now]
+
+lassign [$register getLocation] register_x register_y
+set reset ""
+foreach inst [dict values $registers] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} continue
+  set net [$pin getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] > $fanout_limit} continue
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+  if {$reset eq "" || $distance < [lindex $reset 0]} {
+    set reset [list $distance $net]
+  }
+}
+if {$reset eq ""} {
+  fail "no clear net of the labeler has a free load"
+}
+set reset [lindex $reset 1]
+set clear [use_gate sg13g2_and2_2 no_diagonal_reset $register_x $register_y \
+  [dict create A $no_diagonal_now B $reset]]
+attach $register D [output_net $clear no_diagonal_next]
+
+# COLUMN MASK
+# Columns 1 to 16 keep their tag while the bit is clear or the hit below
+# them is set, and the edge columns only while the bit is clear. The hits
+# are the D nets of step_q[151:136].
+set centre [mean_place [lmap {column root} $roots { lindex $root 0 }]]
+
+set enabled {}
+foreach half {0 1} {
+  set inverter [use_gate sg13g2_inv_1 diagonal_enabled_$half {*}$centre [dict create A $no_diagonal_now]]
+  lappend enabled [output_net $inverter diagonal_enabled_$half]
+}
+
+# A root that is a two-input AND or OR with little slack gives way to the
+# spare NAND or NOR of its inputs, and the mask folds into a NAND or a NOR
+# with the complement on its fast input. An OR at the root of column 17
+# cost 0.26 ns on the join's critical path, and a NOR in place of the
+# root's one inverter 0.25 ns. The old root keeps its place with its inputs
+# on a tie and its output open.
+set fold_slack 0.3
+proc nearest_tie {x y} {
+  global block fanout_limit
+  set best ""
+  foreach net [$block getNets] {
+    if {![string match spare_*_low_* [$net getName]] || [llength [$net getITerms]] > $fanout_limit} continue
+    lassign [place_of $net] tie_x tie_y
+    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  if {$best eq ""} {
+    fail "no spare tie has a free load"
+  }
+  return [lindex $best 1]
+}
+
+for {set column 0} {$column < 18} {incr column} {
+  lassign [dict get $roots $column] net inverted
+  set edge [expr {$column == 0 || $column == 17}]
+  set half_enabled [lindex $enabled [expr {$column > 8}]]
+  set output [$net getFirstOutput]
+  set driver [$output getInst]
+  set root_master [[$driver getMaster] getName]
+  lassign [$driver getLocation] x y
+  if {$edge} {
+    set keep $half_enabled
+  } else {
+    set hit [register_net "step_q\[[expr {135 + $column}]\]" D]
+    set keep [use_gate sg13g2_or2_1 keep_$column $x $y [dict create A $hit B $half_enabled]]
+    set keep [output_net $keep keep_$column]
+  }
+  if {[dict get $root_slack $column] < $fold_slack && [regexp {^sg13g2_(and|or)2_\d+$} $root_master - kind]} {
+    set inputs [dict create A [[$driver findITerm A] getNet] B [[$driver findITerm B] getNet]]
+    set complement [use_gate [expr {$kind eq "and" ? "sg13g2_nand2_1" : "sg13g2_nor2_1"}] root_$column $x $y $inputs]
+    set complement [output_net $complement present_n_$column]
+    attach $driver A [nearest_tie $x $y]
+    attach $driver B [nearest_tie $x $y]
+    $output disconnect
+    if {$inverted && $edge} {
+      set mask [use_gate sg13g2_nand2b_2 mask_$column $x $y [dict create A_N $no_diagonal_now B $complement]]
+    } elseif {$inverted} {
+      set mask [use_gate sg13g2_nand2_1 mask_$column $x $y [dict create A $complement B $keep]]
+    } else {
+      set mask [use_gate sg13g2_nor2b_2 mask_$column $x $y [dict create A $complement B_N $keep]]
+    }
+    attach $mask Y $net
+    puts [format "mask_%d folds into the root %s (%s, %.3f ns)" $column [$driver getName] $root_master [dict get $root_slack $column]]
+    continue
+  }
+  set raw [add_net ${module}eco_net_present_$column]
+  attach $driver [[$output getMTerm] getName] $raw
+  if {$edge && !$inverted} {
+    set mask [use_gate sg13g2_nor2b_2 mask_$column $x $y [dict create A $no_diagonal_now B_N $raw]]
+  } elseif {$edge} {
+    set mask [use_gate sg13g2_or2_2 mask_$column $x $y [dict create A $raw B $no_diagonal_now]]
+  } else {
+    if {$inverted} {
+      set mask [use_gate sg13g2_nand2b_2 mask_$column $x $y [dict create A_N $raw B $keep]]
+    } else {
+      set mask [use_gate sg13g2_and2_2 mask_$column $x $y [dict create A $raw B $keep]]
+    }
+  }
+  set mask_output [$mask findITerm [expr {[$mask findITerm X] ne "NULL" ? "X" : "Y"}]]
+  attach $mask [[$mask_output getMTerm] getName] $net
+}
+
+# FANOUT
+# Where a changed net has more loads than the Liberty allows,
+# the fewest that bring it down go behind a spare buffer among them, new
+# loads first.
+set used_names [lmap inst $used { $inst getName }]
+set split 0
+foreach net [dict keys $touched] {
+  if {[$net getSigType] in {CLOCK POWER GROUND} || [string match spare_*_low_* [$net getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[$iterm getInst] getName] in $used_names} {
+      set loads [linsert $loads 0 $iterm]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  while {[set excess [expr {[llength $loads] + [llength [$net getBTerms]] - $fanout_limit}]] > 0} {
+    set size [expr {min($fanout_limit, $excess + 1)}]
+    set group [lrange $loads 0 [expr {$size - 1}]]
+    set loads [lrange $loads $size end]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set buffer [use_gate sg13g2_buf_2 fanout_$split [expr {$x / [llength $group]}] [expr {$y / [llength $group]}] \
+      [dict create A $net]]
+    set output [output_net $buffer fanout_$split]
+    foreach iterm $group {
+      attach [$iterm getInst] [[$iterm getMTerm] getName] $output
+    }
+    lappend loads [$buffer findITerm A]
+    incr split
+    puts "split [$net getName]: [llength $group] loads behind [$buffer getName]"
+  }
+}
 
 # CHANGES
 # Registers and macros that the new logic reaches must lie in the labeler.
 set changed {}
-set frontier $added
+set frontier $used
 set seen {}
 while {[llength $frontier]} {
   set frontier [lassign $frontier inst]
   foreach output [$inst getITerms] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
     foreach iterm [[$output getNet] getITerms] {
-      if {![$iterm isInputSignal]} continue
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
       set load [$iterm getInst]
       set name [$load getName]
       if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
-        if {[dict exists $base_cells $name]} { dict set changed $name 1 }
+        dict set changed $name 1
       } elseif {![dict exists $seen $name]} {
         dict set seen $name 1
         lappend frontier $load
@@ -369,320 +483,54 @@ while {[llength $frontier]} {
   }
 }
 foreach name [dict keys $changed] {
-  if {![string match $labeler_cells $name]} {
+  if {![string match $labeler_cells $name] && $name ne [$register getName]} {
     fail "the new logic reaches $name, outside $module"
   }
 }
 puts "registers and macros that the new logic reaches: [dict size $changed]"
+puts "spares used: [llength $used], of which $split split fanout"
+if {[llength $used] > $eco_cells_max} {
+  fail "[llength $used] spares used, more than $eco_cells_max"
+}
 
-set removed {}
-foreach name [dict keys $base_cells] {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend removed [list $name [lindex [dict get $base_cells $name] 0]]
+# A tie that lost every load keeps its cell, with its output open.
+set nets [dict keys $touched]
+foreach net $nets {
+  $net setDoNotTouch 0
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 && ![string match spare_*_low_* [$net getName]]} {
+    fail "[$net getName] is left with one pin"
   }
 }
 
-# CLOCK
-# The new register takes a free sink of the spare leaf, which is released
-# from dont_touch for the edit alone.
-set touched {}
-unset_dont_touch [$spare_net getName]
-set new_registers [lmap inst $added { if {[$inst findITerm CLK] eq "NULL"} continue; set inst }]
-foreach inst $new_registers {
-  set clock [$inst findITerm CLK]
-  if {[$clock getNet] ne "NULL"} {
-    dict set touched [$clock getNet] 1
-    $clock disconnect
-  }
-  if {[incr spare_sinks] > $leaf_sinks} {
-    fail "the spare leaf has no sink left for [$inst getName]"
-  }
-  $clock connect $spare_net
-  dict set touched $spare_net 1
+# RECORD
+set by_master {}
+foreach inst $used {
+  dict incr by_master [[$inst getMaster] getName]
 }
-set_dont_touch [$spare_net getName]
-
-# SCAN
-# Chains are traced from the scan inputs through buffers and inverter pairs.
-# Each new register joins the chain that holds most labeler registers, ahead
-# of the member on its own leaf that lies nearest, or else the nearest one.
-proc follower {inst} {
-  set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
-  if {$cell eq ""} {
-    return ""
-  }
-  set outputs [lmap pin [get_lib_pins -of_objects $cell] {
-    if {[get_property $pin direction] ne "output"} continue
-    get_property $pin function
-  }]
-  if {$outputs eq "A"} { return buffer }
-  if {$outputs eq "!A"} { return inverter }
-  return ""
+set file [open $reports/eco.rpt w]
+puts $file "spares used: [llength $used]"
+dict for {master count} $by_master {
+  puts $file "  $master $count"
 }
-
-proc scan_chain {net} {
-  set chain {}
-  while {$net ne "NULL"} {
-    set next ""
-    set frontier [list $net]
-    while {[llength $frontier]} {
-      set frontier [lassign $frontier current]
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          set next $inst
-        } elseif {[follower $inst] ne ""} {
-          set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
-          if {$output ne "NULL"} { lappend frontier $output }
-        }
-      }
-    }
-    if {$next eq ""} break
-    lappend chain $next
-    set net [[$next findITerm Q] getNet]
-  }
-  return $chain
-}
-
-proc trace_chains {} {
-  global scan_chains
-  set chains {}
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lappend chains [scan_chain [[[ord::get_db_block] findBTerm scan_in\[$chain\]] getNet]]
-  }
-  return $chains
-}
-
-set chains [trace_chains]
-set base_lengths [lmap members $chains { llength $members }]
-set most -1
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set found [llength [lsearch -all -glob [lmap inst [lindex $chains $chain] { $inst getName }] $scan_short_chain]]
-  if {$found > $most} {
-    set most $found
-    set eco_chain $chain
-  }
-}
-puts "chains before: $base_lengths, the labeler's is chain $eco_chain"
-
-set far [dbu 10000]
-foreach inst $new_registers {
+foreach inst $used {
   lassign [$inst getLocation] x y
-  set best ""
-  foreach member [lindex [trace_chains] $eco_chain] {
-    lassign [$member getLocation] member_x member_y
-    set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
-    if {[[$member findITerm CLK] getNet] ne $spare_net} {
-      incr distance $far
-    }
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $member]
-    }
-  }
-  set member [lindex $best 1]
-  set scan_input [$member findITerm SCD]
-  set source [$scan_input getNet]
-  set output [[$inst findITerm Q] getNet]
-  $scan_input disconnect
-  $scan_input connect $output
-  set scan_input [$inst findITerm SCD]
-  $scan_input disconnect
-  $scan_input connect $source
-  set enable [$inst findITerm SCE]
-  if {[$enable getNet] ne "NULL"} {
-    dict set touched [$enable getNet] 1
-    $enable disconnect
-  }
-  $enable connect [[$member findITerm SCE] getNet]
-  foreach net [list $source $output [$enable getNet]] {
-    dict set touched $net 1
-  }
-  puts "[$inst getName] joins chain $eco_chain ahead of [$member getName]"
+  puts $file [format "  %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
 }
+puts $file "register: [$register getName]"
+puts $file "registers and macros that the new logic reaches: [dict size $changed]"
+puts $file "nets with changed pins: [llength $nets]"
+close $file
+set file [open $results/eco_nets.txt w]
+foreach net $nets {
+  puts $file [$net getName]
+}
+close $file
 
-set chains [trace_chains]
-set lengths [lmap members $chains { llength $members }]
-puts "chains after: $lengths"
-set flops 0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} { incr flops }
-}
-if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-  fail "chains are not balanced: $lengths"
-}
-set stitched [tcl::mathop::+ {*}$lengths]
-if {$stitched != $flops} {
-  fail "[expr {$flops - $stitched}] scan flops are left out of the chains"
-}
-set report [open $reports/scan_chains.rpt w]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  foreach inst [lindex $chains $chain] {
-    puts $report "$chain [string map {\\ {}} [$inst getName]]"
-  }
-}
-close $report
-global_connect
-
-# FANOUT
-# IHP's Liberty allows a fanout of 8. Where a net with a new pin has more
-# loads, the fewest that bring it down go behind a buffer among them, new
-# loads first.
-set fanout_max 8
-set fanout_buffer sg13g2_buf_2
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched $net 1
-    }
-  }
-}
-set split 0
-foreach net [dict keys $touched] {
-  if {[$net getSigType] eq "CLOCK"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[dict exists $added_names [[$iterm getInst] getName]]} {
-      set loads [linsert $loads 0 $iterm]
-    } else {
-      lappend loads $iterm
-    }
-  }
-  while {[set excess [expr {[llength $loads] + [llength [$net getBTerms]] - $fanout_max}]] > 0} {
-    set size [expr {min($fanout_max, $excess + 1)}]
-    set group [lrange $loads 0 [expr {$size - 1}]]
-    set loads [lrange $loads $size end]
-    set buffer [add_gate $fanout_buffer ${module}eco_fanout_$split {}]
-    set output [odb::dbNet_create $block ${module}eco_fanout_net_$split]
-    [$buffer findITerm X] connect $output
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    lappend loads [$buffer findITerm A]
-    start_place $buffer [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    dict set touched $output 1
-    incr split
-    puts "split [$net getName]: [llength $group] loads behind [$buffer getName]"
-  }
-}
-
-puts "cells added: [llength $added], of which $split split fanout"
-if {[llength $added] > $eco_cells_max} {
-  fail "[llength $added] cells added, more than $eco_cells_max"
-}
-
-# PLACEMENT
-# Fill in the labeler's region makes room, and every other cell is locked
-# while the new ones are legalized, so that only they move.
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $fill_cells} continue
-  set box [$inst getBBox]
-  if {[$box xMin] >= $region_left && [$box xMax] <= $region_right &&
-      [$box yMin] >= $region_bottom && [$box yMax] <= $region_top} {
-    odb::dbInst_destroy $inst
-    incr fill_removed
-  }
-}
-puts "fill removed from the labeler region: $fill_removed cells"
-
-# Blockages around the region keep the legalizer out of the gaps that
-# removed cells leave elsewhere.
-set fences [list \
-  [odb::dbBlockage_create $block $region_right [$core yMin] [$core xMax] [$core yMax]] \
-  [odb::dbBlockage_create $block $region_left $region_top $region_right [$core yMax]]]
-if {$region_left > [$core xMin]} {
-  lappend fences [odb::dbBlockage_create $block [$core xMin] [$core yMin] $region_left [$core yMax]]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-foreach fence $fences {
-  odb::dbBlockage_destroy $fence
-}
-foreach inst $added {
-  set box [$inst getBBox]
-  if {[$box xMin] < $region_left || [$box xMax] > $region_right ||
-      [$box yMin] < $region_bottom || [$box yMax] > $region_top} {
-    fail [format "%s was legalized outside the labeler region, at %.2f %.2f um" [$inst getName] [um [$box xMin]] [um [$box yMin]]]
-  }
-}
-
-# ROUTING
-# Only the nets with a changed pin lose their wires.
-foreach net [dict keys $touched] {
+# Only the nets with a changed pin lose their wires. The router takes them
+# from the DEF, with every other net held.
+foreach net $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
-
-set route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-  -output_drc $reports/eco.drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-set antenna_nets [check_antennas -report_file $reports/eco.antennas.rpt]
-puts "antenna violations: $antenna_nets"
-set file [open $reports/eco.drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $file]]
-close $file
-puts "router violations: $markers"
-
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# RECORD
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-set file [open $reports/eco.rpt w]
-puts $file "cells added: [llength $added]"
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  puts $file [format "  %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
-}
-puts $file "cells removed: [llength $removed]"
-foreach entry $removed {
-  puts $file "  [join $entry]"
-}
-puts $file "registers and macros that the new logic reaches: [dict size $changed]"
-puts $file "nets with changed pins: [dict size $touched]"
-puts $file "nets left without wires: $unrouted"
-puts $file "chains: $base_lengths -> $lengths"
-puts $file "spare leaf: [$spare_net getName], $spare_sinks of $leaf_sinks sinks"
-close $file
-
-# FINAL VIEWS
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-check_macros
-check_supplies
-save_stage final
-write_def $results/final.def
-write_verilog -remove_cells $fill_cells $results/final.v
-
-# TIMING
-report_extracted_timing final
-check_constraints final
+write_def $results/eco_edit.def

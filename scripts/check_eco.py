@@ -6,133 +6,125 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import Checks, read_placed_def  # noqa: E402
 from routing_demand import read_lef, read_settings  # noqa: E402
 
-FILL = "sg13g2_fill_*"
-ADDED_MAX = 150
-MOVED_MAX = 300
+SPARE = "spare_*"
+TIE = re.compile(r"^spare_\d+_(low|high)_\d+$")
 
 
 # INPUTS
-# Components with master, status, place and orientation; the die; the pins;
-# and the text of each special net, which holds the supply wires.
-def read_def(path):
-    with open(path) as handle:
-        text = handle.read()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = tuple(int(v) for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups())
+# Each pin's net, and the Metal5 shapes of each supply net.
+def pin_nets(nets):
+    return {(owner, pin): net for net, terminals in nets.items() for owner, pin in terminals}
 
-    components = {}
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
-    for entry in section.split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
-        if not match:
-            continue
-        name, master, rest = match.groups()
-        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
-        components[name.replace("\\", "")] = (master, place.groups() if place else None)
 
-    pins = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M).group(1)
-    special = {}
+def metal5_shapes(text):
+    shapes = {}
     match = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
-    if match:
-        for entry in match.group(1).split(";"):
-            net = re.search(r"-\s+(\S+)", entry)
-            if net:
-                special[net.group(1)] = " ".join(entry.split())
-    return units, die, components, " ".join(pins.split()), special
-
-
-class Checks:
-    def __init__(self):
-        self.passed = 0
-        self.failed = 0
-
-    def expect(self, condition, label, detail=""):
-        if condition:
-            self.passed += 1
-            print(f"pass  {label}")
-        else:
-            self.failed += 1
-            print(f"FAIL  {label}{': ' + detail if detail else ''}")
+    if not match:
+        return shapes
+    for entry in match.group(1).split(";"):
+        net = re.search(r"-\s+(\S+)", entry)
+        if not net:
+            continue
+        found = re.findall(r"(?:ROUTED|NEW)\s+Metal5\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?((?:\(\s*[-\d*]+\s+[-\d*]+\s*\)\s*)+)",
+                           entry)
+        shapes[net.group(1)] = sorted((width, " ".join(points.split())) for width, points in found)
+    return shapes
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Holds an ECO layout to its base: changes only in the labeler.")
+    parser = argparse.ArgumentParser(description="Holds a metal-only ECO to what the sign-off cannot judge.")
     parser.add_argument("base_def")
     parser.add_argument("eco_def")
     parser.add_argument("settings")
+    parser.add_argument("chains", help="the base's scan chain report")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     layers, masters = read_lef([settings["tech_lef"], settings["cell_lef"]] + settings["macro_lefs"])
-    units, die, base, base_pins, base_special = read_def(arguments.base_def)
-    eco_units, eco_die, eco, eco_pins, eco_special = read_def(arguments.eco_def)
+    units, die, base, base_ports, base_nets, _, base_text = read_placed_def(arguments.base_def)
+    _, _, eco, _, eco_nets, _, eco_text = read_placed_def(arguments.eco_def)
     dbu = lambda value: round(float(value) * units)  # noqa: E731
     checks = Checks()
 
-    def box(component):
-        master, place = component
-        width, height = masters[master]["size"]
-        x, y = int(place[1]), int(place[2])
-        return (x, y, x + dbu(width), y + dbu(height))
+    def box(name, design):
+        component = design[name]
+        width, height = masters[component["master"]]["size"]
+        return (component["x"], component["y"], component["x"] + dbu(width), component["y"] + dbu(height))
 
     # LABELER REGION
-    # The line-buffer column, over which most of the labeler's logic sits,
-    # the strip east of it that the floorplan keeps sparse, and wherever else
-    # the labeler's own cells lie in the base.
+    # The line-buffer column, the sparse strip east of it, and the box of the
+    # labeler's own cells in the base.
     core = (die[0] + dbu(settings["core_margin_x"]), die[1] + dbu(settings["core_margin_y"]),
             die[2] - dbu(settings["core_margin_x"]), die[3] - dbu(settings["core_margin_y"]))
-    line_buffers = [box(component) for name, component in base.items()
-                    if fnmatch.fnmatchcase(name, settings["labeler_macros"]) and masters[component[0]]["block"]]
+    line_buffers = [box(name, base) for name, component in base.items()
+                    if fnmatch.fnmatchcase(name, settings["labeler_macros"]) and masters[component["master"]]["block"]]
     if not line_buffers:
         print(f"FAIL  no line buffer matches {settings['labeler_macros']}")
         return 1
-    strip = max(found[2] for found in line_buffers) + dbu(settings["macro_halo"])
-    region = [core[0], core[1], strip + dbu(settings["labeler_width"]), core[3] - dbu(settings["north_strip"])]
+    region = [core[0], core[1], max(found[2] for found in line_buffers) + dbu(settings["macro_halo"])
+              + dbu(settings["labeler_width"]), core[3] - dbu(settings["north_strip"])]
     for name, component in base.items():
-        if fnmatch.fnmatchcase(name, settings["labeler_cells"]) and not masters[component[0]]["block"]:
-            found = box(component)
+        if fnmatch.fnmatchcase(name, settings["labeler_cells"]) and not masters[component["master"]]["block"]:
+            found = box(name, base)
             region = [min(region[0], found[0]), min(region[1], found[1]),
                       max(region[2], found[2]), max(region[3], found[3])]
-    inside = lambda found: (region[0] <= found[0] and found[2] <= region[2]  # noqa: E731
-                            and region[1] <= found[1] and found[3] <= region[3])
-    labeler = lambda name: fnmatch.fnmatchcase(name, settings["labeler_cells"])  # noqa: E731
 
-    # CHANGES
-    # Fill is left out: it follows the cells.
-    cells = lambda design: {name: component for name, component in design.items()  # noqa: E731
-                            if not fnmatch.fnmatchcase(component[0], FILL)}
-    base_cells, eco_cells = cells(base), cells(eco)
-    added = sorted(set(eco_cells) - set(base_cells))
-    removed = sorted(set(base_cells) - set(eco_cells))
-    common = set(base_cells) & set(eco_cells)
-    moved = sorted(name for name in common if base_cells[name][1] != eco_cells[name][1])
-    resized = sorted(name for name in common if base_cells[name][0] != eco_cells[name][0])
-    print(f"note  {len(added)} cells added, {len(removed)} removed, {len(resized)} resized, {len(moved)} moved")
-    print(f"note  {sum(inside(box(base_cells[name])) for name in removed)} of the removed cells lay in the labeler region")
+    def inside(found):
+        return region[0] <= found[0] and found[2] <= region[2] and region[1] <= found[1] and found[3] <= region[3]
 
-    checks.expect(units == eco_units and die == eco_die, "same units and die")
-    checks.expect(0 < len(added) <= ADDED_MAX, f"cells added ({len(added)}, at most {ADDED_MAX})")
-    checks.expect(len(moved) <= MOVED_MAX, f"cells moved ({len(moved)}, at most {MOVED_MAX})")
-    strays = [name for name in added if not (labeler(name) and inside(box(eco_cells[name])))]
-    checks.expect(not strays, "every added cell in the labeler, by name and inside the region",
-                  f"{len(strays)}, such as {strays[:3]}")
-    strays = [name for name in moved + resized
-              if not (labeler(name) and inside(box(base_cells[name])) and inside(box(eco_cells[name])))]
-    checks.expect(not strays, "every moved cell in the labeler, by name and inside the region",
+    # SPARES USED
+    # A spare is in use when any of its pins is on another net than in the
+    # base, or when an input has left the group's ties.
+    base_pins, eco_pins = pin_nets(base_nets), pin_nets(eco_nets)
+    spares = sorted(name for name in base if fnmatch.fnmatchcase(name, SPARE) and not TIE.match(name.rsplit("_", 1)[0]))
+    used = sorted({owner for (owner, pin) in set(base_pins) | set(eco_pins)
+                   if fnmatch.fnmatchcase(owner, SPARE) and base_pins.get((owner, pin)) != eco_pins.get((owner, pin))})
+    by_master = {}
+    for name in used:
+        by_master[base[name]["master"]] = by_master.get(base[name]["master"], 0) + 1
+    print(f"note  {len(used)} spares in use: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+    strays = [name for name in used if name not in eco or not inside(box(name, eco))]
+    checks.expect(used and not strays, "every spare in use lies in the labeler region",
                   f"{len(strays)}, such as {strays[:3]}")
 
-    # FROZEN
-    base_macros = {name: component for name, component in base.items() if masters[component[0]]["block"]}
-    eco_macros = {name: component for name, component in eco.items() if masters[component[0]]["block"]}
-    shifted = sorted(name for name in base_macros if eco_macros.get(name) != base_macros[name])
-    checks.expect(len(base_macros) == 8 and not shifted and len(eco_macros) == len(base_macros),
-                  f"macros unmoved ({len(base_macros)})", f"{shifted[:3]}")
-    changed = sorted(name for name in base_special if eco_special.get(name) != base_special[name])
-    checks.expect(base_special and not changed and set(eco_special) == set(base_special),
-                  f"supply wires unchanged ({', '.join(sorted(base_special))})", f"{changed}")
-    checks.expect(eco_pins == base_pins, "pins unchanged")
+    # NEW REGISTER
+    # The one spare flop whose D has left its tie. Its clock, scan input and
+    # output nets are the base's, its leaf has no clock gate above it, and
+    # the base's chain report lists it.
+    flops = [name for name in used if base[name]["master"] == settings["scan_flop"]]
+    untied = [name for name in flops if not TIE.match(eco_pins.get((name, "D"), "") .replace("\\", ""))]
+    checks.expect(len(flops) == 1 and untied == flops, "one spare flop holds the new bit", f"{flops}")
+    if len(flops) == 1:
+        flop = flops[0]
+        same = all(base_pins.get((flop, pin)) == eco_pins.get((flop, pin)) for pin in ("CLK", "SCD", "SCE"))
+        checks.expect(same, f"{flop} keeps the clock, scan input and scan enable of the base")
+        leaf = eco_pins.get((flop, "CLK"))
+        drivers = {net: owner for net, terminals in eco_nets.items() for owner, pin in terminals
+                   if owner in eco and pin in ("X", "Y", "GCLK", "Q")}
+        driver, gated, seen = drivers.get(leaf), False, set()
+        while driver and driver in eco and driver not in seen:
+            seen.add(driver)
+            if eco[driver]["master"] == settings["clock_gate_cell"]:
+                gated = True
+                break
+            driver = drivers.get(eco_pins.get((driver, "A")) or eco_pins.get((driver, "A0")))
+        checks.expect(leaf is not None and fnmatch.fnmatchcase(drivers.get(leaf, ""), "clkbuf_leaf_*") and not gated,
+                      f"{flop} sits on an ungated leaf ({leaf}, driven by {drivers.get(leaf)})")
+        with open(arguments.chains) as handle:
+            members = [line.split()[1] for line in handle if line.strip()]
+        checks.expect(flop in members, f"{flop} is in a scan chain of the base")
+
+    # SUPPLY STRAPS
+    # The sign-off's frozen layers cannot tell Metal5 straps from signal
+    # wires on Metal5.
+    base_straps, eco_straps = metal5_shapes(base_text), metal5_shapes(eco_text)
+    changed = sorted(net for net in set(base_straps) | set(eco_straps) if base_straps.get(net) != eco_straps.get(net))
+    checks.expect(any(base_straps.values()) and not changed,
+                  f"Metal5 supply straps unchanged ({sum(len(found) for found in base_straps.values())} shapes)",
+                  f"{changed}")
 
     print(f"{checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0

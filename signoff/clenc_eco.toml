@@ -34,21 +34,21 @@ reason = "the scan chains are stitched after global placement; the RTL ties scan
 
 # FROZEN
 # The change is made on the routed base, whose DEF the ECO stage keeps beside
-# its results. Ports, pins, outline and clock tree stay as they were, but for
-# the new register on the spare sink of its leaf.
+# its results. It takes spares of the base and changes wires and vias
+# alone, so ports, pins, outline, clock tree and every base layer stay as
+# they were, and so do the supply grid's TopMetal1 straps and TopVia1 cuts.
 [frozen]
 start = "build/eco/base_start.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_labeler.no_diagonal_q*"]
-reason = "the CTRL.NO_DIAGONAL register is the one sink that the change adds to the clock tree, on the leaf kept free for it"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["TopMetal1", "TopVia1"]
 
 [[goal]]
-figure = "cells_added"
-max = 150
+figure = "cells_added"             # a metal-only change
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 0
 
 [[goal]]
 figure = "power_mw"                # release 1.1, as for the base

@@ -8,4 +8,4 @@
 +  assign control_step = step_valid_q & (step_q.kind == STEP_CONFIG);
    assign no_diagonal = control_step ? step_q.payload[14] : no_diagonal_q;
  
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge clk) begin

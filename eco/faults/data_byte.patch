@@ -7,5 +7,5 @@
 -  assign no_diagonal = control_step ? step_q.payload[14] : no_diagonal_q;
 +  assign no_diagonal = control_step ? (step_q.payload[21:14] != 8'd0) : no_diagonal_q;
  
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge clk) begin
      if (!rst_n) begin

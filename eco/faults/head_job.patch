@@ -9,5 +9,5 @@
 +  assign control_step = (job_count_q != 3'd0) & head.configuration & (head.data[45:32] == clenc_pkg::ADDR_CTRL);
 +  assign no_diagonal = control_step ? head.data[0] : no_diagonal_q;
  
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge clk) begin
      if (!rst_n) begin

@@ -7,7 +7,7 @@
 -  assign no_diagonal = control_step ? step_q.payload[14] : no_diagonal_q;
 +  assign no_diagonal = no_diagonal_q;
  
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge clk) begin
      if (!rst_n) begin
        no_diagonal_q <= 1'b0;
      end else begin

@@ -2,7 +2,7 @@
 +++ b/rtl/clenc_labeler.sv
 @@ -479,7 +479,7 @@
  
-   always_ff @(posedge clk or negedge rst_n) begin
+   always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      no_diagonal_q <= 1'b0;
 +      no_diagonal_q <= 1'b1;
