@@ -438,3 +438,153 @@ reviewer who had no part in the plan. Findings CG-1 to CG-15:
      - medium
      - The sign-off's power check gives it for both revisions.
      - sign-off ``power`` and the ``power_mw`` goal, base and ECO
+
+Review of the spare cells
+-------------------------
+
+The spare cells of release 1.2 and the metal-only ECO (plan, section Spare
+cells) were reviewed on the requirements and the plan alone, before the
+flow changed, by a reviewer who had no part in the plan. The review ran no
+tool, so its delays are its own estimates. Findings SR-1 to SR-14, with
+what the flow now does and the run that covers each (run record spares):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - Long new routes (the decode nets from the eastern step bits, the
+       500 um enable) end on small gate inputs, one diode a group may not
+       reach them, and no diode can be added in metal alone.
+     - high
+     - The router's session of the ECO ends on its antenna check, and so
+       does the final session; a violation stops the stage. The spare
+       diodes sit on their group's tie, ready to be joined in metal. None
+       was needed.
+     - ``eco_route`` and ``eco_final`` antenna checks (0 violations);
+       sign-off ``antenna`` on the ECO revision
+   * - SR-2
+     - Hold at the fast corner on the new flop's D (two gates from
+       ``step_q``, whose leaf is gated while the flop's is not) and on the
+       keep terms, with one delay cell a group.
+     - medium
+     - Hold is read at every pin of every spare in use after the final
+       session, and the sign-off times hold in both modes at the fast
+       corner. No delay cell was needed.
+     - sign-off ``slack`` (hold, func and shift, fast corner), ECO
+       revision
+   * - SR-3
+     - Setup on the mask path: the spare lies away from the root, a fixed
+       gate drives the column's loads, and the kept net is on the join's
+       critical path.
+     - high
+     - Confirmed: a mask at the root of column 17 cost 0.26 ns and missed
+       by 0.10 ns. Where a root is a two-input AND or OR with under 0.3 ns
+       of slack, a spare NAND or NOR of its inputs takes its place and the
+       mask folds into a NAND or NOR on the fast input.
+     - run record spares (attempts); sign-off ``slack``, ECO revision
+   * - SR-4
+     - Each half's enable drives 8 keep terms and an edge mask, 9 loads
+       against the fanout limit of 8.
+     - medium
+     - The edit splits every changed net over 8 loads behind a spare
+       ``buf_2``. In this change no net needed it, since the edge masks
+       take ``no_diagonal_now`` and leave each enable at 8 loads.
+     - the stage's report (0 splits); sign-off ``electrical``
+   * - SR-5
+     - 19 taps against 18 buffers in the step groups, and the decode wires
+       longer than the plan's 300 um.
+     - medium
+     - Every gate takes the nearest free spare of its kind in the
+       labeler's region, so the 19th buffer comes from a grid group. The
+       decode has 1.5 ns of slack, so its wire length does not bind.
+     - the stage's report; sign-off ``slack``
+   * - SR-6
+     - The order of the spare stage and the stitching is unstated; spares
+       stitched after the chains would sit outside them or unbalance them.
+     - medium
+     - The spare stage runs after global placement and before the
+       stitching, which takes the spare flops like every other flop. The
+       floorplan check requires every scan flop in one chain and balanced
+       chains, in CI too.
+     - ``make check`` (CI), ``make check-routed``; ``scan-sim`` and
+       ``eco-scan-sim`` through all eight chains of both revisions
+   * - SR-7
+     - The synchronous clear taps the asynchronous reset tree all the
+       same, its distance is unstated, and the reset as data must meet
+       setup.
+     - medium
+     - The clear takes the nearest labeler reset leaf with a free load,
+       and the path is timed as data at both corners. No exception covers
+       it.
+     - sign-off ``slack``; the four-state reset run of the patched copy
+       (``reset-sim-eco``); the sign-off's gate-level bench on the ECO
+       netlist
+   * - SR-8
+     - Fill: who draws it, whether the base layers stay, and metal density
+       after new routes.
+     - medium
+     - The flow draws filler cells and no metal fill. The ECO keeps every
+       base layer, fill cells included, which the sign-off's frozen
+       ``base_layers`` checks. Metal density is not checked: the sign-off
+       runs without its density rules, as for releases 1.0 and 1.1.
+     - sign-off ``frozen`` (``base_layers``, ``layers``), ECO revision;
+       density not run
+   * - SR-9
+     - The base's equivalence, timing and LVS with 51 spare flops that the
+       RTL lacks, tied inputs and open outputs.
+     - medium
+     - The spare flops are unobservable with ``scan_en`` held, and their
+       D is driven by a tie. The base's proofs and the sign-off ran with
+       them in place.
+     - ``make equiv``, ``make equiv-final``; sign-off ``equiv``, ``rtl``,
+       ``structure``, ``electrical``, ``lvs``, base revision
+   * - SR-10
+     - The patched RTL must mask the kept net exactly as the netlist does,
+       with the bypass, or a register-by-register proof fails.
+     - medium
+     - The patch masks ``next_tag_present`` with the bypass from
+       ``step_q``, as before, and clears the bit synchronously.
+     - ``make eco-equiv`` (both proofs); sign-off ``equiv`` and ``rtl``,
+       ECO revision
+   * - SR-11
+     - Grid places on macros land in the macro channels, the distance
+       bound has no margin, and the labeler's region spans other units.
+     - medium
+     - Places that fall on a macro move to the nearest clear place north
+       or south, which can be a channel; the channels hold logic that a
+       later change may need. The stage reports the largest distance from
+       a cell to a group (337.8 um, Manhattan). The region is the one the
+       ECO limits name.
+     - the spare stage's report
+   * - SR-12
+     - 3,600 um2 of spares over the column drivers after global placement
+       push those cells and cost the base margin.
+     - low
+     - The base was timed before and after the spares: setup fell from
+       +0.239 to +0.16 ns at the sign-off, and the base meets every
+       target.
+     - run record spares (base before and after)
+   * - SR-13
+     - A flop with a tied D might be removed; tie fanout has one input of
+       margin; the power of the spare flops is understated.
+     - low
+     - All 51 spare flops survive to the routed base, every tie has at
+       most 8 loads (48 of 48 with the diode on the tie), and the power is
+       read from the sign-off on the workload.
+     - the floorplan check (every spare flop on an ungated leaf); sign-off
+       ``power``
+   * - SR-14
+     - The counts disagree (63 and 64), the use of a spare is not counted
+       against the limit of 150, and the old spare sink is obsolete.
+     - low
+     - The change is counted as spares brought into use against the 150,
+       with 0 cells added or moved. The clock tree stage still keeps a
+       free sink beside the line buffers, which the ECO no longer needs.
+     - ``make eco-check`` (``scripts/check_eco.py``); the sign-off's
+       ``cells_added`` and ``cells_moved`` goals

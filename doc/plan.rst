@@ -943,6 +943,14 @@ routed on Metal2 to Metal5 with the wiring of every other net kept as it
 is. The new flop is a spare on an ungated leaf that is already in a scan
 chain, so the clock tree and the chains are those of the base.
 
+As made (run record spares), the change takes 70 spares. Six column
+roots with under 0.3 ns of slack, two-input ANDs and ORs, give way to a
+spare NAND or NOR of the same inputs, and the mask folds into a
+``nor2b_2`` or ``nand2b_2`` with that complement on its fast input, since
+a mask after the root missed setup by 0.10 ns on column 17. The edit takes
+no spare whose output a clock wire crosses in the base, and the router's
+session reroutes the signal nets that cross a spare output in use.
+
 Hazards and their checks, before the flow changes:
 
 - A long new route can break the antenna rule, and no diode can be added

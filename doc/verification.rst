@@ -640,8 +640,9 @@ applies to a copy of the committed tree in ``build/eco/src``.
    * - Patch
      - Change
    * - ``eco/rtl.patch``
-     - One flop in the labeler, ``no_diagonal_q``, reset to 0 and loaded from
-       data bit 0 of a ``CTRL`` packet, and a mask on the previous-row
+     - One flop in the labeler, ``no_diagonal_q``, cleared with the
+       labeler's reset at the clock edge and loaded from data bit 0 of a
+       ``CTRL`` packet, and a mask on the previous-row
        columns that count for the join: while the bit is set, a column
        without a hit in the half drops its tag. Those columns are exactly the
        diagonal terms of every run, and the runs' untagged bits and the table
@@ -728,7 +729,24 @@ Seven copies of the ECO RTL are wrong on purpose. Each is a patch in
        the unmasked ones
 
 ``make eco-equiv`` and ``make eco-check`` refuse every one of them (run
-record "Run eco: the diagonal-join disable on the routed base").
+record eco for release 1.1's layout, run record spares for the metal-only
+layout of release 1.2).
+
+ECO layout checks
+~~~~~~~~~~~~~~~~~
+
+The sign-off's frozen check judges that the ECO revision keeps the base's
+cells, places, fill, ports, pins, clock tree and the grid's TopMetal1 and
+TopVia1. ``scripts/check_eco.py`` (``make eco-check-changes``) checks what
+it cannot judge: every spare in use lies in the labeler's region, the one
+spare flop whose D left its tie keeps the base's clock, scan input and scan
+enable, sits on a leaf with no clock gate above it and is in a chain of
+the base's chain report, and the Metal5 supply straps are the base's.
+``make eco-check-fault`` writes three broken copies of the ECO DEF
+(``scripts/eco_fault_defs.py``) and passes only when the check refuses
+each on its own item: a spare of the core grid in use in place of the
+bypass mux, the register moved onto a leaf of the step gate, and a Metal5
+strap moved by one track.
 
 Cases
 ~~~~~
