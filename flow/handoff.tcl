@@ -43,14 +43,16 @@ check_setup -verbose >> $report
 report_parasitic_annotation >> $report
 
 # PARASITICS
-# Drivers of open nets, such as unused SRAM outputs, have no parasitics. A
-# driver with loads and without them means a SPEF of another layout.
+# Drivers of open nets, such as unused SRAM outputs, have no parasitics, and
+# the outputs of unused spares have no net at all. A driver with loads and
+# without them means a SPEF of another layout.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set bare {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set driver [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+  if {[string first / $name] >= 0 && [[sta::sta_to_db_pin $driver] getNet] eq "NULL"} continue
   set net [get_nets -of_objects $driver]
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
     [get_ports -quiet -of_objects $net -filter "direction == output"]]
