@@ -23,3 +23,8 @@ gating_eco,2026-12-23 19:20,c5a00a2,sign-off (ECO; open: mutants),0.14,0,0.08,0,
 gating_handoff,2026-12-23 20:20,ea09d98,slack electrical power clocks routing (base),0.24,0,0.08,0,0,3.141,56987
 release11,2026-12-23 20:51,ea09d98,make signoff from a clean clone (both revisions OPEN: mutants),0.24,0,0.08,0,0,3.141,56987
 release_1_1,2026-12-23 21:18,ea09d98,release bars (both revisions FAIL: mutants),0.24,0,0.08,0,0,3.141,56987
+spares_base,2026-12-24 05:45,tree before 54726e1 (diodes open),sign-off slack and electrical (base with spares),0.16,0,0.09,0,0,3.141,56987
+spares_eco1,2026-12-24 05:47,tree before b552afa (masks at the roots),ECO final session (setup missed),-0.10,,0.09,0,0,3.141,56987
+spares_eco2,2026-12-24 05:57,tree before b552afa (NOR in place of the inverter),ECO final session (setup missed),-0.09,,0.08,0,0,3.141,56987
+spares_eco3,2026-12-24 06:02,tree before b552afa (roots folded; far NAND),ECO final session (setup missed),-0.65,,0.08,0,0,3.141,56987
+spares_eco4,2026-12-24 06:05,tree of b552afa,sign-off frozen slack electrical routing antenna (ECO; power not run),0.07,0,0.05,0,0,3.141,56987
