@@ -443,8 +443,9 @@ Review of the spare cells
 -------------------------
 
 The spare cells of release 1.2 and the metal-only ECO (plan, section Spare
-cells) were reviewed on the requirements and the plan alone, before the
-flow changed, by a reviewer who had no part in the plan. The review ran no
+cells) were reviewed on the requirements and the plan alone, as committed
+ahead of any change of the flow (commit df58d95), by a reviewer who had no
+part in the plan. The review ran no
 tool, so its delays are its own estimates. Findings SR-1 to SR-14, with
 what the flow now does and the run that covers each (run record spares):
 
@@ -567,7 +568,7 @@ what the flow now does and the run that covers each (run record spares):
        push those cells and cost the base margin.
      - low
      - The base was timed before and after the spares: setup fell from
-       +0.239 to +0.16 ns at the sign-off, and the base meets every
+       +0.239 to +0.181 ns at the sign-off, and the base meets every
        target.
      - run record spares (base before and after)
    * - SR-13
