@@ -151,3 +151,25 @@ after its ``make signoff``, with sign-off 1.6d:
 
 The ``record`` check passed on both (16 of 16 items). The result is that of
 the first two runs.
+
+Release 1.2
+-----------
+
+After the second clean ``make signoff`` of release 1.2 (run record
+release12), both configurations ran with ``--release`` in the same clone of
+commit c82ee71, one after the other, each into a folder of its own. The
+mutant bar, which stands in ``signoff/pending`` as for release 1.1, fails
+both; every other check passed, the record and the power goal included:
+
+.. code-block:: text
+
+   signoff/clenc.toml --release:
+   FAIL  mutants      1 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL clenc (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+   signoff/clenc_eco.toml --release:
+   FAIL  mutants      1 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF FAIL clenc_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults

@@ -159,7 +159,7 @@ its chain.
 Base and ECO at sign-off
 ------------------------
 
-From the first clean run, of commit 2da8ba8 (run record release12), against
+From the clean runs of commits 2da8ba8 and c82ee71, which gave the same figures (run record release12), against
 release 1.1 (commit ea09d98, run record release11):
 
 .. list-table::
