@@ -13,6 +13,9 @@ ROUTE_STAGE = laypnr --no-guess -threads $(THREADS) -exit tools/post_stage.tcl
 ROUTE_HOOKS = PRE_CTS_TCL=tools/post_cts.tcl POST_DETAIL_ROUTE_TCL=tools/post_detail_route.tcl
 ROUTE_TOOL_FILES = tools/post_stage.tcl tools/post_cts.tcl tools/post_detail_route.tcl
 
+# PATH CLASSES
+TIME_PATHS = laypnr -threads $(THREADS) -exit flow/path_slack.tcl
+
 # POWER ESTIMATE
 ESTIMATE_POWER = laypnr -threads $(THREADS) -exit flow/power.tcl
 

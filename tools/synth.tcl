@@ -21,7 +21,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $design -parameter CT_ENTRIES=$ct_entries {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff constraints/clenc_func.sdc
+read_sdc -read_dir /opt/signoff $::env(FLOW_FUNC_SDC)
 
 set results $::env(FLOW_RESULTS)
 synthesize -stages $results/stages
