@@ -1,4 +1,14 @@
+# SPEED GRADES
+# The 150 MHz grade is built from the same RTL, settings and floorplan into a
+# folder of its own, with its own clock period.
+GRADE := 133
+ifeq ($(GRADE),150)
+BUILD := build/flow150
+FUNC_SDC := constraints/clenc_func_150.sdc
+else
 BUILD := build/flow
+FUNC_SDC := constraints/clenc_func.sdc
+endif
 RESULTS := $(BUILD)/results
 REPORTS := $(BUILD)/reports
 STAMPS := $(BUILD)/stamps
@@ -14,10 +24,11 @@ include tools/flow.mk
 .DELETE_ON_ERROR:
 
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC := constraints/clenc_func.sdc constraints/clenc_shift.sdc
+SDC := $(FUNC_SDC) constraints/clenc_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(TOOL_FILES)
 
 export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
+export FLOW_FUNC_SDC := $(abspath $(FUNC_SDC))
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
@@ -107,6 +118,25 @@ spare-image: $(RESULTS)/final.def build/eco/logs/eco.log scripts/spare_map.py
 	$(LIMIT) $(PYTHON_KLAYOUT) scripts/spare_map.py $(RESULTS)/final.def doc/spares.png \
 	  $(addprefix --lef ,$(LAYOUT_LEFS)) \
 	  --region $$(sed -n 's/^labeler region: x \(\S*\) to \(\S*\) um, y \(\S*\) to \(\S*\) um$$/\1 \3 \2 \4/p' build/eco/logs/eco.log)
+
+# The placed design of the grade with its cells coloured by unit, its
+# macros and pin groups, committed for each grade.
+include flow/unit_image.mk
+$(eval $(call unit_image,$(RESULTS)/detail_place.def,doc/placed_$(GRADE).png,clenc $(GRADE) MHz grade placed: cells by unit))
+
+.PHONY: unit-image
+unit-image: doc/placed_$(GRADE).png
+
+# PATH CLASSES
+# The setup slack of every endpoint near or over the clock at one stage,
+# sorted into the plan's path classes: make path-classes PATH_STAGE=cts.
+PATH_STAGE := final
+
+.PHONY: path-classes
+path-classes: $(RESULTS)/$(PATH_STAGE).odb flow/path_slack.tcl scripts/path_classes.py
+	PATH_STAGE=$(PATH_STAGE) PATH_OUT=$(abspath $(REPORTS))/path_slack_$(PATH_STAGE).txt \
+	  $(LIMIT) $(TIME_PATHS) > $(LOGS)/path_slack_$(PATH_STAGE).log 2>&1 || { tail -20 $(LOGS)/path_slack_$(PATH_STAGE).log; exit 1; }
+	python3 scripts/path_classes.py $(REPORTS)/path_slack_$(PATH_STAGE).txt --worst 1
 
 # EQUIVALENCE
 equiv: $(RESULTS)/scan_stitch.odb $(RTL)

@@ -602,6 +602,104 @@ Timing budget at the slow corner
    * - Register to register
      - 7.5 - 0.225, less derates and the scan mux (about 0.18 ns)
 
+150 MHz grade
+-------------
+
+A second speed grade runs ``clk`` at 150 MHz (6.666 ns at the slow corner)
+for sensors read out at a higher frame rate. It is built from the same RTL,
+with the same outline, macros and their places, pins and pin order, power
+grid and spare plan, so it drops into the 133 MHz grade's place on the chip.
+Only the clock period changes: OCV, uncertainty, the fast-corner hold check
+in both modes, the port budgets in ns, scan at 25 MHz and the clock gating
+stay as they are. The throughput stays at most 2.0 cycles per non-empty
+segment, so the grade carries 12.5% more segments per second, and its
+workload power at the typical corner must stay within 36.0 mW.
+
+The budget at 6.666 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Macro read to register
+     - access 5.15 to 5.57 ns in the slow Liberty (about 5.66 ns with the
+       late derate), so 6.666 - 0.225 less setup leaves about 0.6 ns for the
+       wire, the skew and one mux. The macro clocks lead the registers by
+       0.5 ns (section Clocks, reset and test), which brings it to about
+       1.1 ns
+   * - Segment input to register
+     - 6.666 - 3.0 - 0.225 = 3.44 ns
+   * - Register to packed output, ``pk_ready`` to the output stage
+     - 6.666 - 3.4 - 0.225 = 3.04 ns
+   * - Control input to register
+     - 6.666 - 3.8 - 0.225 = 2.64 ns
+   * - Register to register
+     - 6.666 - 0.225, less derates and the scan mux, about 6.0 ns
+   * - Clock-gate enable
+     - the register-to-register budget less the latency from the gate to
+       its leaves (about 0.2 ns), since the gate samples its enable at its
+       own, earlier clock
+
+We timed release 1.2's routed base at 6.666 ns with no new layout, and
+sorted every failing endpoint by the register or pin that it ends on into
+the loops of the join (section Join of a half), the macro reads, the count
+and packer loops, the ports and the clock-gate enables
+(``scripts/path_classes.py``, run record speed150):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack (ns)
+   * - Take
+     - 242
+     - -0.667
+   * - Tags
+     - 480
+     - -0.664
+   * - Allocation
+     - 281
+     - -0.663
+   * - Add
+     - 969
+     - -0.644
+   * - Issue
+     - 16
+     - -0.642
+   * - Merge
+     - 121
+     - -0.635
+   * - Clock-gate enable
+     - 2
+     - -0.632
+   * - Count and packer
+     - 134
+     - -0.563
+   * - Centroid divider
+     - 93
+     - -0.369
+   * - Ports (``pk_ready``)
+     - 31
+     - -0.279
+   * - Macro read
+     - 24
+     - -0.276
+
+Every class misses by less than the 0.834 ns that the period lost, and the
+worst paths are not deep logic but weak drives: a register with the least
+drive loading 0.166 pF (0.97 ns), inverters of the least drive at 0.8 to
+1.0 ns each. Synthesis and every repair of the 133 MHz grade stop once
+7.5 ns is met, and leave such cells on paths with slack to spare. The fast
+grade is therefore built by the same flow with its own constraints from
+synthesis on, so that mapping, the clock-tree stage's repair and the repairs
+after global and detailed routing all aim at 6.666 ns. Should a class still
+miss after that, the fixes in order are the placement of its registers
+(registers at the macro pins, bounds), useful skew on its leaves with hold
+kept, and last a restructured loop in the RTL, which the 133 MHz grade
+would then share.
+
 Floorplan
 ---------
 

@@ -20,7 +20,11 @@ proc read_kit {} {
 
 proc read_constraints {} {
   global flow_dir platform
-  read_sdc [file dirname $flow_dir]/constraints/clenc_func.sdc
+  set sdc [file dirname $flow_dir]/constraints/clenc_func.sdc
+  if {[info exists ::env(FLOW_FUNC_SDC)]} {
+    set sdc $::env(FLOW_FUNC_SDC)
+  }
+  read_sdc $sdc
   source $platform/setRC.tcl
 }
 

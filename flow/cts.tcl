@@ -57,7 +57,7 @@ dict for {name iterms} $macro_clock_pins {
 # TREE
 # IHP's Liberty limits every output to a fanout of 8, clock buffers too.
 set leaf_sinks 8
-set max_skew 0.15
+set max_skew $tree_max_skew
 set tree_args [list -sink_clustering_size $leaf_sinks]
 if {[info exists ::env(PRE_CTS_TCL)]} {
   source $::env(PRE_CTS_TCL)
@@ -103,7 +103,6 @@ puts "clock tree: [expr {[llength $tree_nets] / 3}] nets"
 # the macros' input hold and gives the read path the same time. The buffer
 # stands beside the net's driver, so that the tree itself sees only a short
 # stub, and drives the wire to the macros.
-set macro_lead 0.5
 set macro_tolerance 0.2
 set macro_lead_range {0.1 0.9}          ;# ns, outside it the branch is broken
 set macro_buffer sg13g2_buf_16
@@ -313,8 +312,6 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold into the SRAMs needs about 0.1 ns more than the tables give.
-set hold_margin 0.1
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -29,7 +29,6 @@ report_tns
 # came out 1% over the capacitance limit once extracted, so the design rules
 # are repaired with a margin. With the gated tree a repair buffer at 10%
 # still ended at its limit after detailed routing, so the margin is 15%.
-set hold_margin 0.1
 set capacitance_margin 15
 global_route -start_incremental
 repair_design -cap_margin $capacitance_margin

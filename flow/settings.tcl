@@ -133,6 +133,11 @@ set spare_core_grid {6 3}               ;# over the rest of the core
 set spare_block_width 40.0              ;# um, a group's starting block
 set spare_block_rows 6
 
+# CLOCK TREE
+set tree_max_skew 0.15                  ;# ns
+set macro_lead 0.5                      ;# ns, SRAM clocks ahead of the mean register arrival
+set hold_margin 0.1                     ;# ns, hold into the SRAMs needs more than the tables give
+
 # CHECKS
 set placed_utilization_max 60           ;# percent, cells after repair and macros
 
