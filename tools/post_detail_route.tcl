@@ -1,10 +1,14 @@
 # Timing is repaired once more on extracted wires. These are priced at the
 # nominal capacitance, so the margins cover the 12% that sign-off adds at the
 # slow corner and takes off at the fast one.
+# The fill share keeps 1% of the period in hand for the metal fill that the
+# GDS gets after routing, which the repair takes as 10% more capacitance on
+# the wires of paths near the target.
 set routed_setup_margin 0.4
 set routed_hold_margin 0.05
+set routed_fill_share 0.01
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rcx_rules]
+  -fill_share $routed_fill_share -extract_args [list -ext_model_file $rcx_rules]
 
 # Markers left by the route are mended by the router's finishing pass, and
 # the report is written again from a fresh check.
