@@ -32,7 +32,7 @@ export FLOW_FUNC_SDC := $(abspath $(FUNC_SDC))
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
 
-.PHONY: all synth layout ci ci-flow check demand image spare-image equiv equiv-final feed-points signoff own-checks check-routed readme-image drc-extra power-estimate clean FORCE
+.PHONY: all synth layout ci ci-flow check demand image spare-image equiv equiv-final feed-points signoff own-checks check-routed readme-image fill-allowance power-estimate release clean FORCE
 all: gds check demand image route_image
 
 synth: $(RESULTS)/clenc.v
@@ -83,6 +83,7 @@ $(eval $(call layout_stage,scan_stitch,$(RESULTS)/spares.odb))
 $(eval $(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb))
 
 include flow/backend.mk
+include flow/fill.mk
 include tests/tests.mk
 include eco/eco.mk
 include flow/eco.mk
@@ -138,6 +139,18 @@ path-classes: $(RESULTS)/$(PATH_STAGE).odb flow/path_slack.tcl scripts/path_clas
 	  $(LIMIT) $(TIME_PATHS) > $(LOGS)/path_slack_$(PATH_STAGE).log 2>&1 || { tail -20 $(LOGS)/path_slack_$(PATH_STAGE).log; exit 1; }
 	python3 scripts/path_classes.py $(REPORTS)/path_slack_$(PATH_STAGE).txt --worst 1
 
+# The routed database holds no fill. Its setup slack at the slow corner is
+# timed again with the wire capacitance raised by FILL_ALLOWANCE (a
+# fraction) to cover the coupling to the fill drawn into the GDS.
+FILL_ALLOWANCE := 0.10
+
+.PHONY: fill-allowance
+fill-allowance: $(RESULTS)/final.odb flow/path_slack.tcl scripts/path_classes.py
+	PATH_STAGE=final PATH_FILL_ALLOWANCE=$(FILL_ALLOWANCE) PATH_OUT=$(abspath $(REPORTS))/path_slack_final_fill.txt \
+	  $(LIMIT) $(TIME_PATHS) > $(LOGS)/path_slack_final_fill.log 2>&1 || { tail -20 $(LOGS)/path_slack_final_fill.log; exit 1; }
+	@grep -h "scaled by\|worst slack max\|tns max" $(LOGS)/path_slack_final_fill.log
+	python3 scripts/path_classes.py $(REPORTS)/path_slack_final.txt $(REPORTS)/path_slack_final_fill.txt
+
 # EQUIVALENCE
 equiv: $(RESULTS)/scan_stitch.odb $(RTL)
 	$(CHECK_EQUIVALENCE)
@@ -158,39 +171,72 @@ FEED_POINTS = python3 scripts/feed_points.py $(RESULTS)/final.def flow/settings.
 feed-points: $(RESULTS)/final.def scripts/feed_points.py
 	$(FEED_POINTS) --write
 
-# Both revisions, one whole run at a time on eight threads, into
-# build/signoff/clenc and build/signoff/clenc_eco: the base, then the ECO
-# laid on the base's routed database. Every step runs even after a failure,
+# The 133 MHz grade's two revisions and the 150 MHz grade, one whole run at
+# a time on eight threads, into build/signoff/clenc, clenc_eco and
+# clenc_150: the base, the ECO laid on the base's routed database, and the
+# fast grade built into build/flow150. Every step runs even after a failure,
 # and the last line names those that failed. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_THREADS := 8
 SIGNOFF_LIMIT := timeout 7200
 SIGNOFF_ARGS :=
+SIGNOFF_CONFIGS := clenc clenc_eco clenc_150
 
-signoff: $(RESULTS)/final.gds
+signoff: $(RESULTS)/final_fill.gds
 	$(FEED_POINTS)
 	$(MAKE) eco-synth eco-layout
+	$(MAKE) GRADE=150 gds-fill
 	@failed=""; \
-	$(SIGNOFF_LIMIT) signoff run signoff/clenc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed clenc"; \
-	$(SIGNOFF_LIMIT) signoff run signoff/clenc_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed clenc_eco"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF_LIMIT) signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
+	done; \
 	for step in own-checks eco-equiv eco-check handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	$(MAKE) GRADE=150 own-checks-150 || failed="$$failed own-checks-150"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
+# The release bars on every configuration, after make signoff, one run at a
+# time into build/signoff/release_NAME.
+release:
+	@failed=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF_LIMIT) signoff run signoff/$$config.toml --release -j $(SIGNOFF_THREADS) --out build/signoff/release_$$config \
+	    || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release: failed:$$failed"; exit 1; fi; echo "release: every configuration passed"
+
+# METAL FILL
+# Each delivered layout is filled after the merge, and its sign-off and
+# hand-off read the filled GDS.
+$(eval $(call metal_fill_rule,$(RESULTS)/final_fill.gds,$(RESULTS)/final.gds,$(LOGS)/metal_fill.log,$(RESULTS)/final.def))
+
+.PHONY: gds-fill
+gds-fill: $(RESULTS)/final_fill.gds
+
 # The kit's extra DRC rules, which a release of this size leaves out and
-# which run on one core for hours: one run to the end, on a copy of the
-# routed layout so that the flow may go on meanwhile, into
-# build/signoff/drc_extra. The configuration is the sign-off's with the
-# extra rules on and a longer time-out.
+# which run on one core for hours: one run to the end for each delivered
+# layout, on a copy of the filled GDS so that the flow may go on meanwhile,
+# into build/signoff/drc_extra_NAME. The configuration is the sign-off's
+# with the extra rules on and a longer time-out. The three may run side by
+# side: make -j 3 drc-extra.
 DRC_EXTRA := build/drc_extra
-drc-extra: $(RESULTS)/final.gds
-	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
-	cp $(RESULTS)/clenc.v $(RESULTS)/final.def $(RESULTS)/final.gds $(DRC_EXTRA)/
+DRC_EXTRA_FILES_clenc := build/flow/results
+DRC_EXTRA_FILES_clenc_eco := build/eco/results build/eco/synth
+DRC_EXTRA_FILES_clenc_150 := build/flow150/results
+
+.PHONY: drc-extra
+drc-extra: $(addprefix drc-extra-,$(SIGNOFF_CONFIGS))
+
+drc-extra-%: signoff/%.toml
+	rm -rf $(DRC_EXTRA)/$* && mkdir -p $(DRC_EXTRA)/$*
+	for folder in $(DRC_EXTRA_FILES_$*); do \
+	  cp $$folder/clenc.v $$folder/final.def $$folder/final_fill.gds $(DRC_EXTRA)/$*/ 2>/dev/null; \
+	done; test -f $(DRC_EXTRA)/$*/final_fill.gds && test -f $(DRC_EXTRA)/$*/clenc.v
 	sed -e 's|^extra_rules = false|extra_rules = true|' \
-	    -e 's|build/flow/results/|$(DRC_EXTRA)/|' \
-	    -e 's|^design = |patience = 8\ndesign = |' signoff/clenc.toml > $(DRC_EXTRA)/clenc_extra.toml
-	grep -q '^extra_rules = true' $(DRC_EXTRA)/clenc_extra.toml
-	signoff run $(DRC_EXTRA)/clenc_extra.toml --only drc --out build/signoff/drc_extra -j 2 \
-	  > $(DRC_EXTRA)/signoff.log 2>&1; tail -40 $(DRC_EXTRA)/signoff.log
+	    -e 's#"build/[a-z0-9]*/\(results\|synth\)/#"$(DRC_EXTRA)/$*/#' \
+	    -e 's|^design = |patience = 8\ndesign = |' $< > $(DRC_EXTRA)/$*/extra.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA)/$*/extra.toml
+	signoff run $(DRC_EXTRA)/$*/extra.toml --only drc --out build/signoff/drc_extra_$* -j 2 \
+	  > $(DRC_EXTRA)/$*/signoff.log 2>&1; status=$$?; tail -40 $(DRC_EXTRA)/$*/signoff.log; exit $$status
 
 # Our own checks, beside the sign-off: floorplan and scan targets, the scan
 # shift through the final netlist, the four-state reset and the bench from
@@ -201,6 +247,13 @@ drc-extra: $(RESULTS)/final.gds
 own-checks: check check-routed equiv-final
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
 	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco open-gates-sim
+
+# The 150 MHz grade's own checks, on its build: floorplan and scan
+# targets before and after routing, the scan shift through its final
+# netlist, and the equivalence of its routed netlist with the RTL.
+.PHONY: own-checks-150
+own-checks-150: check check-routed equiv-final
+	$(MAKE) GRADE=150 scan-sim scan-sim-fault
 
 # The routed layout again, with its clock leaves and the spare sink.
 check-routed: $(RESULTS)/final.def

@@ -4,6 +4,7 @@ load_corners global_route
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+set_max_transition $repair_max_slew [current_design]
 
 # ROUTE
 set route_args [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \

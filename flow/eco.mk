@@ -21,7 +21,7 @@ ECO_RTL_FILES = $(sort $(wildcard $(ECO_RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.s
 .PHONY: eco-synth eco-layout eco-equiv eco-check eco-check-changes eco-check-fault eco-check-routed \
   eco-scan-sim eco-scan-sim-fault eco-signoff
 eco-synth: $(ECO_SYNTH)/clenc.v
-eco-layout: $(ECO_RESULTS)/final.gds
+eco-layout: $(ECO_RESULTS)/final_fill.gds
 
 # SYNTHESIS
 # The patched RTL is the copy that make eco-src writes, synthesized with the
@@ -79,6 +79,9 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.def scri
 	  $(foreach macro,$(MACRO_MASTERS),--gds $(KIT_REF)/sg13g2_sram/gds/$(macro).gds) \
 	  --out $@ > $(ECO_LOGS)/gds_merge.log 2>&1 || { tail -20 $(ECO_LOGS)/gds_merge.log; exit 1; }
 	@tail -1 $(ECO_LOGS)/gds_merge.log
+
+# The fill is drawn again on the changed wiring.
+$(eval $(call metal_fill_rule,$(ECO_RESULTS)/final_fill.gds,$(ECO_RESULTS)/final.gds,$(ECO_LOGS)/metal_fill.log,$(ECO_RESULTS)/final.def))
 
 # EQUIVALENCE
 eco-equiv: $(ECO_SYNTH)/clenc.v $(ECO_RESULTS)/final.odb

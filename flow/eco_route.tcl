@@ -21,7 +21,8 @@ close $file
 # The base routed over the open outputs of the spares. A net whose wire
 # on Metal1 or Metal2 crosses the output pin of a spare that the change
 # uses is released and rerouted with the changed nets, so that the pin can
-# be reached.
+# be reached. Ties and spare flops drove a routed net in the base already,
+# so their outputs are reached from that wiring.
 set margin [ord::microns_to_dbu 0.3]
 set pins {}
 foreach name [dict keys $changed] {
@@ -30,16 +31,18 @@ foreach name [dict keys $changed] {
     fail "no net $name in the edited DEF"
   }
   foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [string match sg13g2_tie* [$master getName]]} continue
     if {[$iterm isOutputSignal] && [string match spare_* [[$iterm getInst] getName]]} {
       set box [$iterm getBBox]
       lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] [[$iterm getInst] getName]]
     }
   }
 }
 
 proc overlaps {box x0 y0 x1 y1} {
-  lassign $box left bottom right top
+  lassign $box left bottom right top name
   return [expr {$x0 < $right && $left < $x1 && $y0 < $top && $bottom < $y1}]
 }
 
@@ -74,13 +77,14 @@ foreach net [$block getNets] {
       foreach pin $near {
         if {[overlaps $pin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
           set found 1
+          set spare [lindex $pin 4]
           break
         }
       }
     }
   }
   if {$found && [$net getSigType] eq "CLOCK"} {
-    fail "the clock net [$net getName] crosses the output of a spare in use"
+    fail "the clock net [$net getName] crosses the output of $spare, a spare in use"
   }
   if {$found} {
     dict set blocking [$net getName] 1

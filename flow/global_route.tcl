@@ -29,7 +29,12 @@ report_tns
 # came out 1% over the capacitance limit once extracted, so the design rules
 # are repaired with a margin. With the gated tree a repair buffer at 10%
 # still ended at its limit after detailed routing, so the margin is 15%.
+# The metal fill drawn into the GDS adds capacitance that the database does
+# not hold. A gate of little drive on a long wire, with a slew of 1 ns or
+# more, loses tenths of a ns to it, so repair keeps slews within
+# repair_max_slew, below Liberty's limit.
 set capacitance_margin 15
+set_max_transition $repair_max_slew [current_design]
 global_route -start_incremental
 repair_design -cap_margin $capacitance_margin
 repair_timing -setup -skip_pin_swap

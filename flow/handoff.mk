@@ -9,9 +9,13 @@ HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl tools/handoff.mk
 # REVISIONS
 HANDOFF_RESULTS_base := build/flow/results
 HANDOFF_RESULTS_eco := build/eco/results
+HANDOFF_RESULTS_150 := build/flow150/results
+HANDOFF_SDC_base := constraints/clenc_func.sdc
+HANDOFF_SDC_eco := constraints/clenc_func.sdc
+HANDOFF_SDC_150 := constraints/clenc_func_150.sdc
 
-.PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco
+.PHONY: handoff handoff-base handoff-eco handoff-150
+handoff: handoff-base handoff-eco handoff-150
 
 # SESSIONS
 # Arguments: revision, corner, mode, constraints, views, session name.
@@ -30,6 +34,7 @@ define handoff_revision
 $(eval handoff_out := $(HANDOFF_DIR)/$(1))
 $(eval handoff_work := $(HANDOFF_DIR)/work/$(1))
 $(eval handoff_results := $(HANDOFF_RESULTS_$(1)))
+$(eval handoff_sdc := $(HANDOFF_SDC_$(1)))
 
 $(handoff_out)/clenc.odb: $(handoff_results)/final.odb
 	@mkdir -p $$(@D)
@@ -39,9 +44,10 @@ $(handoff_out)/clenc.def: $(handoff_results)/final.def
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# A revision without a make rule for its GDS can leave one from an earlier
-# layout, so a GDS older than the DEF is refused.
-$(handoff_out)/clenc.gds: $(handoff_results)/final.gds $(handoff_results)/final.def
+# The filled GDS is handed off. A revision without a make rule for its GDS
+# can leave one from an earlier layout, so a GDS older than the DEF is
+# refused.
+$(handoff_out)/clenc.gds: $(handoff_results)/final_fill.gds $(handoff_results)/final.def
 	@mkdir -p $$(@D)
 	@test ! $(handoff_results)/final.def -nt $$< || { echo "$$< is older than $(handoff_results)/final.def"; exit 1; }
 	cp $$< $$@
@@ -53,13 +59,13 @@ $(handoff_out)/clenc_%.spef: $(handoff_results)/final.%.spef
 # The timing models are written without the drivers of the ports. The
 # clock port's driver would otherwise enter every arc, and the chip brings
 # its own drivers.
-$(handoff_work)/clenc_func_model.sdc: constraints/clenc_func.sdc
+$(handoff_work)/clenc_func_model.sdc: $(handoff_sdc)
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
 $(handoff_out)/clenc.lef $(handoff_out)/clenc.v $(handoff_out)/clenc_func.sdc $(handoff_work)/views_func.rpt &: \
-    $(handoff_results)/final.odb $(handoff_out)/clenc_slow.spef constraints/clenc_func.sdc $(HANDOFF_INPUTS)
-	$$(call handoff_session,$(1),slow,func,constraints/clenc_func.sdc,sdc lef netlist,views_func)
+    $(handoff_results)/final.odb $(handoff_out)/clenc_slow.spef $(handoff_sdc) $(HANDOFF_INPUTS)
+	$$(call handoff_session,$(1),slow,func,$(handoff_sdc),sdc lef netlist,views_func)
 
 $(handoff_out)/clenc_shift.sdc $(handoff_work)/views_shift.rpt &: \
     $(handoff_results)/final.odb $(handoff_out)/clenc_slow.spef constraints/clenc_shift.sdc $(HANDOFF_INPUTS)
@@ -92,3 +98,4 @@ endef
 
 $(eval $(call handoff_revision,base))
 $(eval $(call handoff_revision,eco))
+$(eval $(call handoff_revision,150))

@@ -138,6 +138,9 @@ set tree_max_skew 0.15                  ;# ns
 set macro_lead 0.5                      ;# ns, SRAM clocks ahead of the mean register arrival
 set hold_margin 0.1                     ;# ns, hold into the SRAMs needs more than the tables give
 
+# ROUTING REPAIR
+set repair_max_slew 0.5                 ;# ns, slow corner, for the metal fill's capacitance
+
 # CHECKS
 set placed_utilization_max 60           ;# percent, cells after repair and macros
 

@@ -24,9 +24,10 @@ step() {
 }
 
 signoff_step() {
-  local out="$1"
-  shift
-  signoff run signoff/clenc.toml "$@" --out "build/signoff/$out" -j "$jobs" | tee "build/ci-$out.log"
+  local config="$1"
+  local out="$2"
+  shift 2
+  signoff run "signoff/$config.toml" "$@" --out "build/signoff/$out" -j "$jobs" | tee "build/ci-$out.log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return "$status"
   ! grep -q "^SIGNOFF FAIL\|^SIGNOFF ERROR" "build/ci-$out.log"
@@ -38,10 +39,11 @@ mkdir -p build
 step model python3 -m pytest -q tests
 
 # FUNCTION
-step function signoff_step ci-function --only lock,design,bench,coverage,mutants
+step function signoff_step clenc ci-function --only lock,design,bench,coverage,mutants
 
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow
+step flow-150 make GRADE=150 ci-flow
 
 # OWN SIMULATIONS
 step scan make scan-sim scan-sim-fault
@@ -49,7 +51,8 @@ step reset make reset-sim reset-sim-fault
 step proof make edge-tag-proof
 
 # CONSTRAINTS ON THE PLACED DESIGN
-step early signoff_step ci-early --early build/flow/results/detail_place.def
+step early signoff_step clenc ci-early --early build/flow/results/detail_place.def
+step early-150 signoff_step clenc_150 ci-early-150 --early build/flow150/results/detail_place.def
 
 echo
 if [ "$failed" -gt 0 ]; then

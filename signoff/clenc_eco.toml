@@ -4,7 +4,7 @@ design = "build/eco/src/design.json"
 [files]
 synth = "build/eco/synth/clenc.v"
 def = "build/eco/results/final.def"
-gds = "build/eco/results/final.gds"
+gds = "build/eco/results/final_fill.gds"
 
 # MODES
 [[mode]]
@@ -192,9 +192,9 @@ sources.VSS = [
 ]
 
 # DECKS
-# The extra rules run on one core for 80 to 90 minutes on this die, longer
-# than the rest of the run, so they are left out, as at a release of over
-# 10,000 cells. make drc-extra runs them to the end on its own, and they gave
-# no marker on the routed base of release 1.0 (run record drc_extra).
+# The extra rules run on one core for hours on this die, so they are left
+# out here, as at a release of over 10,000 cells, and make drc-extra runs
+# them to the end on their own. The density rules read the filled GDS.
 [decks]
 extra_rules = false
+density = true
