@@ -589,3 +589,91 @@ what the flow now does and the run that covers each (run record spares):
        free sink beside the line buffers, which the ECO no longer needs.
      - ``make eco-check`` (``scripts/check_eco.py``); the sign-off's
        ``cells_added`` and ``cells_moved`` goals
+
+Review of the 150 MHz grade
+---------------------------
+
+The fast grade's plan (plan, section 150 MHz grade) was reviewed on the
+requirements, the interface specification and the plan alone, before the
+grade was laid out, by a reviewer who had no part in the plan. The review
+ran no tool, so its delays are its own estimates. Of its seven findings
+FG-1 to FG-7, one for each case asked for, five are faults of the plan as
+written and two state why it holds. The figures in the last column are
+from the grade's own flow (``make path-classes``, with the flow's
+extraction) and from its sign-off (run record speed150).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FG-1
+     - Macro read to register: the budget took 5.66 ns of derated access,
+       but the slowest table entry with the late derate is 5.85 ns, and OCV
+       on the macro and register branches takes part of the 0.5 ns lead.
+       Release 1.2 already missed by 0.276 ns at 6.666 ns.
+     - high
+     - The budget row is corrected to 5.85 ns and about 0.7 ns left with
+       the lead. The lead stays 0.5 ns, as the tree stage measures it
+       (0.49 to 0.52 ns on the four macro pairs), and no register beside a
+       macro has more than one mux in front of it.
+     - macro-read class +0.348 ns after routing; sign-off ``slack``
+   * - FG-2
+     - Count increment forwarded to the next cluster of the same shape in
+       one cycle: holds. The read data is registered, so the loop is the
+       forward mux, the saturating add and the register, about 3.3 ns
+       against 6.0 ns; its miss in release 1.2 was weak drive.
+     - none
+     - none needed
+     - count-and-packer class +0.117 ns after routing; the testbench's
+       workload and dense runs, which check every record's count
+   * - FG-3
+     - ``pk_ready`` with 3.04 ns inside the block: release 1.2 missed by
+       0.279 ns on 31 output-register enables, across the 700 to 850 um
+       from the north pins to the FIFO corner.
+     - medium
+     - The grade's own repair buffers the ``pk_ready`` net for 6.666 ns;
+       no change of the floorplan was needed. The packer's pointer and
+       shift stay one cycle.
+     - port class +0.375 ns after routing; sign-off ``slack`` on the port
+       budgets
+   * - FG-4
+     - Clock-gate enables: the budget used 0.2 ns from a gate to its
+       leaves where the clock gating section gives 0.4 ns, and the two
+       failing gates in release 1.2 (step bank and ``older_q``) are fed
+       by the Take and Allocation logic.
+     - medium
+     - The budget row now uses 0.4 ns. No gate was cloned or removed: both
+       enables meet once the grade is repaired at its own period.
+     - clock-gate enable class +0.217 ns after routing; sign-off ``slack``
+       (gating checks)
+   * - FG-5
+     - Useful skew on loops gains nothing and costs hold, and a scan hop
+       into a delayed leaf can miss hold in shift mode.
+     - medium
+     - No useful skew is used in either grade: the tree keeps its 0.15 ns
+       bound and only the macro lead. Hold is repaired in both modes with
+       the same 0.1 ns margin as the 133 MHz grade.
+     - sign-off ``slack``, hold in both modes at the fast corner;
+       ``make GRADE=150 scan-sim``
+   * - FG-6
+     - A change of the RTL for speed would leave the 133 MHz grade, its
+       spares and its metal-only ECO out of date, and the mask path of
+       the ECO had little setup margin.
+     - high
+     - No RTL change was needed, so the RTL freeze stands and the 133 MHz
+       grade, its ECO (70 spares in use) and the ECO patch are unchanged;
+       the rebuilt base gave the same DEF as release 1.2.
+     - DEF hash of the rebuilt base; ``make signoff`` on all three
+       configurations
+   * - FG-7
+     - Workload power at 150 MHz: holds if 27.21 mW is a sign-off figure.
+       27.21 x 7.5 / 6.666 = 30.6 mW, plus 1 to 2 mW for the larger
+       netlist, against 36.0 mW.
+     - none
+     - none needed; 27.21 mW is the sign-off's figure for release 1.2
+     - sign-off ``power`` and the ``power_mw`` goal of the 150 MHz grade

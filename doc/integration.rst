@@ -68,7 +68,11 @@ Timing budgets
 --------------
 
 ``clk`` runs at 133 MHz (7.5 ns) and ``scan_clk`` at 25 MHz (40 ns), shift
-only. The budgets below are the time that the chip may use outside the
+only. A second speed grade of the same RTL runs ``clk`` at 150 MHz
+(6.666 ns), with the same outline, macros, pins, pin order and power grid,
+so it takes the 133 MHz grade's place on the chip. The port budgets below
+are the same in ns for both grades. Only the scan ports in functional mode
+follow the period (1.667 ns at 150 MHz). The budgets below are the time that the chip may use outside the
 block. They count from the mean arrival of ``clk`` at the block's registers,
 so the chip must balance its own registers on these ports against that
 arrival, not against the ``clk`` pin. The block's clock latency is given
@@ -242,13 +246,39 @@ typical corner (12.0 mW of it in the clock network, 1.2 mW in the macros).
 The static drop with the feed points above is 0.40 mV on VDD and 0.38 mV on
 VSS, 0.03% of the supply.
 
+Metal fill
+----------
+
+Every delivered GDS holds the block's own fill, drawn in its top cell after
+the merge (``scripts/metal_fill.py``) by the kit's filler rules: Metal1 to
+Metal5 and TopMetal1 over the whole die, kept at the rules' spaces from
+every wire, pin and via and 1 um off each SRAM, and Activ in the die's
+margin and the macros' halos, off every cell. The block then meets the
+kit's density rules on those layers, global and in every 800 x 800 um
+window, with 36% Activ, 23% GatPoly, 40 to 50% on Metal1 to Metal5 and
+42% on TopMetal1 (figures of the fill step on the 133 MHz base).
+
+The block draws nothing on TopMetal2. The chip must fill TopMetal2 over the
+block, with its supply straps and its own fill, to at least the kit's 25%
+global density (rule TM2.c), over the chip as over the block.
+
+The fill is not in the routed database, whose timing views and SPEF carry
+no fill. Its capacitance is covered by a margin. The routed repair prices
+the wires of paths near the target at 10% more capacitance, and
+``make fill-allowance`` times the routed database with every wire's
+capacitance at the slow corner raised by 10%. At that allowance the setup
+slack is +0.19 ns at 133 MHz and +0.02 ns at 150 MHz (flow's extraction,
+run record speed150).
+
 Hand-off views
 --------------
 
 Each revision of the block is handed over as one folder of views, written
 from its routed database by ``make handoff``: ``build/handoff/base`` for the
-base revision and ``build/handoff/eco`` for the ECO revision
-(``make handoff-base`` and ``make handoff-eco`` build one each). Every view
+base revision, ``build/handoff/eco`` for the ECO revision and
+``build/handoff/150`` for the 150 MHz grade (``make handoff-base``,
+``make handoff-eco`` and ``make handoff-150`` build one each). The GDS of
+each folder is the filled one. Every view
 of a folder comes from the same routed database.
 
 .. list-table::

@@ -623,11 +623,12 @@ The budget at 6.666 ns:
    * - Path
      - Budget
    * - Macro read to register
-     - access 5.15 to 5.57 ns in the slow Liberty (about 5.66 ns with the
-       late derate), so 6.666 - 0.225 less setup leaves about 0.6 ns for the
-       wire, the skew and one mux. The macro clocks lead the registers by
-       0.5 ns (section Clocks, reset and test), which brings it to about
-       1.1 ns
+     - access 5.15 to 5.57 ns in the slow Liberty, up to 5.85 ns with the
+       late derate, so 6.666 - 0.225 less 0.2 ns of setup leaves about
+       0.4 ns for the wire, the skew and one mux. The macro clocks lead the
+       registers by 0.5 ns (section Clocks, reset and test), of which OCV
+       on the two branches takes up to 0.2 ns, which brings it to about
+       0.7 ns
    * - Segment input to register
      - 6.666 - 3.0 - 0.225 = 3.44 ns
    * - Register to packed output, ``pk_ready`` to the output stage
@@ -638,8 +639,8 @@ The budget at 6.666 ns:
      - 6.666 - 0.225, less derates and the scan mux, about 6.0 ns
    * - Clock-gate enable
      - the register-to-register budget less the latency from the gate to
-       its leaves (about 0.2 ns), since the gate samples its enable at its
-       own, earlier clock
+       its leaves (about 0.4 ns, section Clock gating), since the gate
+       samples its enable at its own, earlier clock
 
 We timed release 1.2's routed base at 6.666 ns with no new layout, and
 sorted every failing endpoint by the register or pin that it ends on into
@@ -731,7 +732,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 90caeb7, the clock gating of release 1.1 (section
-Clock gating) on the RTL of release 1.0. Release 1.0 froze it at commit
+Clock gating) on the RTL of release 1.0. The 150 MHz grade of release 1.3
+closed with no change of the RTL (run record speed150), so that freeze
+stands again for both grades at commit ceb5a1a, and the ECO patch, its
+wrong copies and the edge-tag proof are unchanged. Release 1.0 froze it at commit
 031118c, with the open-cluster table at 20 entries and the whole-half join
 of four banked update ports. The clock gating changed no register, took the
 flat synthesis from 57,311 to 56,987 cells and kept the outline, macros,
