@@ -28,3 +28,9 @@ spares_eco1,2026-12-24 05:47,tree before b552afa (masks at the roots),ECO final 
 spares_eco2,2026-12-24 05:57,tree before b552afa (NOR in place of the inverter),ECO final session (setup missed),-0.09,,0.08,0,0,3.141,56987
 spares_eco3,2026-12-24 06:02,tree before b552afa (roots folded; far NAND),ECO final session (setup missed),-0.65,,0.08,0,0,3.141,56987
 spares_eco4,2026-12-24 06:05,tree of b552afa,sign-off frozen slack electrical routing antenna (ECO; power not run),0.07,0,0.05,0,0,3.141,56987
+speed150_r12,2026-12-24 10:55,c82ee71 timed at 6.666 ns,routed base of release 1.2 (no new layout),-0.667,-780.04,0.08,0,0,3.141,56987
+speed150_a,2026-12-24 11:10,tree of 11d9be5 (GRADE=150),sign-off slack electrical clocks sdc constrained placement (150 MHz),0.121,0,0.069,0,0,3.141,59574
+speed150_a_fill,2026-12-24 11:30,tree of 11d9be5 (GRADE=150),routed database with 10% more wire capacitance (flow's extraction),-0.25,-3.64,,0,0,3.141,59574
+speed150_b_fill,2026-12-24 11:47,tree before 70f4c17 (slews within 0.5 ns at global routing),routed database with 10% more wire capacitance (flow's extraction),-0.03,-0.08,,0,0,3.141,59574
+speed150_c,2026-12-24 12:15,tree of ceb5a1a (GRADE=150),sign-off slack electrical clocks placement (150 MHz),0.187,0,0.058,0,0,3.141,59574
+speed133_c,2026-12-24 12:15,tree of ceb5a1a,sign-off slack electrical clocks placement (133 MHz),0.297,0,0.033,0,0,3.141,56987

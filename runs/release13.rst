@@ -1,0 +1,112 @@
+Run release13: release 1.3, both grades with fill
+=================================================
+
+Release 1.3 delivers the 133 MHz grade (``clenc`` and its metal-only ECO
+revision ``clenc_eco``) and the 150 MHz grade (``clenc_150``), built from
+the RTL frozen at commit 90caeb7, each with metal fill and the kit's
+density rules (run record speed150 for the fast grade).
+
+Metal fill and density
+----------------------
+
+``scripts/metal_fill.py`` draws the fill into the top cell of each merged
+GDS, in tiles of at most 200 um that four processes fill at once, in
+about 3.5 minutes and 0.5 GB a layout. On the 133 MHz base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global before
+     - Global after
+     - 800 x 800 um windows after
+   * - Metal1
+     - 27.2%
+     - 50.3%
+     - 46.7 to 52.8%
+   * - Metal2
+     - 13.7%
+     - 40.5%
+     - 35.2 to 43.4%
+   * - Metal3
+     - 17.2%
+     - 39.8%
+     - 33.7 to 43.7%
+   * - Metal4
+     - 15.8%
+     - 45.0%
+     - 37.9 to 47.7%
+   * - Metal5
+     - 13.8%
+     - 41.8%
+     - 33.7 to 51.7%
+   * - TopMetal1
+     - 13.0%
+     - 41.6%
+     - 36.7 to 47.8%
+   * - Activ
+     - 34.5%
+     - 36.2%
+     - 35.1 to 37.2%
+   * - GatPoly
+     - 23.1%
+     - 23.1%
+     - 21.1 to 25.6%
+
+Before fill, Metal2 to Metal5 were under the 25% window minimum and Activ
+under the 35% global minimum (AFil.g, 34.3% on release 1.2's base, which
+the first density run reported). The Activ fill goes only where no cell
+lies, in the die's margin and the macros' halos, because no device layer
+may lie over a cell. TopMetal2 stays empty (TM2.c, 0% against 25%), as the
+specification leaves it to the chip; that row stands in
+``signoff/pending`` with that reason, and the integration note says what
+the chip must fill. A first version of the script put 139 pairs of
+boxes on Metal2 to Metal5 closer than the 0.42 um filler space (MFil.b),
+which the density and main decks do not check; the kit's filler rule
+tables showed them, and boxes that come too close are now dropped.
+
+Fill and timing
+---------------
+
+Timing is signed off on the routed database, which holds no fill. With
+every wire's capacitance at the slow corner raised by 10% for the fill
+(``make fill-allowance``), the first 150 MHz layout missed by 0.25 ns and
+release 1.2's flow by 0.23 ns at 133 MHz, on gates of little drive on long
+wires. Repair now keeps slews within 0.5 ns and the routed repair prices
+near paths at 10% more wire capacitance (run record speed150, attempts B
+and C). With the allowance the setup slack at the slow corner is
++0.19 ns at 133 MHz and +0.02 ns at 150 MHz (the flow's extraction, at
+1.12 times the nominal capacitance, then 1.1 times that).
+
+Hold of the 133 MHz grade
+-------------------------
+
+Release 1.2's hold slack fell from release 1.1's +0.090 ns (func) and
++0.079 ns (shift) to +0.047 ns in both modes. The worst path of release
+1.2 runs from ``u_code_select.codes_entry[11]`` into ``A_DIN[59]`` of the
+code macro; in release 1.1 the same path had +0.160 ns. The cause is the
+code and count pair's clock feed. The 51 spare flops are new clock sinks
+(8,682 to 8,733), so the tree was clustered anew (1,629 to 1,810 clock
+buffers) and its mean register arrival moved from 1.803 to 1.868 ns. The
+clock tree stage picks each macro pair's feed to lead the registers by
+0.5 ns at the slow corner; in release 1.1 it fed the pair from a net
+491 um away with one buffer, in release 1.2 from ``clknet_leaf_0``,
+1,318 um to the west, with two ``sg13g2_buf_16`` stages. The last wire of
+that branch (729 um, 59 vias against 17) extracts at 1.5 kOhm against
+0.63 kOhm, so at the fast corner the macro's clock arrives later (0.890
+against 0.842 ns) with a slower edge (0.142 against 0.052 ns), which
+raises the SRAM's hold time from 0.373 to 0.420 ns, and the shorter
+shared clock path lowers the common-path credit from 0.060 to 0.044 ns.
+The hold repair added six buffers on the macro's inputs but judged them
+on the flow's extraction, which still rated the path at +0.104 ns. Both
+modes give the same figure because launch and capture share the clock
+path up to the clock multiplexer, and the tree and data path below it are
+the same in both modes. No spare cell lies on the data path or on the
+feed.
+
+Release 1.3's 133 MHz base keeps the same feed (``clknet_leaf_0``, 1,318
+um, two stages, lead 0.485 ns) and ends at +0.033 ns, on the same class of
+path (``codes_entry[4]`` into the code macro). The fast grade, whose tree
+came out differently, has +0.069 and +0.058 ns. Hold is met in every case,
+but the feed choice, which weighs only the arrival and not the wire's
+length, is the next change for the hold margin of the code pair.
