@@ -38,6 +38,7 @@ reason = "the scan chains are stitched after global placement; the RTL ties scan
 # VSS at y = 150 + 200 k um, on every TopMetal1 strap of the net. make
 # feed-points writes the lists from the routed layout.
 [power]
+workload = "+test=workload +seed=1 +stall=3 +frame_gap=400 +period_ns=6.666"   # the bench at the grade's period
 sources.VDD = [
   ["TopMetal1", 60.08, 50.0], ["TopMetal1", 120.08, 50.0], ["TopMetal1", 180.08, 50.0], ["TopMetal1", 240.08, 50.0],
   ["TopMetal1", 300.08, 50.0], ["TopMetal1", 360.08, 50.0], ["TopMetal1", 420.08, 50.0], ["TopMetal1", 480.08, 50.0],
