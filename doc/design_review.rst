@@ -676,4 +676,5 @@ extraction) and from its sign-off (run record speed150).
        netlist, against 36.0 mW.
      - none
      - none needed; 27.21 mW is the sign-off's figure for release 1.2
-     - sign-off ``power`` and the ``power_mw`` goal of the 150 MHz grade
+     - sign-off ``power`` and the ``power_mw`` goal of the 150 MHz grade:
+       31.3 mW on the workload at 6.666 ns (run record release13)

@@ -110,3 +110,84 @@ path (``codes_entry[4]`` into the code macro). The fast grade, whose tree
 came out differently, has +0.069 and +0.058 ns. Hold is met in every case,
 but the feed choice, which weighs only the arrival and not the wire's
 length, is the next change for the hold margin of the code pair.
+
+Clean run
+---------
+
+One ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+ceb5a1a, from 14:41 to 17:19 UTC beside the extra DRC rules and CI, built
+both grades and the ECO revision, filled the three layouts and ran the
+three configurations, the own checks of both grades, the ECO's
+equivalence and checks and the hand-off views. The rebuilt 133 MHz base
+and ECO revision have the DEFs of the working build (5bc2891a and
+8b283425). The runs ended in::
+
+   SIGNOFF OPEN clenc (not signed off): 27 passed; open: mutants, drc; ...
+   SIGNOFF OPEN clenc_eco (not signed off): 28 passed; open: mutants, drc; ...
+   SIGNOFF FAIL clenc_150 (not signed off): 24 passed; failed: power, ir, goals; open: mutants, drc; ...
+   signoff: failed: clenc_150
+
+Both ``drc`` items left open are TM2.c, and both ``mutants`` items the
+rows of ``signoff/pending``, where the mutant analysis drew the same five
+survivors (3, 4, 8, 27, 28) and caught 19 of 20 in control logic, as in
+release 1.2. The fast grade failed power, IR drop and the power goal
+because its configuration ran the power workload at the bench's 7.5 ns::
+
+   fail period/clk: the workload test=workload,seed=1,stall=3,frame_gap=400
+   runs clk at 7.5 ns, and the mode func signs it off at 6.666 ns
+
+Commit 6cf5906 sets ``power.workload`` with ``+period_ns=6.666``. In the
+same clone, ``signoff run signoff/clenc_150.toml --only power,ir,goals
+--record`` then passed power (31.34 mW) and IR drop (0.053%), and the
+power goal; its other goals need figures of checks that this run left out.
+A whole run of ``clenc_150`` at 6cf5906 was started after it and had not
+finished when these records were written. Every own step passed: the
+floorplan and scan checks, the equivalence of both routed netlists with
+the RTL, the scan shift of both grades with their faults, the reset and
+random-start runs, the edge-tag proofs, the bench with the gates held
+open, both ECO proofs (exit 0), the ECO checks and the three hand-off
+folders (38 checks each). ``make release`` was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 133 MHz
+     - 133 MHz ECO
+     - 150 MHz
+   * - Setup slack
+     - +0.297 ns
+     - +0.160 ns
+     - +0.187 ns
+   * - Hold slack, func and shift
+     - +0.033, +0.033 ns
+     - +0.034, +0.034 ns
+     - +0.069, +0.058 ns
+   * - Workload power, typical corner
+     - 27.38 mW
+     - 27.40 mW
+     - 31.34 mW
+   * - Static IR drop
+     - 0.036%
+     - 0.035%
+     - 0.053%
+   * - Synthesized cells
+     - 56,987
+     - 57,556
+     - 59,566
+   * - Placed cells, utilization
+     - 71,485, 56.7%
+     - 71,485, 56.7%
+     - 77,443, 58.6%
+   * - ECO
+     -
+     - 64 spares, 0 cells added or moved, 176 nets rerouted
+     -
+
+The figures moved against release 1.2 because the repair now keeps slews
+within 0.5 ns and prices near paths for the fill: setup +0.181 to
++0.297 ns, power 27.21 to 27.38 mW, placed utilization 56.0 to 56.7%, and
+the ECO's setup +0.070 to +0.160 ns with 64 spares in use against 70.
+Hold fell from +0.047 to +0.033 ns (section Hold of the 133 MHz grade).
+CI (``.ci/run`` with an empty HOME and ``CI_JOBS=4``) passed on a fresh
+clone of commit 46f34de: 9 passed, 0 failed, in 18 minutes.

@@ -34,3 +34,6 @@ speed150_a_fill,2026-12-24 11:30,tree of 11d9be5 (GRADE=150),routed database wit
 speed150_b_fill,2026-12-24 11:47,tree before 70f4c17 (slews within 0.5 ns at global routing),routed database with 10% more wire capacitance (flow's extraction),-0.03,-0.08,,0,0,3.141,59574
 speed150_c,2026-12-24 12:15,tree of ceb5a1a (GRADE=150),sign-off slack electrical clocks placement (150 MHz),0.187,0,0.058,0,0,3.141,59574
 speed133_c,2026-12-24 12:15,tree of ceb5a1a,sign-off slack electrical clocks placement (133 MHz),0.297,0,0.033,0,0,3.141,56987
+release13_clenc,2026-12-24 15:50,ceb5a1a (clean run),whole sign-off (OPEN on pending rows),0.297,0,0.033,0,0,3.141,56987
+release13_clenc_eco,2026-12-24 16:22,ceb5a1a (clean run),whole sign-off (OPEN on pending rows),0.160,0,0.034,0,0,3.141,57556
+release13_clenc_150,2026-12-24 17:07,ceb5a1a (clean run),whole sign-off (FAIL on power: workload at 7.5 ns),0.187,0,0.058,0,0,3.141,59566
