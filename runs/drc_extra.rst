@@ -73,3 +73,16 @@ minutes, beside a whole ``make signoff``, two release runs and CI; the main
 rules in the same check took 253 s (wells), 415 s (front end) and 428 s
 (back end), with 0 markers. The check notes that the SRAM macros are black
 boxes, not checked inside, and that density was not checked.
+
+
+Release 1.3: the three filled layouts
+-------------------------------------
+
+``make -j 3 drc-extra`` started at 14:56 UTC on copies of the three filled
+GDS of release 1.3 (the 133 MHz base and ECO revision, whose DEFs equal
+those of the clean run, and the 150 MHz base), with the main rules and the
+density rules in the same checks, beside the clean run, CI and the fast
+grade's reruns. The extra deck had run for over two and a half hours on
+each at 17:40 UTC and had not finished when this record was written, so
+on release 1.3 the extra rules are **open**: no marker count and no run
+time are recorded for them.
