@@ -78,11 +78,58 @@ boxes, not checked inside, and that density was not checked.
 Release 1.3: the three filled layouts
 -------------------------------------
 
-``make -j 3 drc-extra`` started at 14:56 UTC on copies of the three filled
-GDS of release 1.3 (the 133 MHz base and ECO revision, whose DEFs equal
-those of the clean run, and the 150 MHz base), with the main rules and the
-density rules in the same checks, beside the clean run, CI and the fast
-grade's reruns. The extra deck had run for over two and a half hours on
-each at 17:40 UTC and had not finished when this record was written, so
-on release 1.3 the extra rules are **open**: no marker count and no run
-time are recorded for them.
+A first ``make -j 3 drc-extra``, started at 14:56 UTC on 2026-12-24 on the
+filled layouts, had run for over two and a half hours on each when it was
+stopped at the end of the working day, with no result.
+
+A second ``make -j 3 drc-extra`` ran from 19:17 UTC on copies of the three
+filled GDS of release 1.3: the 133 MHz base, its ECO revision and the
+150 MHz base. Their DEFs are those of both clean runs of release 1.3 (run
+record release13, SHA-256 5bc2891a, 8b283425 and c6cb4c64), and each copy
+equals, record for record, the filled GDS that the second clean run
+rebuilt, but for the dates in its library and cell headers. The three ran
+side by side, beside that clean run and the release runs, and each ran to
+the end:
+
+.. code-block:: text
+
+   clenc       FAIL  drc  3 of 4 items passed, 15018 s
+               KLayout DRC run for maximum ruleSet completed in 14490.15 seconds
+               Number of DRC errors for maximum rule set: 0
+   clenc_eco   FAIL  drc  3 of 4 items passed, 15584 s
+               KLayout DRC run for maximum ruleSet completed in 14565.22 seconds
+               Number of DRC errors for maximum rule set: 0
+   clenc_150   FAIL  drc  3 of 4 items passed, 15644 s
+               KLayout DRC run for maximum ruleSet completed in 15083.78 seconds
+               Number of DRC errors for maximum rule set: 0
+   each:       fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Extra deck, 292 rules
+     - Extra deck, run time
+     - Main and density rules
+   * - 133 MHz base
+     - 0 markers
+     - 4 h 2 min
+     - TM2.c alone
+   * - 133 MHz ECO revision
+     - 0 markers
+     - 4 h 3 min
+     - TM2.c alone
+   * - 150 MHz base
+     - 0 markers
+     - 4 h 11 min
+     - TM2.c alone
+
+Every rule of the extra deck logged 0 errors on each layout, the filler
+rules (AFil, GFil, M1Fil to TM1Fil) among them, which now have fill to
+check. The only marker of each check is the global TopMetal2 density,
+TM2.c, which the block leaves to the chip (``signoff/pending``); the
+check's verdict is ``FAIL`` and not ``OPEN`` because its configuration is
+a copy named ``extra``, which the pending rows do not name. The GDS held to
+the database in every run (``gds/wires`` and ``gds/cells`` passed). The
+fill made the extra deck about three times slower than on the unfilled
+layouts above (88 to 133 minutes). The macros are black boxes to the deck.

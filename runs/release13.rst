@@ -146,7 +146,9 @@ floorplan and scan checks, the equivalence of both routed netlists with
 the RTL, the scan shift of both grades with their faults, the reset and
 random-start runs, the edge-tag proofs, the bench with the gates held
 open, both ECO proofs (exit 0), the ECO checks and the three hand-off
-folders (38 checks each). ``make release`` was not run.
+folders (38 checks each). ``make release`` was not run in that clone;
+the second clean run below has the whole run of ``clenc_150`` and the
+release runs.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +193,67 @@ the ECO's setup +0.070 to +0.160 ns with 64 spares in use against 70.
 Hold fell from +0.047 to +0.033 ns (section Hold of the 133 MHz grade).
 CI (``.ci/run`` with an empty HOME and ``CI_JOBS=4``) passed on a fresh
 clone of commit 46f34de: 9 passed, 0 failed, in 18 minutes.
+
+Second clean run
+----------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+dd1eff1 (the flow of ceb5a1a with the fast grade's workload period of
+6cf5906; the commits between change records only), from 19:27 to
+22:06 UTC on 2026-12-24, beside the extra DRC rules. It rebuilt both
+grades and the ECO revision, filled the three layouts, ran the three
+configurations and then every own step::
+
+   SIGNOFF OPEN clenc (not signed off): 27 passed; open: mutants, drc; ...
+   SIGNOFF OPEN clenc_eco (not signed off): 28 passed; open: mutants, drc; ...
+   SIGNOFF OPEN clenc_150 (not signed off): 27 passed; open: mutants, drc; ...
+   signoff: every step passed
+
+Each configuration is open on the rows of ``signoff/pending`` alone: the
+``drc`` item is TM2.c, and the ``mutants`` item the bar of all modules,
+with the same draw and the same five survivors (3, 4, 8, 27, 28; 25 of 30
+caught, 19 of 20 in control logic). That run was also the retry of the
+``tool:`` rows: the sign-off (still version 1.6d) set aside one mutant by
+rule (18, ``codes_lanes`` never reset), as before, and its analysis of
+survivor 4 again did not finish, so the rows stand. The three routed DEFs
+are those of the working build and of the first clean run (SHA-256
+5bc2891a, 8b283425 and c6cb4c64 for the 133 MHz base, the ECO revision and
+the 150 MHz base), and ``runs/signoff.csv`` came out byte for byte as
+recorded from the first clean run and the power rerun; every figure of the
+table above stands, and the fast grade's, which the first clean run had
+only in parts, come from this whole run. The three filled GDS equal, record
+for record, the copies on which the extra rules ran (run record
+drc_extra), but for the dates in their library and cell headers.
+
+The own steps that passed: the floorplan and scan checks, both routed
+netlists proved equal to the RTL, the scan shift of both grades with the
+cut-chain faults reported, the reset and random-start runs with their
+faults, on the base and the ECO's patched copy, both edge-tag proofs, the
+twelve bench runs with release 1.1's gates held open, the ECO's
+equivalence proofs (both ``EQUIVALENT``, exit 0), the ECO checks with
+their three refused faults, and the hand-off folders of the base, the ECO
+revision and the fast grade (38 passed, 0 failed, each). Each hand-off
+timing model is written in a session that loads its corner alone; the
+hand-off check compares the fast model's clock-to-output with the slow
+one's (``pk_valid`` rises 1.03 ns after ``clk`` in the fast model and
+2.60 ns in the slow one of the base, at the first point of their
+tables).
+
+Release runs
+------------
+
+``make release`` in the same clone (``signoff run --release`` on the three
+configurations, one at a time, from 21:47 to 23:39 UTC, beside the end of
+the own steps and the extra rules) ended::
+
+   SIGNOFF FAIL clenc (not signed off): 28 passed; failed: mutants, drc; ...
+   SIGNOFF FAIL clenc_eco (not signed off): 29 passed; failed: mutants, drc; ...
+   SIGNOFF FAIL clenc_150 (not signed off): 28 passed; failed: mutants, drc; ...
+   release: failed: clenc clenc_eco clenc_150
+
+A release run allows nothing open, so the two rows of ``signoff/pending``
+fail there: in each run the only failed items are the mutant bar of all
+modules (25 of 30, the same five survivors) and TM2.c. Every other check
+passed, and each run noted that it leaves the extra rules out, as for a
+release of over 10,000 cells; those ran to the end apart (run record
+drc_extra). Release 1.3 is therefore **not signed off**.

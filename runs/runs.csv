@@ -37,3 +37,6 @@ speed133_c,2026-12-24 12:15,tree of ceb5a1a,sign-off slack electrical clocks pla
 release13_clenc,2026-12-24 15:50,ceb5a1a (clean run),whole sign-off (OPEN on pending rows),0.297,0,0.033,0,0,3.141,56987
 release13_clenc_eco,2026-12-24 16:22,ceb5a1a (clean run),whole sign-off (OPEN on pending rows),0.160,0,0.034,0,0,3.141,57556
 release13_clenc_150,2026-12-24 17:07,ceb5a1a (clean run),whole sign-off (FAIL on power: workload at 7.5 ns),0.187,0,0.058,0,0,3.141,59566
+release13b_clenc,2026-12-24 20:27,dd1eff1 (second clean run),whole sign-off (OPEN on pending rows),0.297,0,0.033,0,0,3.141,56987
+release13b_clenc_eco,2026-12-24 21:08,dd1eff1 (second clean run),whole sign-off (OPEN on pending rows),0.160,0,0.034,0,0,3.141,57556
+release13b_clenc_150,2026-12-24 21:47,dd1eff1 (second clean run),whole sign-off (OPEN on pending rows),0.187,0,0.058,0,0,3.141,59566
