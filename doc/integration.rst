@@ -215,36 +215,21 @@ block takes at most about 110,000 such frames per second.
 Figures
 -------
 
-These are the sign-off figures of the delivered layout (commit 41f59aa).
+The tables below give the sign-off figures of every delivered
+configuration, as measured in release 1.3's clean run (commit dd1eff1).
+Clock arrival is the mean over the clock pins of the registers, the SRAMs
+left out, from the block's clock pin. ``clk`` is timed in functional
+mode and ``scan_clk`` in shift mode, the only mode in which it clocks the
+registers. Power is that of the testbench's workload at each
+configuration's own ``clk`` period, and the static drop is analysed with
+the feed points of section Supply.
 
-.. list-table::
-   :header-rows: 1
+The tables are written from the reports of a whole sign-off run by
+``make integration-figures``, which takes the run's build folder and commit
+(``INTEGRATION_BUILD`` and ``INTEGRATION_COMMIT``), and are not edited by
+hand.
 
-   * - Figure
-     - Slow (1.08 V, 125 C)
-     - Typical (1.2 V, 25 C)
-     - Fast (1.32 V, -40 C)
-   * - Mean ``clk`` arrival at the registers, from the pin
-     - 1.70 ns
-     - 1.07 ns
-     - 0.71 ns
-   * - Mean ``scan_clk`` arrival at the registers, from the pin
-     - 2.45 ns
-     - 1.49 ns
-     - 0.95 ns
-   * - Setup slack, functional mode
-     - +0.29 ns
-     - +1.96 ns
-     - +2.64 ns
-   * - Hold slack, functional mode
-     - +0.34 ns
-     - +0.19 ns
-     - +0.10 ns
-
-On the workload of the testbench at 7.5 ns the block takes 47.5 mW at the
-typical corner (12.0 mW of it in the clock network, 1.2 mW in the macros).
-The static drop with the feed points above is 0.40 mV on VDD and 0.38 mV on
-VSS, 0.03% of the supply.
+.. include:: integration_figures.rst
 
 Metal fill
 ----------
