@@ -1070,3 +1070,97 @@ Hazards and their checks, before the flow changes:
   fill.
 - The base's equivalence, structure and electrical checks with unused
   spares.
+
+Deep-FIFO derivative
+--------------------
+
+The innermost layer's sensors share one frame builder between two sensors.
+During a central heavy-ion event that builder can hold ``pk_ready`` low for
+several hundred cycles, which 256 output words do not ride out. The
+derivative ``clenc_deep`` doubles the output FIFO and keeps everything else
+of ``clenc``: every unit, register, format and port, the 133 MHz grade's
+targets and its constraints. It has no ECO revision.
+
+Function
+~~~~~~~~
+
+- The FIFO depth is a parameter of ``clenc_out_fifo`` (``DEPTH``). The
+  top sets it from one define, ``CLENC_DEEP_FIFO``, which only the
+  derivative's design description gives. Without it the depth is 256 and
+  the RTL builds the base exactly as before, with the same macros and
+  instance names (``u_out_fifo.u_fifo_lo.u_sram`` and
+  ``u_out_fifo.u_fifo_hi.u_sram``).
+- With the define the FIFO holds 512 words of 64 bits in two
+  ``RM_IHPSG13_2P_512x32_c2_bm_bist`` (685.49 x 219.77 um). The pointers
+  grow to 9 bits and the fill count to 10 bits. They wrap at the depth
+  like the base's, and the space limit stays four words under the depth
+  for the words that the packer has in flight.
+- The read side is unchanged. A read is issued only for a word already
+  written, the read data goes straight from the macro pins into the
+  four-entry skid, and the skid feeds the output register, so the FIFO
+  still delivers one word per cycle with no multicycle path.
+- Reset and stream reset act as in the base. The pointers and the fill
+  count clear whatever the FIFO holds. The macros are not cleared, and no
+  read is issued for a word that was not written after the reset.
+
+Read timing
+~~~~~~~~~~~
+
+The 512x32 macro reads in 6.45 to 6.86 ns at the slow corner (5.15 to
+5.57 ns for the 256x32), or about 6.9 ns with the late derate. Its read
+data therefore gets no mux and no logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Time (ns)
+   * - Period
+     - 7.50
+   * - Macro clock lead over the registers
+     - +0.50
+   * - Clock-to-output, derated
+     - -6.90
+   * - Setup of the skid flop and 225 ps uncertainty
+     - -0.35
+   * - Wire from the pins to the skid flops, beside the macro
+     - -0.10
+   * - OCV on the two clock branches, after the common-path credit
+     - -0.15
+   * - Left
+     - about +0.50
+
+The lead that helps the read shortens the write side by the same 0.5 ns.
+The write port takes its address, data and enables from registers, with
+at most 0.97 ns of setup at the slow corner, so about 5 ns remain. The
+lead is set as in the base: each macro pair has a clock buffer beside its
+pins, fed from a tree node within the floorplan's feed reach, and its edge
+is aimed 0.5 ns ahead of the mean register arrival at the slow corner.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+- The die keeps the 133 MHz grade's width (3,044.16 um, a core of 6,300
+  sites), so the derivative drops into the same periphery columns. The
+  north and south pins keep their positions and order.
+- The height follows the outline rule: the synthesized cells with scan
+  and the eight macros at 52% starting utilization, in whole rows. With
+  the two larger macros the macros take about 692,700 um2 against
+  583,900, so the core grows to about 285 rows (1,077 um) and the die to
+  about 1,100 um (3.35 mm2, 2.8 to 1). The floorplan note gives the figure
+  from the derivative's synthesis.
+- The line buffers, the count and code pair and the south pins stay where
+  they are in the base. The FIFO pair moves to the north-east corner,
+  under the north strip, beside the packer and the ``pk_*`` pins. Its two
+  macros face each other across a 42 um channel that holds the skid and
+  the read registers. The output register sits between the pair and the
+  ``pk_*`` pins.
+- The data still flows west to east: input stage in the north-west,
+  labeler beside the line buffers, table and centroid in the middle, code
+  select in the pair's channel on the south edge, packer east of it, and
+  the FIFO and output in the north-east.
+- Channels, halos, density caps, the TopMetal1 straps, the Metal5 macro
+  grids and the feed points follow the base's rules over the new height.
+  The chip's straps cross the block at y = 50 + 200k um (VDD) and
+  150 + 200k um (VSS), six VDD rows and five VSS rows on a 1,100 um die.
+- The spare groups follow the base's spare plan over the new outline.
