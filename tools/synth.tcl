@@ -11,6 +11,14 @@ foreach lef $macro_lefs {
   read_lef $lef
 }
 
+# Masters that a derivative adds to the settings' list
+if {[info exists ::env(EXTRA_MACROS)]} {
+  foreach macro $::env(EXTRA_MACROS) {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_$corner.lib
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+}
+
 set_dont_use $dont_use
 set_tie_cells -per_port
 
@@ -20,7 +28,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $design -parameter CT_ENTRIES=$ct_entries {*}$::env(RTL_FILES)
+# Defines of a derivative
+set define_options {}
+if {[info exists ::env(RTL_DEFINES)]} {
+  foreach name $::env(RTL_DEFINES) {
+    lappend define_options -define $name
+  }
+}
+read_rtl -top $design -parameter CT_ENTRIES=$ct_entries {*}$define_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(FLOW_FUNC_SDC)
 
 set results $::env(FLOW_RESULTS)
