@@ -176,6 +176,12 @@ module clenc
   );
 
   // PACKER AND OUTPUT FIFO
+`ifdef CLENC_DEEP_FIFO
+  localparam int FIFO_DEPTH = 512;  // deep-FIFO derivative
+`else
+  localparam int FIFO_DEPTH = 256;
+`endif
+
   logic word_valid;
   logic [63:0] word_data;
   logic fifo_space;
@@ -194,7 +200,9 @@ module clenc
     .fifo_space(fifo_space)
   );
 
-  clenc_out_fifo u_out_fifo (
+  clenc_out_fifo #(
+    .DEPTH(FIFO_DEPTH)
+  ) u_out_fifo (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .test_en(scan_en),

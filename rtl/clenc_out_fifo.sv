@@ -1,5 +1,7 @@
-// Output FIFO of 256 words in two memories, with a flop skid ahead of the output register.
-module clenc_out_fifo (
+// Output FIFO in two two-port memories, with a flop skid ahead of the output register.
+module clenc_out_fifo #(
+  parameter int DEPTH = 256         // words, 256 or 512
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_en,
@@ -12,40 +14,75 @@ module clenc_out_fifo (
   output logic [63:0] pk_data
 );
 
+  localparam int ADDRESS_BITS = $clog2(DEPTH);
+  localparam int FILL_BITS = ADDRESS_BITS + 1;
   localparam int SKID_DEPTH = 4;    // covers the three-cycle read loop at one word per cycle
-  localparam int SPACE_LIMIT = 252; // leaves room for the words the packer has in flight
+  localparam int SPACE_LIMIT = DEPTH - 4; // leaves room for the words the packer has in flight
+
+  logic [ADDRESS_BITS-1:0] write_address;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic read_enable;
+  logic [63:0] read_data;
+  logic [FILL_BITS-1:0] fill;       // words written and not yet read
+  logic [FILL_BITS-1:0] fill_next;
+  logic issue;
+
+  // MEMORIES
+  // The macros do not arbitrate between their ports. A read of the address
+  // that port B writes at the same edge returns undefined data, so the read
+  // side never issues one. The blocks keep the names u_fifo_lo and u_fifo_hi,
+  // by which the floorplan finds the macros.
+  if (DEPTH == 512) begin : u_fifo_lo
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
+      .A_CLK(clk), .A_MEN(read_enable), .A_WEN(1'b0), .A_REN(read_enable),
+      .A_ADDR(read_address), .A_DIN(32'd0), .A_DLY(1'b1), .A_DOUT(read_data[31:0]), .A_BM({32{1'b1}}),
+      .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+      .A_BIST_ADDR(9'd0), .A_BIST_DIN(32'd0), .A_BIST_BM(32'd0),
+      .B_CLK(clk), .B_MEN(in_valid), .B_WEN(in_valid), .B_REN(1'b0),
+      .B_ADDR(write_address), .B_DIN(in_data[31:0]), .B_DLY(1'b1), .B_DOUT(), .B_BM({32{1'b1}}),
+      .B_BIST_CLK(1'b0), .B_BIST_EN(1'b0), .B_BIST_MEN(1'b0), .B_BIST_WEN(1'b0), .B_BIST_REN(1'b0),
+      .B_BIST_ADDR(9'd0), .B_BIST_DIN(32'd0), .B_BIST_BM(32'd0)
+    );
+  end else begin : u_fifo_lo
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
+      .A_CLK(clk), .A_MEN(read_enable), .A_WEN(1'b0), .A_REN(read_enable),
+      .A_ADDR(read_address), .A_DIN(32'd0), .A_DLY(1'b1), .A_DOUT(read_data[31:0]), .A_BM({32{1'b1}}),
+      .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+      .A_BIST_ADDR(8'd0), .A_BIST_DIN(32'd0), .A_BIST_BM(32'd0),
+      .B_CLK(clk), .B_MEN(in_valid), .B_WEN(in_valid), .B_REN(1'b0),
+      .B_ADDR(write_address), .B_DIN(in_data[31:0]), .B_DLY(1'b1), .B_DOUT(), .B_BM({32{1'b1}}),
+      .B_BIST_CLK(1'b0), .B_BIST_EN(1'b0), .B_BIST_MEN(1'b0), .B_BIST_WEN(1'b0), .B_BIST_REN(1'b0),
+      .B_BIST_ADDR(8'd0), .B_BIST_DIN(32'd0), .B_BIST_BM(32'd0)
+    );
+  end
+
+  if (DEPTH == 512) begin : u_fifo_hi
+    RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
+      .A_CLK(clk), .A_MEN(read_enable), .A_WEN(1'b0), .A_REN(read_enable),
+      .A_ADDR(read_address), .A_DIN(32'd0), .A_DLY(1'b1), .A_DOUT(read_data[63:32]), .A_BM({32{1'b1}}),
+      .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+      .A_BIST_ADDR(9'd0), .A_BIST_DIN(32'd0), .A_BIST_BM(32'd0),
+      .B_CLK(clk), .B_MEN(in_valid), .B_WEN(in_valid), .B_REN(1'b0),
+      .B_ADDR(write_address), .B_DIN(in_data[63:32]), .B_DLY(1'b1), .B_DOUT(), .B_BM({32{1'b1}}),
+      .B_BIST_CLK(1'b0), .B_BIST_EN(1'b0), .B_BIST_MEN(1'b0), .B_BIST_WEN(1'b0), .B_BIST_REN(1'b0),
+      .B_BIST_ADDR(9'd0), .B_BIST_DIN(32'd0), .B_BIST_BM(32'd0)
+    );
+  end else begin : u_fifo_hi
+    RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
+      .A_CLK(clk), .A_MEN(read_enable), .A_WEN(1'b0), .A_REN(read_enable),
+      .A_ADDR(read_address), .A_DIN(32'd0), .A_DLY(1'b1), .A_DOUT(read_data[63:32]), .A_BM({32{1'b1}}),
+      .A_BIST_CLK(1'b0), .A_BIST_EN(1'b0), .A_BIST_MEN(1'b0), .A_BIST_WEN(1'b0), .A_BIST_REN(1'b0),
+      .A_BIST_ADDR(8'd0), .A_BIST_DIN(32'd0), .A_BIST_BM(32'd0),
+      .B_CLK(clk), .B_MEN(in_valid), .B_WEN(in_valid), .B_REN(1'b0),
+      .B_ADDR(write_address), .B_DIN(in_data[63:32]), .B_DLY(1'b1), .B_DOUT(), .B_BM({32{1'b1}}),
+      .B_BIST_CLK(1'b0), .B_BIST_EN(1'b0), .B_BIST_MEN(1'b0), .B_BIST_WEN(1'b0), .B_BIST_REN(1'b0),
+      .B_BIST_ADDR(8'd0), .B_BIST_DIN(32'd0), .B_BIST_BM(32'd0)
+    );
+  end
 
   // WRITE SIDE
   // The packer's word register drives the write port directly.
-  logic [7:0] write_address;
-  logic [7:0] read_address;
-  logic read_enable;
-  logic [63:0] read_data;
-  logic [8:0] fill;                 // words written and not yet read
-  logic [8:0] fill_next;
-  logic issue;
-
-  clenc_sram_2p_256x32 u_fifo_lo (
-    .clk(clk),
-    .read_enable(read_enable),
-    .read_address(read_address),
-    .read_data(read_data[31:0]),
-    .write_enable(in_valid),
-    .write_address(write_address),
-    .write_data(in_data[31:0])
-  );
-
-  clenc_sram_2p_256x32 u_fifo_hi (
-    .clk(clk),
-    .read_enable(read_enable),
-    .read_address(read_address),
-    .read_data(read_data[63:32]),
-    .write_enable(in_valid),
-    .write_address(write_address),
-    .write_data(in_data[63:32])
-  );
-
-  assign fill_next = fill + 9'(in_valid) - 9'(issue);
+  assign fill_next = fill + FILL_BITS'(in_valid) - FILL_BITS'(issue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,9 +91,9 @@ module clenc_out_fifo (
       in_space <= 1'b0;
     end else begin
       if (in_valid)
-        write_address <= write_address + 8'd1;
+        write_address <= write_address + ADDRESS_BITS'(1);
       fill <= fill_next;
-      in_space <= fill_next <= 9'(SPACE_LIMIT);
+      in_space <= fill_next <= FILL_BITS'(SPACE_LIMIT);
     end
   end
 
@@ -72,17 +109,17 @@ module clenc_out_fifo (
   logic [2:0] reserved;
 
   assign reserved = skid_count + 3'(read_enable) + 3'(arrive);
-  assign issue = fill != 9'd0 && reserved < 3'(SKID_DEPTH);
+  assign issue = fill != '0 && reserved < 3'(SKID_DEPTH);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_enable <= 1'b0;
-      read_address <= 8'hFF;
+      read_address <= '1;
       arrive <= 1'b0;
     end else begin
       read_enable <= issue;
       if (issue)
-        read_address <= read_address + 8'd1;
+        read_address <= read_address + ADDRESS_BITS'(1);
       arrive <= read_enable;
     end
   end
@@ -158,6 +195,9 @@ module clenc_out_fifo (
       reset_seen <= 1'b1;
     end
   end
+
+  // Depth with a memory
+  initial assert (DEPTH == 256 || DEPTH == 512);
 
   // Gate enables cover every load of the skid
   always_ff @(posedge clk) begin
