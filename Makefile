@@ -89,6 +89,7 @@ include eco/eco.mk
 include flow/eco.mk
 include flow/handoff.mk
 include tools/units.mk
+include tools/rtl_equiv.mk
 
 # CHECKS AND PICTURES
 # The placed DEF is written with the detailed placement database.
