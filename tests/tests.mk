@@ -9,8 +9,12 @@ SIM_LIMIT := timeout 900
 # MODELS
 # Kit cells and memories as the RTL and the netlists instantiate them.
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SIM_MACROS := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["macros"])')
-SIM_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+# The derivative runs from its own description, with its defines ahead of
+# the files: make reset-sim SIM_DESIGN=design_deep.json SIM_DIR=build/sim_deep
+SIM_DESIGN := design.json
+SIM_MACROS := $(shell python3 -c 'import json; print(*json.load(open("$(SIM_DESIGN)"))["macros"])')
+SIM_RTL := $(shell python3 -c 'import json; print(*json.load(open("$(SIM_DESIGN)"))["files"])')
+SIM_DEFINES := $(addprefix +define+,$(shell python3 -c 'import json; print(*json.load(open("$(SIM_DESIGN)")).get("defines") or [])'))
 SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -54,7 +58,7 @@ RESET_FAULT := tests/faults/out_fifo_skid_reset.patch
 # beside the log, for the verdict.
 define reset_run
 @mkdir -p $(RESET_DIR)
-@printf '%s\n' $(SIM_MODELS) $(2) tests/reset_x_tb.sv > $(RESET_DIR)/$(1).f
+@printf '%s\n' $(SIM_DEFINES) $(SIM_MODELS) $(2) tests/reset_x_tb.sv > $(RESET_DIR)/$(1).f
 $(SIM_LIMIT) $(call SIMULATE,$(RESET_DIR)/$(1).f,reset_x_tb) > $(RESET_DIR)/$(1).log 2>&1; echo $$? > $(RESET_DIR)/$(1).status
 @grep -h '^RESET' $(RESET_DIR)/$(1).log || tail -5 $(RESET_DIR)/$(1).log
 endef
@@ -98,7 +102,7 @@ RANDOM_RUN := +test=resets +seed=8 +gap=20 +stall=30 +long=300 +stream_resets
 # exit status.
 define random_runs
 @rm -rf $(RANDOM_DIR)/$(1) && mkdir -p $(RANDOM_DIR)/$(1)
-@printf '%s\n' $(SIM_MODELS) $(abspath $(2) $(or $(3),tb/clenc_tb.sv)) > $(RANDOM_DIR)/$(1)/files.f
+@printf '%s\n' $(SIM_DEFINES) $(SIM_MODELS) $(abspath $(2) $(or $(3),tb/clenc_tb.sv)) > $(RANDOM_DIR)/$(1)/files.f
 @for seed in $(RANDOM_SEEDS); do \
   cd $(RANDOM_DIR)/$(1) && $(SIM_LIMIT) $(call SIMULATE_RANDOM_START,files.f,clenc_tb,$$seed,$(RANDOM_RUN) +cases=$(abspath $(or $(4),tests/cases))) \
     > seed$$seed.log 2>&1; echo $$? > seed$$seed.status; cd $(CURDIR); \
