@@ -16,6 +16,9 @@ ROUTE_TOOL_FILES = tools/post_stage.tcl tools/post_cts.tcl tools/post_detail_rou
 # PATH CLASSES
 TIME_PATHS = laypnr -threads $(THREADS) -exit flow/path_slack.tcl
 
+# MACRO CLOCKS
+MACRO_CLOCKS = laypnr -threads $(THREADS) -exit flow/macro_clock.tcl
+
 # POWER ESTIMATE
 ESTIMATE_POWER = laypnr -threads $(THREADS) -exit flow/power.tcl
 
