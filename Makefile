@@ -142,8 +142,9 @@ path-classes: $(RESULTS)/$(PATH_STAGE).odb flow/path_slack.tcl scripts/path_clas
 
 # The routed database holds no fill. Its setup slack at the slow corner is
 # timed again with the wire capacitance raised by FILL_ALLOWANCE (a
-# fraction) to cover the coupling to the fill drawn into the GDS.
-FILL_ALLOWANCE := 0.10
+# fraction) to cover the coupling to the fill drawn into the GDS, which
+# adds up to 12.8% to the wires (run record fill_basis).
+FILL_ALLOWANCE := 0.13
 
 .PHONY: fill-allowance
 fill-allowance: $(RESULTS)/final.odb flow/path_slack.tcl scripts/path_classes.py
@@ -151,6 +152,16 @@ fill-allowance: $(RESULTS)/final.odb flow/path_slack.tcl scripts/path_classes.py
 	  $(LIMIT) $(TIME_PATHS) > $(LOGS)/path_slack_final_fill.log 2>&1 || { tail -20 $(LOGS)/path_slack_final_fill.log; exit 1; }
 	@grep -h "scaled by\|worst slack max\|tns max" $(LOGS)/path_slack_final_fill.log
 	python3 scripts/path_classes.py $(REPORTS)/path_slack_final.txt $(REPORTS)/path_slack_final_fill.txt
+
+# MACRO CLOCKS
+# Each macro's clock feed, the length of its last clock wire, the clock
+# slew at its pin and the slacks on its pins, on the extracted layout.
+.PHONY: macro-clocks
+macro-clocks: $(REPORTS)/final.macro_clock.rpt
+
+$(REPORTS)/final.macro_clock.rpt: $(RESULTS)/final.odb flow/macro_clock.tcl
+	$(LIMIT) $(MACRO_CLOCKS) > $(LOGS)/macro_clock.log 2>&1 || { tail -20 $(LOGS)/macro_clock.log; exit 1; }
+	@cat $@
 
 # EQUIVALENCE
 equiv: $(RESULTS)/scan_stitch.odb $(RTL)
@@ -245,7 +256,7 @@ drc-extra-%: signoff/%.toml
 # copy, the proof that stands in for the sign-off's analysis of one mutant,
 # the bench with release 1.1's clock gates held open, and the equivalence of
 # the routed netlist with the RTL.
-own-checks: check check-routed equiv-final
+own-checks: check check-routed equiv-final macro-clocks
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
 	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco open-gates-sim
 
@@ -253,7 +264,7 @@ own-checks: check check-routed equiv-final
 # targets before and after routing, the scan shift through its final
 # netlist, and the equivalence of its routed netlist with the RTL.
 .PHONY: own-checks-150
-own-checks-150: check check-routed equiv-final
+own-checks-150: check check-routed equiv-final macro-clocks
 	$(MAKE) GRADE=150 scan-sim scan-sim-fault
 
 # The routed layout again, with its clock leaves and the spare sink.

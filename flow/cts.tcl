@@ -98,17 +98,24 @@ puts "clock tree: [expr {[llength $tree_nets] / 3}] nets"
 
 # MACRO BRANCH
 # Each pair of macros that face each other across a channel gets a clock
-# buffer of its own, fed from the tree net that brings its edge closest to
-# macro_lead ahead of the mean register arrival at the slow corner. This eases
-# the macros' input hold and gives the read path the same time. The buffer
-# stands beside the net's driver, so that the tree itself sees only a short
-# stub, and drives the wire to the macros.
+# buffer beside its clock pins, so that the last wire is short and the edge
+# at the pins stays sharp; a slow edge there raises the SRAM's hold time.
+# That buffer is fed from a tree net whose driver lies within
+# macro_feed_reach of the pins, through a second buffer beside the driver, so
+# that the tree itself sees only a short stub. Of the nets in reach, the one
+# whose branch brings the edge closest to macro_lead ahead of the mean
+# register arrival at the slow corner is taken, with the feeding wire and the
+# slew at the pins counted against it.
 set macro_tolerance 0.2
 set macro_lead_range {0.1 0.9}          ;# ns, outside it the branch is broken
 set macro_buffer sg13g2_buf_16
 set macro_pair_reach 150.0              ;# um between the clock pins of a pair
-set macro_reach 2000.0                  ;# um from the clock pins to a feeding driver
-set macro_trials 12
+set macro_stub 40.0                     ;# um, nearer feeds need no buffer at their driver
+set macro_trials 8
+set macro_first_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set macro_slowing 0.4                   ;# ns that a weaker buffer at the driver can add
+set macro_wire_cost 0.2                 ;# ns for each mm of feeding wire
+set macro_slew_cost 1.0                 ;# ns for each ns of slew at the pins
 set register_arrival [mean_clock_arrival clk slow]
 set macro_target [expr {$register_arrival - $macro_lead}]
 puts [format "registers at %.3f ns, macros aimed at %.3f ns" $register_arrival $macro_target]
@@ -122,6 +129,38 @@ proc pins_center {iterms} {
     incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc pin_slew {pin corner} {
+  with_output_to_variable text { report_slews -scenes $corner $pin }
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    fail "no slew at [get_full_name $pin] at the $corner corner"
+  }
+  return $late
+}
+
+# The earliest register that writes a pair decides the hold time left at
+# its inputs, so the report gives the lead over it at both corners.
+proc writer_arrival {names {corner slow}} {
+  set pins {}
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[get_full_name $pin] ni [list $name/A_CLK $name/B_CLK]} { lappend pins $pin }
+    }
+  }
+  set earliest ""
+  set count 0
+  foreach start [get_fanin -to $pins -startpoints_only] {
+    if {[get_property $start is_port] || [[[[sta::sta_to_db_pin $start] getInst] getMaster] isBlock]} continue
+    set arrival [rise_arrival $start $corner]
+    if {$arrival eq ""} continue
+    if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+    incr count
+  }
+  if {$count == 0} {
+    fail "no register writes the macros $names"
+  }
+  list $earliest $count
 }
 
 set groups {}
@@ -141,22 +180,26 @@ dict for {name iterms} $macro_clock_pins {
   }
 }
 
-# A chain of buffers from a tree net to the macro pins, one stage for each
-# macro_stage um of the way, the first beside the net's driver.
-set macro_stage 700.0
-set buffer_master [[ord::get_db] findMaster $macro_buffer]
-proc build_branch {group net from to iterms} {
-  global block buffer_master macro_stage
+# A buffer beside the feeding driver, unless that stands within
+# macro_stub of the pins, and one at the pins. The first may be a weaker
+# one, which sets the branch's delay.
+proc build_branch {group net from to iterms first} {
+  global block macro_buffer macro_stub
   lassign $from x0 y0
   lassign $to x1 y1
-  set stages [expr {max(1, int(ceil([um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] / $macro_stage)))}]
+  set places [list $to]
+  set masters [list $macro_buffer]
+  if {[um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] > $macro_stub} {
+    set places [list $from $to]
+    set masters [list $first $macro_buffer]
+  }
   set cells {}
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block $buffer_master ${group}_clock_buffer_$stage]
-    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $stage / $stages}] [expr {$y0 + ($y1 - $y0) * $stage / $stages}]
+  foreach place $places master $masters {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${group}_clock_buffer_[llength $cells]]
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${group}_clock_$stage]
+    set net [odb::dbNet_create $block ${group}_clock_[llength $cells]]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lappend cells $buffer
@@ -180,43 +223,49 @@ dict for {group members} $groups {
   set center [pins_center $iterms]
   lassign $center x y
 
-  # Ungated nets below the root with room for one more load and an upright
-  # edge, ranked by how close the branch would bring them to the aim. The root
-  # is left out, as stubs on the mux output slow the whole tree.
+  # Ungated nets below the root with room for one more load, ranked by how
+  # close a branch from them would come to the aim. The root is left out,
+  # as stubs on the mux output slow the whole tree.
   set ranked {}
   foreach {net output gated} $tree_nets {
     if {$net eq $root_net || $gated || [llength [$net getITerms]] > $leaf_sinks} continue
     set driver [$output getInst]
     lassign [$driver getLocation] dx dy
     set distance [um [expr {abs($dx - $x) + abs($dy - $y)}]]
-    if {$distance > $macro_reach} continue
+    if {$distance > $macro_feed_reach} continue
     set arrival [rise_arrival [get_pins [$driver getName]/[[$output getMTerm] getName]] slow]
     if {$arrival eq ""} continue
-    set guess [expr {$arrival + 0.15 * ceil(max(1.0, $distance / $macro_stage)) + 0.0002 * $distance}]
-    lappend ranked [list [expr {abs($guess - $macro_target)}] $net [list $dx $dy] $arrival $distance]
+    set guess [expr {$arrival + ($distance > $macro_stub ? 0.3 : 0.15) + 0.0002 * $distance}]
+    set miss [expr {$guess > $macro_target ? $guess - $macro_target : max(0.0, $macro_target - $guess - $macro_slowing)}]
+    lappend ranked [list $miss $net [list $dx $dy] $arrival $distance]
   }
   if {![llength $ranked]} {
-    fail "no tree net within $macro_reach um of the clock pins of $group"
+    fail "no tree net within $macro_feed_reach um of the clock pins of $group"
   }
 
   set pin [get_pins $group/[[[lindex $iterms 0] getMTerm] getName]]
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_trials - 1}]] {
     lassign $candidate guess net from feed distance
-    set cells [build_branch $group $net $from $center $iterms]
-    estimate_parasitics -placement
-    set arrival [rise_arrival $pin slow]
-    set miss [expr {abs($arrival - $macro_target)}]
-    puts [format "%s from %s (%.3f ns, %.0f um, %d stages): %.3f ns" $group [$net getName] $feed $distance [llength $cells] $arrival]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      set best [list $miss $net $from]
+    foreach first $macro_first_buffers {
+      set cells [build_branch $group $net $from $center $iterms $first]
+      estimate_parasitics -placement
+      set arrival [rise_arrival $pin slow]
+      set slew [pin_slew $pin slow]
+      set cost [expr {abs($arrival - $macro_target) + $macro_wire_cost * $distance / 1000.0 + $macro_slew_cost * $slew}]
+      puts [format "%s from %s (%.3f ns, %.0f um) by %s: %.3f ns, slew %.3f ns, cost %.3f" \
+        $group [$net getName] $feed $distance $first $arrival $slew $cost]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $from $distance $first]
+      }
+      remove_branch $cells
+      if {[llength $cells] == 1} break
     }
-    remove_branch $cells
   }
-  lassign $best miss net from
-  build_branch $group $net $from $center $iterms
+  lassign $best cost net from distance first
+  build_branch $group $net $from $center $iterms $first
   foreach name [dict keys $members] {
-    dict set macro_feeds $name [$net getName]
+    dict set macro_feeds $name [list [$net getName] $distance [dict keys $members]]
   }
 }
 global_connect
@@ -224,18 +273,38 @@ detailed_placement
 estimate_parasitics -placement
 
 # The new loads slow the tree a little, so the leads are measured again.
+# The last wire runs from the pair's own buffer to the farther clock pin.
 set register_arrival [mean_clock_arrival clk slow]
 set macro_report [open $reports/cts.macro_clock.rpt w]
 puts $macro_report [format "registers at %.3f ns (slow corner)" $register_arrival]
+puts $macro_report "lead: over the mean register; writer: over the earliest register writing the pair, slow and fast corners; slew at the clock pin"
+puts $macro_report [format "%-28s %6s %6s %6s  %-26s %6s %6s %6s %6s" macro lead writer fast feed "reach" "last" "slow" "fast"]
 dict for {name feed} $macro_feeds {
+  lassign $feed feed_net distance pair
   set iterm [lindex [dict get $macro_clock_pins $name] 0]
-  set lead [expr {$register_arrival - [rise_arrival [get_pins $name/[[$iterm getMTerm] getName]] slow]}]
+  set pin [get_pins $name/[[$iterm getMTerm] getName]]
+  set arrival [rise_arrival $pin slow]
+  set lead [expr {$register_arrival - $arrival}]
+  set writer_lead [expr {[lindex [writer_arrival $pair] 0] - $arrival}]
+  set fast_lead [expr {[lindex [writer_arrival $pair fast] 0] - [rise_arrival $pin fast]}]
+  set buffer [[[$iterm getNet] getFirstOutput] getInst]
+  lassign [$buffer getLocation] bx by
+  set last 0.0
+  foreach other [dict get $macro_clock_pins $name] {
+    lassign [pins_center [list $other]] px py
+    set last [expr {max($last, [um [expr {abs($px - $bx) + abs($py - $by)}]])}]
+  }
   set note ""
   if {abs($lead - $macro_lead) > $macro_tolerance} {
-    set note ", outside the aim"
+    set note " outside the aim"
     puts [format "warning: the clock of %s leads the registers by %.3f ns, not %.2f" $name $lead $macro_lead]
   }
-  puts $macro_report [format "%-32s lead %.3f ns, fed from %s%s" $name $lead $feed $note]
+  puts $macro_report [format "%-28s %6.3f %6.3f %6.3f  %-26s %6.0f %6.0f %6.3f %6.3f%s" $name $lead $writer_lead $fast_lead $feed_net \
+    $distance $last [pin_slew $pin slow] [pin_slew $pin fast] $note]
+  if {$last > $macro_last_wire} {
+    close $macro_report
+    fail [format "the last clock wire of %s is %.0f um, over %.0f" $name $last $macro_last_wire]
+  }
   lassign $macro_lead_range lowest highest
   if {$lead < $lowest || $lead > $highest} {
     close $macro_report

@@ -136,6 +136,8 @@ set spare_block_rows 6
 # CLOCK TREE
 set tree_max_skew 0.15                  ;# ns
 set macro_lead 0.5                      ;# ns, SRAM clocks ahead of the mean register arrival
+set macro_feed_reach 600.0              ;# um from a macro pair's clock pins to its feeding tree node
+set macro_last_wire 100.0               ;# um from a macro pair's own clock buffer to its farther pin
 set hold_margin 0.1                     ;# ns, hold into the SRAMs needs more than the tables give
 
 # ROUTING REPAIR
