@@ -29,6 +29,10 @@ PAIR_SHAPE = 36                         # two pixels side by side
 FRAMES = 14
 END_OF_COUNTS = 0xFFFFFFFF
 
+# WORD MARKS
+HEADER, RECORD, SPLIT, END_CODE, TRAILER = range(5)
+END_OF_MARKS = 0xF
+
 
 def load_model():
     spec = importlib.util.spec_from_file_location("clenc_model", MODEL)
@@ -112,6 +116,34 @@ def build_stream(seed):
     return stream
 
 
+def marking_encoder(model):
+    # Notes where each frame's header, records and trailer fall in the words.
+    class MarkingEncoder(model.Encoder):
+        def __init__(self, ct_entries):
+            super().__init__(ct_entries)
+            self.headers = []
+            self.trailers = []
+            self.record_bits = []       # first and last bit of each record
+
+        def bit_position(self):
+            return len(self.packer.words) * model.WORD_BITS + self.packer.count
+
+        def open_frame(self):
+            super().open_frame()
+            self.headers.append(len(self.packer.words) - 1)
+
+        def close(self, entry):
+            first = self.bit_position()
+            super().close(entry)
+            self.record_bits.append((first, self.bit_position() - 1))
+
+        def end_frame(self):
+            super().end_frame()
+            self.trailers.append(len(self.packer.words) - 1)
+
+    return MarkingEncoder
+
+
 def due_counts(model, stream):
     # Complete words of the model after each transfer, that is the words that
     # the block must send without any further input.
@@ -120,14 +152,29 @@ def due_counts(model, stream):
     for control, data in stream.transfers:
         if control & RESET:
             assert encoder is None, "one section only"
-            encoder = model.Encoder(CT_ENTRIES)
+            encoder = marking_encoder(model)(CT_ENTRIES)
         encoder.transfer(data, strobe=bool(control & STROBE))
         counts.append(len(encoder.packer.words))
     return counts, encoder
 
 
+def word_marks(model, encoder):
+    # SPLIT marks a word from which a record continues into the next one, and
+    # END_CODE the word that holds the end of a frame's records.
+    marks = [RECORD] * len(encoder.packer.words)
+    for first, last in encoder.record_bits:
+        for word in range(first // model.WORD_BITS, last // model.WORD_BITS):
+            marks[word] = SPLIT
+    for word in encoder.headers:
+        marks[word] = HEADER
+    for word in encoder.trailers:
+        marks[word - 1] = END_CODE
+        marks[word] = TRAILER
+    return marks
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the depth bench's stimulus, expected words and due counts.")
+    parser = argparse.ArgumentParser(description="Write the depth bench's stimulus, expected words, due counts and word marks.")
     parser.add_argument("--out", type=Path, default=HERE)
     parser.add_argument("--seed", type=int, default=512)
     args = parser.parse_args()
@@ -156,9 +203,14 @@ def main():
     count_lines = ["%08x" % count for count in counts] + ["%08x" % END_OF_COUNTS]
     (args.out / "depth.count").write_text(header + "\n".join(count_lines) + "\n")
 
+    marks = word_marks(model, encoder)
+    assert len(marks) == counts[-1]
+    mark_lines = ["%x" % mark for mark in marks] + ["%x" % END_OF_MARKS]
+    (args.out / "depth.mark").write_text(header + "\n".join(mark_lines) + "\n")
+
     records = sum(len(frame.records) for frame in encoder.frames)
-    print("depth: %d transfers, %d frames, %d records, %d words"
-          % (len(stream.transfers), len(encoder.frames), records, counts[-1]))
+    print("depth: %d transfers, %d frames, %d records, %d words, %d of them with a split record"
+          % (len(stream.transfers), len(encoder.frames), records, counts[-1], marks.count(SPLIT)))
 
 
 if __name__ == "__main__":
