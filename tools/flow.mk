@@ -23,8 +23,8 @@ MACRO_CLOCKS = laypnr -threads $(THREADS) -exit flow/macro_clock.tcl
 ESTIMATE_POWER = laypnr -threads $(THREADS) -exit flow/power.tcl
 
 # EQUIVALENCE
-KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts "$$cell_lib $$macro_libs"' | tclsh)
-REFERENCE = gatesyn ref --top clenc -G CT_ENTRIES=$(CT_ENTRIES) --remove-port scan_out $(addprefix --lib ,$(KIT_LIBS))
+KIT_LIBS := $(shell echo 'source flow/settings.tcl; puts "$$cell_lib $$macro_libs"' | FLOW_VARIANT=$(FLOW_VARIANT) tclsh)
+REFERENCE = gatesyn ref --top clenc -G CT_ENTRIES=$(CT_ENTRIES) $(addprefix -D ,$(RTL_DEFINES)) --remove-port scan_out $(addprefix --lib ,$(KIT_LIBS))
 
 # The checker refuses linked paths and inputs in its own folder, so it runs in
 # the real build folder with its inputs one level below. Where the RTL leaves

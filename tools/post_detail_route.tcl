@@ -1,13 +1,16 @@
 # Timing is repaired once more on extracted wires. These are priced at the
 # nominal capacitance, so the margins cover the 12% that sign-off adds at the
 # slow corner and takes off at the fast one.
-# The fill share keeps 1.3% of the period in hand for the metal fill that
-# the GDS gets after routing, which the repair takes as 13% more capacitance
-# on the wires of paths near the target. Extracted with the fill as drawn,
-# the wires gain up to 12.8% (run record fill_basis).
+# The fill share keeps 1.2% of the period in hand for the metal fill that
+# the GDS gets after routing, which the repair takes as 12% more capacitance
+# on the wires of paths near the target. Extracted on the drawn fill, the
+# fill is worth up to 11.7% on the worst paths (run record fill_basis). The
+# repair may spend 20 times the area share for each share of the period
+# gained, as the 150 MHz grade needs area for that margin.
 set routed_setup_margin 0.4
 set routed_hold_margin 0.05
-set routed_fill_share 0.013
+set routed_fill_share 0.012
+set_opt_config -area_per_period 20
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -fill_share $routed_fill_share -extract_args [list -ext_model_file $rcx_rules]
 
