@@ -1,10 +1,21 @@
 # SPEED GRADES
 # The 150 MHz grade is built from the same RTL, settings and floorplan into a
 # folder of its own, with its own clock period.
+# The deep-FIFO derivative (GRADE=deep) is the 133 MHz grade built with
+# its own define, macros and outline into a folder of its own.
 GRADE := 133
+FLOW_VARIANT := base
+RTL_DEFINES :=
 ifeq ($(GRADE),150)
 BUILD := build/flow150
 FUNC_SDC := constraints/clenc_func_150.sdc
+else ifeq ($(GRADE),deep)
+BUILD := build/flowdeep
+FUNC_SDC := constraints/clenc_func.sdc
+FLOW_VARIANT := deep
+RTL_DEFINES := CLENC_DEEP_FIFO
+SIGNOFF_CONFIG := signoff/clenc_deep.toml
+CHECK_PINS_LIKE := build/flow/results/detail_place.def
 else
 BUILD := build/flow
 FUNC_SDC := constraints/clenc_func.sdc
@@ -27,7 +38,7 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 SDC := $(FUNC_SDC) constraints/clenc_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(TOOL_FILES)
 
-export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES
+export PDK_ROOT FLOW_HOME THREADS CT_ENTRIES FLOW_VARIANT RTL_DEFINES
 export FLOW_FUNC_SDC := $(abspath $(FUNC_SDC))
 export FLOW_RESULTS := $(abspath $(RESULTS))
 export FLOW_REPORTS := $(abspath $(REPORTS))
@@ -49,7 +60,7 @@ ci:
 # change, so that a step is redone on new content and never on a new date.
 define stamp
 @mkdir -p $(@D); new=$@.$$$$; \
-  { echo "$(TOOL_VERSIONS) $(CT_ENTRIES) $(THREADS)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
+  { echo "$(TOOL_VERSIONS) $(CT_ENTRIES) $(THREADS) $(FLOW_VARIANT) $(RTL_DEFINES)"; sha256sum $(filter-out FORCE,$^); } > $$new; \
   if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
@@ -84,17 +95,25 @@ $(eval $(call layout_stage,detail_place,$(RESULTS)/scan_stitch.odb))
 
 include flow/backend.mk
 include flow/fill.mk
+include flow/fill_basis.mk
 include tests/tests.mk
+include tests/depth.mk
 include eco/eco.mk
 include flow/eco.mk
 include flow/handoff.mk
 include tools/units.mk
 include tools/rtl_equiv.mk
+include flow/integration.mk
 
 # CHECKS AND PICTURES
-# The placed DEF is written with the detailed placement database.
+# The placed DEF is written with the detailed placement database. The
+# derivative's pins must stand where the base has them.
+SIGNOFF_CONFIG ?= signoff/clenc.toml
+CHECK_PINS_LIKE ?=
+CHECK_ARGS := $(if $(CHECK_PINS_LIKE),--pins_like $(CHECK_PINS_LIKE))
+
 check: $(RESULTS)/detail_place.odb
-	python3 scripts/check_floorplan.py $(RESULTS)/detail_place.def flow/settings.tcl flow/pins_north.txt
+	python3 scripts/check_floorplan.py $(RESULTS)/detail_place.def flow/settings.tcl flow/pins_north.txt $(CHECK_ARGS)
 
 demand: $(REPORTS)/routing_demand.png
 
@@ -124,7 +143,8 @@ spare-image: $(RESULTS)/final.def build/eco/logs/eco.log scripts/spare_map.py
 # The placed design of the grade with its cells coloured by unit, its
 # macros and pin groups, committed for each grade.
 include flow/unit_image.mk
-$(eval $(call unit_image,$(RESULTS)/detail_place.def,doc/placed_$(GRADE).png,clenc $(GRADE) MHz grade placed: cells by unit))
+UNIT_TITLE := $(if $(filter deep,$(GRADE)),clenc_deep (deep-FIFO derivative),clenc $(GRADE) MHz grade) placed: cells by unit
+$(eval $(call unit_image,$(RESULTS)/detail_place.def,doc/placed_$(GRADE).png,$(UNIT_TITLE)))
 
 .PHONY: unit-image
 unit-image: doc/placed_$(GRADE).png
@@ -142,9 +162,9 @@ path-classes: $(RESULTS)/$(PATH_STAGE).odb flow/path_slack.tcl scripts/path_clas
 
 # The routed database holds no fill. Its setup slack at the slow corner is
 # timed again with the wire capacitance raised by FILL_ALLOWANCE (a
-# fraction) to cover the coupling to the fill drawn into the GDS, which
-# adds up to 12.8% to the wires (run record fill_basis).
-FILL_ALLOWANCE := 0.13
+# fraction) to cover the coupling to the fill drawn into the GDS, which is
+# worth up to 11.7% on the worst paths (run record fill_basis).
+FILL_ALLOWANCE := 0.12
 
 .PHONY: fill-allowance
 fill-allowance: $(RESULTS)/final.odb flow/path_slack.tcl scripts/path_classes.py
@@ -178,10 +198,14 @@ equiv-final: $(RESULTS)/final.odb $(RTL)
 # The drop analysis is fed where the chip's straps cross the block's, so its
 # feed points follow the routed straps. After a change of the outline,
 # make feed-points writes them into the configuration.
-FEED_POINTS = python3 scripts/feed_points.py $(RESULTS)/final.def flow/settings.tcl signoff/clenc.toml
+FEED_POINTS = python3 scripts/feed_points.py $(RESULTS)/final.def flow/settings.tcl $(SIGNOFF_CONFIG)
 
 feed-points: $(RESULTS)/final.def scripts/feed_points.py
 	$(FEED_POINTS) --write
+
+.PHONY: feed-points-check
+feed-points-check: $(RESULTS)/final.def scripts/feed_points.py
+	$(FEED_POINTS)
 
 # The 133 MHz grade's two revisions and the 150 MHz grade, one whole run at
 # a time on eight threads, into build/signoff/clenc, clenc_eco and
@@ -192,18 +216,20 @@ feed-points: $(RESULTS)/final.def scripts/feed_points.py
 SIGNOFF_THREADS := 8
 SIGNOFF_LIMIT := timeout 7200
 SIGNOFF_ARGS :=
-SIGNOFF_CONFIGS := clenc clenc_eco clenc_150
+SIGNOFF_CONFIGS := clenc clenc_eco clenc_150 clenc_deep
 
 signoff: $(RESULTS)/final_fill.gds
 	$(FEED_POINTS)
 	$(MAKE) eco-synth eco-layout
 	$(MAKE) GRADE=150 gds-fill
+	$(MAKE) GRADE=deep gds-fill feed-points-check
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF_LIMIT) signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
 	done; \
 	for step in own-checks eco-equiv eco-check handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	$(MAKE) GRADE=150 own-checks-150 || failed="$$failed own-checks-150"; \
+	$(MAKE) GRADE=deep own-checks-deep || failed="$$failed own-checks-deep"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"
 
 # The release bars on every configuration, after make signoff, one run at a
@@ -234,6 +260,7 @@ DRC_EXTRA := build/drc_extra
 DRC_EXTRA_FILES_clenc := build/flow/results
 DRC_EXTRA_FILES_clenc_eco := build/eco/results build/eco/synth
 DRC_EXTRA_FILES_clenc_150 := build/flow150/results
+DRC_EXTRA_FILES_clenc_deep := build/flowdeep/results
 
 .PHONY: drc-extra
 drc-extra: $(addprefix drc-extra-,$(SIGNOFF_CONFIGS))
@@ -267,9 +294,20 @@ own-checks: check check-routed equiv-final macro-clocks
 own-checks-150: check check-routed equiv-final macro-clocks
 	$(MAKE) GRADE=150 scan-sim scan-sim-fault
 
+# The derivative's own checks, on its build: floorplan, pins and scan
+# targets before and after routing, the macro clocks, the scan shift
+# through its final netlist, the equivalence of its routed netlist with the
+# RTL under its define, the four-state reset and the random starts on its
+# RTL, and the depth bench on both FIFO depths.
+.PHONY: own-checks-deep
+own-checks-deep: check check-routed equiv-final macro-clocks
+	$(MAKE) GRADE=deep scan-sim scan-sim-fault
+	$(MAKE) reset-sim reset-sim-fault random-start-sim SIM_DESIGN=design_deep.json SIM_DIR=build/sim_deep
+	$(MAKE) depth-sim depth-sim-fault
+
 # The routed layout again, with its clock leaves and the spare sink.
 check-routed: $(RESULTS)/final.def
-	python3 scripts/check_floorplan.py $(RESULTS)/final.def flow/settings.tcl flow/pins_north.txt --clock_tree
+	python3 scripts/check_floorplan.py $(RESULTS)/final.def flow/settings.tcl flow/pins_north.txt --clock_tree $(CHECK_ARGS)
 
 clean:
 	rm -rf $(BUILD)

@@ -30,8 +30,8 @@ $(RESULTS)/final.def $(RESULTS)/final.v $(RESULTS)/final.lef $(RESULTS)/final.sp
 # macro is drawn from the kit's own layout. The kit's layer map puts pins on
 # datatype 2 and their labels on 25, where its decks read them.
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-LAYOUT_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lef $$macro_lefs]' | tclsh)
-MACRO_MASTERS := $(shell echo 'source flow/settings.tcl; puts $$macro_masters' | tclsh)
+LAYOUT_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lef $$macro_lefs]' | FLOW_VARIANT=$(FLOW_VARIANT) tclsh)
+MACRO_MASTERS := $(shell echo 'source flow/settings.tcl; puts $$macro_masters' | FLOW_VARIANT=$(FLOW_VARIANT) tclsh)
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 $(RESULTS)/final.gds: $(RESULTS)/final.odb $(RESULTS)/final.def scripts/gds_merge.py

@@ -17,6 +17,36 @@ foreach port $case_ports {
 estimate_parasitics -placement
 repair_design
 
+# READ REGISTERS
+# The derivative's 512x32 reads too late for its data to travel, so each
+# skid register and the gate in front of it go beside their read data pin,
+# one row per slot from the macro's edge, and the legalizer spreads them.
+if {[info exists fifo_read_pins]} {
+  set block [ord::get_db_block]
+  set row [ord::microns_to_dbu 3.78]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_out_fifo\.skid\[(\d+)\]\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> slot bit]} continue
+    set half [expr {$bit < 32 ? "lo" : "hi"}]
+    set macro [$block findInst u_out_fifo.u_fifo_$half.u_sram]
+    set box [[$macro findITerm "A_DOUT\[[expr {$bit % 32}]\]"] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set macro_box [$macro getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    if {$half eq "lo"} {
+      set y [expr {[$macro_box yMax] + $halo + $slot * $row}]
+    } else {
+      set y [expr {[$macro_box yMin] - $halo - ($slot + 1) * $row}]
+    }
+    set gate [[[$inst findITerm D] getNet] getFirstOutput]
+    foreach cell [list $inst [$gate getInst]] {
+      $cell setLocation $x $y
+    }
+    incr moved
+  }
+  puts "read registers moved to their pins: $moved"
+}
+
 # LEGALIZATION
 # The legalizer and check_placement take a partial blockage for a full one,
 # so the density caps are lifted once global placement has honoured them.

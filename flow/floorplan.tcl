@@ -25,7 +25,8 @@ proc find_macro {pattern} {
 
 # OUTLINE
 # The core holds the cells with scan and the macros at the starting
-# utilization, three times as wide as tall, in whole rows and sites.
+# utilization, three times as wide as tall, in whole rows and sites. A
+# variant with a set width (core_sites) takes its rows from the area alone.
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -40,9 +41,14 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [um [$site_master getWidth]]
 set row_height [um [$site_master getHeight]]
 set core_area [expr {($outline_cell_area + $macro_area) / $core_utilization}]
-set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+if {[info exists core_sites]} {
+  set sites $core_sites
+  set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
+} else {
+  set rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+  set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -97,22 +103,33 @@ set y [expr {$channel_high_bottom + [dbu $channel_high]}]
 place_fixed $lb_b1 $core_left $y R0
 set lb_right [expr {$core_left + $lb_width}]
 
-# FIFO pair in the south-east corner.
+# FIFO pair in the south-east corner, or in the north-east one under the
+# north strip.
 set fifo_lo [find_macro *u_fifo_lo*]
 set fifo_hi [find_macro *u_fifo_hi*]
 set fifo_width [[$fifo_lo getMaster] getWidth]
 set fifo_height [[$fifo_lo getMaster] getHeight]
 set fifo_left [expr {$core_right - $fifo_width}]
-place_fixed $fifo_lo $fifo_left $core_bottom MX
-set channel_fifo_bottom [expr {$core_bottom + $fifo_height}]
+set fifo_bottom $core_bottom
+if {[info exists fifo_corner] && $fifo_corner eq "north-east"} {
+  set fifo_bottom [expr {$core_top - [dbu $north_strip] - 2 * $fifo_height - [dbu $channel_fifo]}]
+  set fifo_bottom [expr {$fifo_bottom - $fifo_bottom % [dbu 0.01]}]
+}
+place_fixed $fifo_lo $fifo_left $fifo_bottom MX
+set channel_fifo_bottom [expr {$fifo_bottom + $fifo_height}]
 set fifo_hi_bottom [expr {$channel_fifo_bottom + [dbu $channel_fifo]}]
 place_fixed $fifo_hi $fifo_left $fifo_hi_bottom R0
 set fifo_top [expr {$fifo_hi_bottom + $fifo_height}]
 
 # Count and code pair west of the escape channel, both ending at its edge.
+# Where the FIFO pair stands in the north, the pair keeps its place by
+# code_east_gap.
 set count [find_macro *u_count*]
 set codes [find_macro *u_codes*]
 set escape_left [expr {$fifo_left - [dbu $channel_escape]}]
+if {[info exists code_east_gap]} {
+  set escape_left [expr {$core_right - [dbu $code_east_gap]}]
+}
 set count_left [expr {$escape_left - [[$count getMaster] getWidth]}]
 set codes_left [expr {$escape_left - [[$codes getMaster] getWidth]}]
 place_fixed $count $count_left $core_bottom MX
@@ -145,9 +162,12 @@ set channel_high_top [expr {$channel_high_bottom + [dbu $channel_high]}]
 cap_density "channel L" [list $core_left $channel_low_bottom $lb_right $channel_low_top] $channel_density
 cap_density "channel H" [list $core_left $channel_high_bottom $lb_right $channel_high_top] $channel_density
 cap_density "code channel" [list $codes_left $channel_code_bottom $escape_left $codes_bottom] $channel_density
-cap_density "FIFO channel" [list $fifo_left $channel_fifo_bottom $core_right $fifo_hi_bottom] $channel_density
-set escape_top [expr {$fifo_top + [dbu $escape_overhang]}]
-cap_density "escape channel" [list $escape_left $core_bottom $fifo_left $escape_top] $escape_density
+set fifo_density [expr {[info exists channel_fifo_density] ? $channel_fifo_density : $channel_density}]
+cap_density "FIFO channel" [list $fifo_left $channel_fifo_bottom $core_right $fifo_hi_bottom] $fifo_density
+if {$fifo_bottom == $core_bottom} {
+  set escape_top [expr {$fifo_top + [dbu $escape_overhang]}]
+  cap_density "escape channel" [list $escape_left $core_bottom $fifo_left $escape_top] $escape_density
+}
 
 # The labeler beside the line buffers is kept sparse for a later functional
 # change of the join.

@@ -10,18 +10,21 @@ HANDOFF_INPUTS := flow/handoff.tcl flow/settings.tcl tools/handoff.mk
 HANDOFF_RESULTS_base := build/flow/results
 HANDOFF_RESULTS_eco := build/eco/results
 HANDOFF_RESULTS_150 := build/flow150/results
+HANDOFF_RESULTS_deep := build/flowdeep/results
 HANDOFF_SDC_base := constraints/clenc_func.sdc
 HANDOFF_SDC_eco := constraints/clenc_func.sdc
 HANDOFF_SDC_150 := constraints/clenc_func_150.sdc
+HANDOFF_SDC_deep := constraints/clenc_func.sdc
+HANDOFF_VARIANT_deep := deep
 
-.PHONY: handoff handoff-base handoff-eco handoff-150
-handoff: handoff-base handoff-eco handoff-150
+.PHONY: handoff handoff-base handoff-eco handoff-150 handoff-deep
+handoff: handoff-base handoff-eco handoff-150 handoff-deep
 
 # SESSIONS
 # Arguments: revision, corner, mode, constraints, views, session name.
 define handoff_session
 @mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)
-HANDOFF_RESULTS=$(HANDOFF_RESULTS_$(1)) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
+FLOW_VARIANT=$(or $(HANDOFF_VARIANT_$(1)),base) HANDOFF_RESULTS=$(HANDOFF_RESULTS_$(1)) HANDOFF_OUT=$(HANDOFF_DIR)/$(1) \
   HANDOFF_CORNER=$(2) HANDOFF_MODE=$(3) HANDOFF_SDC=$(4) HANDOFF_VIEWS="$(5)" \
   HANDOFF_REPORT=$(HANDOFF_DIR)/work/$(1)/$(6).rpt $(HANDOFF_LIMIT) $(HANDOFF_SESSION) \
   > $(HANDOFF_DIR)/work/$(1)/$(6).log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/$(1)/$(6).log; exit 1; }
@@ -93,9 +96,10 @@ $(handoff_out)/SHA256SUMS: $$(HANDOFF_FILES_$(1))
 
 handoff-$(1): $$(HANDOFF_FILES_$(1)) $(handoff_out)/SHA256SUMS \
     $(addprefix $(handoff_work)/,views_func.rpt views_shift.rpt model_slow.rpt model_fast.rpt readback_func.rpt readback_shift.rpt)
-	python3 scripts/check_handoff.py $(handoff_out) $(handoff_work) flow/settings.tcl flow/pins_north.txt
+	FLOW_VARIANT=$(or $(HANDOFF_VARIANT_$(1)),base) python3 scripts/check_handoff.py $(handoff_out) $(handoff_work) flow/settings.tcl flow/pins_north.txt
 endef
 
 $(eval $(call handoff_revision,base))
 $(eval $(call handoff_revision,eco))
 $(eval $(call handoff_revision,150))
+$(eval $(call handoff_revision,deep))

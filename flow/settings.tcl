@@ -1,5 +1,8 @@
 # DESIGN
+# FLOW_VARIANT deep builds the deep-FIFO derivative, whose output FIFO
+# holds 512 words in two 2P 512x32 macros.
 set design clenc
+set variant [expr {[info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "base"}]
 set ct_entries 20
 set threads 4
 set corner slow_1p08V_125C
@@ -7,6 +10,9 @@ set macro_masters {
   RM_IHPSG13_1P_64x64_c2_bm_bist
   RM_IHPSG13_1P_256x64_c2_bm_bist
   RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+if {$variant eq "deep"} {
+  lappend macro_masters RM_IHPSG13_2P_512x32_c2_bm_bist
 }
 
 # KIT VIEWS
@@ -63,6 +69,19 @@ set labeler_cells u_labeler.*
 set labeler_width 240.0
 set labeler_density 45
 set north_strip 60.0                    ;# kept free of macros under the wide ports
+
+# The derivative keeps the base's core width and takes its height from
+# the outline rule. Its FIFO pair stands in the north-east corner, and the
+# count and code pair keeps the base's place, so the south pins do too.
+if {$variant eq "deep"} {
+  set outline_cell_area 1003300
+  set core_sites 6300
+  set fifo_corner north-east
+  set channel_fifo 70.0                 ;# skid, read registers and hold cells at 60%
+  set channel_fifo_density 60
+  set fifo_read_pins 1                  ;# skid registers moved to the read data pins
+  set code_east_gap 774.83              ;# the base's 2P 256x32 width and escape channel
+}
 
 # PINS
 set pin_layer_vertical Metal2
@@ -136,7 +155,7 @@ set spare_block_rows 6
 # CLOCK TREE
 set tree_max_skew 0.15                  ;# ns
 set macro_lead 0.5                      ;# ns, SRAM clocks ahead of the mean register arrival
-set macro_feed_reach 600.0              ;# um from a macro pair's clock pins to its feeding tree node
+set macro_feed_reach 1000.0             ;# um from a macro pair's clock pins to its feeding tree node
 set macro_last_wire 100.0               ;# um from a macro pair's own clock buffer to its farther pin
 set hold_margin 0.1                     ;# ns, hold into the SRAMs needs more than the tables give
 

@@ -113,6 +113,8 @@ def main():
                         help="the layout has its clock tree: check the leaves and the spare sink")
     parser.add_argument("--eco_flop",
                         help="the layout carries the ECO: this flop took the spare sink and lengthened the short chain")
+    parser.add_argument("--pins_like",
+                        help="a placed DEF of another outline whose pins this one must keep, at the same x and edge")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -148,8 +150,13 @@ def main():
     ceiling = float(settings["placed_utilization_max"])
     checks.expect(utilization <= ceiling, f"placed utilization {utilization:.1f}% (at most {ceiling:.0f}%)")
     width, height = um(core[2] - core[0]), um(core[3] - core[1])
-    aspect = float(settings["core_aspect"])
-    checks.expect(abs(width / height - aspect) <= 0.05 * aspect, f"core {width:.1f} x {height:.1f} um, aspect {width / height:.2f}")
+    if "core_sites" in settings:
+        sites = round(width / 0.48)
+        checks.expect(sites == int(settings["core_sites"]), f"core {width:.2f} x {height:.2f} um, {sites} sites wide",
+                      f"{settings['core_sites']} wanted")
+    else:
+        aspect = float(settings["core_aspect"])
+        checks.expect(abs(width / height - aspect) <= 0.05 * aspect, f"core {width:.1f} x {height:.1f} um, aspect {width / height:.2f}")
     unplaced = [name for name, component in components.items() if component["x"] is None]
     checks.expect(not unplaced, f"every instance placed ({len(components)})", f"{len(unplaced)} unplaced, such as {unplaced[:3]}")
 
@@ -211,13 +218,19 @@ def main():
     if all(len(found) == 1 for found in lookup.values()):
         codes, count = macros[lookup["u_codes"][0]], macros[lookup["u_count"][0]]
         fifo_lo, fifo_hi = macros[lookup["u_fifo_lo"][0]], macros[lookup["u_fifo_hi"][0]]
-        escape = (max(codes[2], count[2]), core[1], min(fifo_lo[0], fifo_hi[0]), fifo_hi[3] + dbu(settings["escape_overhang"]))
-        checks.expect(um(escape[2] - escape[0]) >= 60.0, f"escape channel {um(escape[2] - escape[0]):.0f} um wide (at least 60)")
-        checks.expect(not any(boxes_overlap(escape, box) for box in macros.values()),
-                      "escape channel free of macros from the south edge to above fifo_hi")
-        density = 100.0 * area_inside(escape, cell_boxes) / ((escape[2] - escape[0]) * (escape[3] - escape[1]))
-        cap = float(settings["escape_density"]) + arguments.density_margin
-        checks.expect(density <= cap, f"escape channel density {density:.0f}% (cap {cap:.0f}%)")
+        if settings.get("fifo_corner") == "north-east":
+            checks.expect(fifo_lo[2] == core[2] and fifo_hi[2] == core[2] and fifo_hi[3] > (core[1] + core[3]) / 2,
+                          "FIFO pair in the north-east corner")
+            checks.expect(um(fifo_lo[0] - max(codes[2], count[2])) >= 60.0 or fifo_lo[1] - max(codes[3], count[3]) >= dbu(60.0),
+                          "FIFO pair clear of the code pair by at least 60 um")
+        else:
+            escape = (max(codes[2], count[2]), core[1], min(fifo_lo[0], fifo_hi[0]), fifo_hi[3] + dbu(settings["escape_overhang"]))
+            checks.expect(um(escape[2] - escape[0]) >= 60.0, f"escape channel {um(escape[2] - escape[0]):.0f} um wide (at least 60)")
+            checks.expect(not any(boxes_overlap(escape, box) for box in macros.values()),
+                          "escape channel free of macros from the south edge to above fifo_hi")
+            density = 100.0 * area_inside(escape, cell_boxes) / ((escape[2] - escape[0]) * (escape[3] - escape[1]))
+            cap = float(settings["escape_density"]) + arguments.density_margin
+            checks.expect(density <= cap, f"escape channel density {density:.0f}% (cap {cap:.0f}%)")
         lb_right = max(box[2] for name, box in macros.items() if "u_lb_" in name)
         labeler_left = lb_right + dbu(settings["macro_halo"])
         labeler = (labeler_left, core[1], labeler_left + dbu(settings["labeler_width"]), core[3] - dbu(settings["north_strip"]))
@@ -260,6 +273,14 @@ def main():
         flush = [box for box in macros.values() if box[1] == core[1]]
         checks.expect(not any(box[0] <= pins[name]["x"] <= box[2] for name in south for box in flush),
                       "no south pin under a macro flush with the edge")
+        if arguments.pins_like:
+            other_units, other_die, _, other_pins, _, _, _ = read_placed_def(arguments.pins_like)
+            moved = [name for name in north + south
+                     if name not in other_pins or other_pins[name]["x"] is None
+                     or abs(pins[name]["x"] / units - other_pins[name]["x"] / other_units) > 0.001
+                     or (name in north) != (other_pins[name]["top"] == other_die[3])]
+            checks.expect(not moved, f"north and south pins where {os.path.basename(arguments.pins_like)} has them",
+                          f"{len(moved)} moved, such as {moved[:3]}")
 
     # ROUTING LAYERS
     order_of = {name: index for index, name in enumerate(["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"])}

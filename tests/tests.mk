@@ -26,7 +26,7 @@ SIM_MODELS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 # on. A database is first written out as a netlist.
 SCAN_RESULTS := $(RESULTS)
 SCAN_REPORT := $(REPORTS)/scan_chains.rpt
-SCAN_DIR := $(SIM_DIR)/scan$(if $(filter 150,$(GRADE)),_150)
+SCAN_DIR := $(SIM_DIR)/scan$(if $(filter 150 deep,$(GRADE)),_$(GRADE))
 SCAN_CANDIDATES = $(wildcard $(addprefix $(SCAN_RESULTS)/,final.v detail_route.odb global_route.odb \
   cts.odb detail_place.odb scan_stitch.odb))
 SCAN_SOURCE = $(if $(SCAN_CANDIDATES),$(firstword $(shell ls -t $(SCAN_CANDIDATES))))
