@@ -168,6 +168,8 @@ FILL_ALLOWANCE := 0.12
 
 .PHONY: fill-allowance
 fill-allowance: $(RESULTS)/final.odb flow/path_slack.tcl scripts/path_classes.py
+	PATH_STAGE=final PATH_OUT=$(abspath $(REPORTS))/path_slack_final.txt \
+	  $(LIMIT) $(TIME_PATHS) > $(LOGS)/path_slack_final.log 2>&1 || { tail -20 $(LOGS)/path_slack_final.log; exit 1; }
 	PATH_STAGE=final PATH_FILL_ALLOWANCE=$(FILL_ALLOWANCE) PATH_OUT=$(abspath $(REPORTS))/path_slack_final_fill.txt \
 	  $(LIMIT) $(TIME_PATHS) > $(LOGS)/path_slack_final_fill.log 2>&1 || { tail -20 $(LOGS)/path_slack_final_fill.log; exit 1; }
 	@grep -h "scaled by\|worst slack max\|tns max" $(LOGS)/path_slack_final_fill.log

@@ -678,3 +678,117 @@ extraction) and from its sign-off (run record speed150).
      - none needed; 27.21 mW is the sign-off's figure for release 1.2
      - sign-off ``power`` and the ``power_mw`` goal of the 150 MHz grade:
        31.3 mW on the workload at 6.666 ns (run record release13)
+
+Review of the deep-FIFO derivative
+----------------------------------
+
+The derivative's plan (plan, section Deep-FIFO derivative) was reviewed on
+the interface specification and the plan alone, before layout, by a
+reviewer who had no part in the plan. The review ran no tool, so its
+delays are its own estimates from the plan and the SRAM Liberty tables. It
+examined the six cases asked for and gave nine findings, DF-1 to DF-9: five
+faults of the plan as written, one note and three cases that hold. The
+last column names the test or run that covers each; the figures there come
+from the derivative's own flow and are named in run record deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DF-1
+     - ``clenc`` from the same RTL: a parameter chooses the macro only
+       through a generate scope, which would rename the base's macros
+       (``u_fifo_lo.g_x.u_sram``), and a define inside the shared
+       256x32 wrapper would change ``u_count`` too. A define leaking into
+       the base would pass its bench unseen, since the data checks cannot
+       see the depth.
+     - high
+     - The FIFO's generate blocks carry the instance names themselves
+       (``u_fifo_lo`` and ``u_fifo_hi``, both branches of each), each
+       holding ``u_sram``, so the flat names are the base's. ``u_count``
+       keeps its wrapper. The define stands only in the derivative's
+       design description and its grade in the Makefile. The hand-off
+       views keep the cell name ``clenc``, and the integration note says
+       that a chip takes one of the two blocks, never both.
+     - base netlist equal byte for byte to release 1.3's; ``make
+       rtl-equiv-13`` (EQUIVALENT); the depth bench, which fails on either
+       configuration when asked for the other's depth
+   * - DF-2
+     - The 42 um FIFO channel cannot hold the skid (256 scan flops, about
+       16,300 um2) with the read gates, hold cells and clock buffers under
+       its 50% cap, so skid registers spill up to 350 um from their read
+       pins.
+     - high
+     - A wider channel (70 um at 60%) with every skid register placed at
+       its read pin met the read at the clock tree, but the closed channel
+       then had to carry 730 nets out of its west end over 294 tracks, and
+       global routing failed. The pair now stands back to back, each
+       macro facing open rows (the north strip for the upper one), and
+       each skid register is placed beside its read data pin before
+       legalization (floorplan note, section Deep-FIFO derivative).
+     - ``make GRADE=deep check`` (orientation, pins, keep-outs); read-path
+       class of the derivative after the clock tree, global and detailed
+       routing (run record deep)
+   * - DF-3
+     - The read budget is overstated. Clock-to-output with the derate is
+       6.96 to 6.98 ns, not 6.90, the scan flop's setup with the
+       uncertainty is about 0.43 ns, and a 0.1 ns shortfall of the lead is
+       0.1 ns of slack lost.
+     - medium
+     - The plan's budget is corrected to these figures and to the one gate
+       in front of each skid register, which leaves about +0.1 to +0.2 ns.
+       The derivative is built at 133 MHz only.
+     - read-path class after the clock tree and after routing, and the
+       macro clock report (lead achieved at the FIFO pair)
+   * - DF-4
+     - Spare groups of the core grid may be moved into the FIFO channel,
+       which the skid already fills.
+     - medium
+     - The spare stage keeps its groups out of the box that holds the FIFO
+       pair, as if the pair were one macro (``spare_free_pair``). With a
+       facing pair and its 70 um channel, 88 spare cells had landed in the
+       channel.
+     - spare stage report (``spares.rpt``) and the placed picture
+   * - DF-5
+     - Hold into the FIFO macros at the fast corner needs delay cells,
+       because the 0.5 ns lead at the slow corner is only about 0.22 ns at
+       the fast corner.
+     - low
+     - The hold cells find room in the open rows at each macro's pin edge.
+       Each FIFO macro's clock comes from a buffer beside its pins, with a
+       sharp edge.
+     - ``make GRADE=deep macro-clocks``: hold on the FIFO inputs and the
+       clock slew at the pins
+   * - DF-6
+     - FIFO full at 512 words: holds. The pointers wrap at the depth, the
+       fill count tells full from empty, and a read is issued only for a
+       word already written.
+     - low
+     - none needed
+     - the depth bench's stalls placed mid-record and at frame ends, with
+       at least twice the depth passing after the first back-pressure
+   * - DF-7
+     - Reset with the FIFO full: holds. "Stream reset" means ``rst_n``
+       asserted while a stream runs, as in the testbench's resets run.
+     - low
+     - none needed
+     - the depth bench's reset-when-full runs on both configurations
+   * - DF-8
+     - The taller die: holds. The longest TopMetal1 run to a chip strap is
+       150 um, against 182 um in the base. The outline rule gives 285.3
+       rows.
+     - none
+     - The rule rounds to the nearest row, as for the base (285 rows,
+       52.1% starting utilization).
+     - sign-off ``ir`` of the derivative
+   * - DF-9
+     - Cells, throughput and power: hold, with about 40 more registers and
+       0.15 to 0.3 mW more.
+     - none
+     - none needed
+     - sign-off cell count, bench figures and ``power_mw`` goal

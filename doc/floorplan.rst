@@ -346,3 +346,69 @@ and repairs hold with a margin of 0.1 ns at both corners. Global routing
 repairs the design rules with a 10% capacitance margin (323 buffers), since
 one net to the code macro came out 1% over its limit once extracted without
 it, and adds 24 hold buffers. The detailed router leaves no violation.
+
+Deep-FIFO derivative
+--------------------
+
+The derivative (``GRADE=deep``, ``FLOW_VARIANT=deep``) takes the base's
+floorplan with three changes: a taller core at the same width, the FIFO
+pair in the north-east corner, and its read registers placed at the macro
+pins. Its settings stand in the variant block of ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Cells, synthesis
+     - 877,202 um2 (57,637 cells, 8,685 flops)
+     - synthesis cell report with ``CLENC_DEEP_FIFO``
+   * - Scan growth
+     - 126,019 um2
+     - 8,685 x (63.50 - 48.99) um2
+   * - Cells with scan (``outline_cell_area``)
+     - 1,003,300 um2
+     - rounded up to 100 um2
+   * - Macros
+     - 692,704 um2
+     - 4 x 784.48 x 64.36, 702.83 x 136.97, 784.48 x 118.78, 2 x 685.49 x 219.77
+   * - Core
+     - 3,024.00 x 1,077.30 um (3.258 mm2)
+     - 6,300 sites as the base, (cells + macros) / 0.52 over that width gives 285.3 rows, rounded to 285
+   * - Die
+     - 3,044.16 x 1,099.98 um (3.349 mm2, 2.77 to 1)
+     - core plus the base's margins
+
+The starting utilization is 52.1%. The line buffers, the count and code
+pair (its east edge 774.83 um from the core's east edge, where the base's
+FIFO and escape channel put it) and therefore the south pins stay where
+the base has them, and the north pins follow the core edges, which the
+width keeps. ``make GRADE=deep check`` compares every pin with the base's
+placed DEF.
+
+The FIFO pair stands back to back in the north-east corner, flush with the
+east edge: ``u_fifo_hi`` (``MX``, pins up) from y = 808.87 to 1,028.64 um
+under the north strip, and ``u_fifo_lo`` (``R0``, pins down) from 577.10 to
+796.87 um, 12 um (two halos) below it. The upper macro's read pins face the
+north strip, which holds the output register under the ``pk_*`` pins, and
+the lower macro's face the packer. A facing pair with a shared channel was
+tried first (run record deep). Its channel had to carry every skid output
+to the output register out of its west end, 730 nets across 294 tracks, and
+global routing failed there. Back to back, each macro's skid and read
+registers have a whole edge of open rows. Each of the 256 skid registers
+and the gate in front of it are placed beside their read data pin before
+legalization, one row per skid slot out from the pin edge.
+
+The two macros are no longer a pair for the clock tree (their clock pins
+are 220 um apart), so each has its own clock buffer beside its pins. Every
+macro's feed comes from a tree node within 1,000 um of its clock pins
+(``macro_feed_reach``). The derivative's tree had no node early enough for
+the lead within 600 um of the code pair, and the base then takes the same
+reach. The spare groups keep out of the box that holds the FIFO pair, so
+that no group lands between the two macros.
+
+The TopMetal1 straps run over the whole height, and the chip's straps
+cross them at y = 50 + 200k um for VDD (six rows, up to 1,050 um) and
+150 + 200k um for VSS (five rows, up to 950 um). ``make GRADE=deep
+feed-points`` writes the lists into the derivative's configuration.

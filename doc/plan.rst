@@ -1096,7 +1096,7 @@ Function
   like the base's, and the space limit stays four words under the depth
   for the words that the packer has in flight.
 - The read side is unchanged. A read is issued only for a word already
-  written, the read data goes straight from the macro pins into the
+  written, the read data goes from the macro pins through one gate into the
   four-entry skid, and the skid feeds the output register, so the FIFO
   still delivers one word per cycle with no multicycle path.
 - Reset and stream reset act as in the base. The pointers and the fill
@@ -1107,8 +1107,10 @@ Read timing
 ~~~~~~~~~~~
 
 The 512x32 macro reads in 6.45 to 6.86 ns at the slow corner (5.15 to
-5.57 ns for the 256x32), or about 6.9 ns with the late derate. Its read
-data therefore gets no mux and no logic.
+5.57 ns for the 256x32), or 6.96 to 6.98 ns with the late derate at the
+load of four skid inputs. One gate stands between each read data pin and
+its skid register, the load mux that the synthesis builds from the skid's
+load condition.
 
 .. list-table::
    :header-rows: 1
@@ -1120,22 +1122,29 @@ data therefore gets no mux and no logic.
    * - Macro clock lead over the registers
      - +0.50
    * - Clock-to-output, derated
-     - -6.90
-   * - Setup of the skid flop and 225 ps uncertainty
-     - -0.35
-   * - Wire from the pins to the skid flops, beside the macro
-     - -0.10
-   * - OCV on the two clock branches, after the common-path credit
+     - -6.97
+   * - Load mux in front of the skid register
      - -0.15
+   * - Setup of the skid's scan flop and 225 ps uncertainty
+     - -0.43
+   * - Wire from the pin to the skid register, beside the macro
+     - -0.05
+   * - OCV on the two clock branches, after the common-path credit
+     - -0.10
+   * - Skid's gated clock, later than the mean register
+     - +0.10 to +0.30
    * - Left
-     - about +0.50
+     - about +0.1 to +0.3
 
-The lead that helps the read shortens the write side by the same 0.5 ns.
-The write port takes its address, data and enables from registers, with
-at most 0.97 ns of setup at the slow corner, so about 5 ns remain. The
-lead is set as in the base: each macro pair has a clock buffer beside its
-pins, fed from a tree node within the floorplan's feed reach, and its edge
-is aimed 0.5 ns ahead of the mean register arrival at the slow corner.
+The budget holds only with the skid registers at the read pins and with
+the full lead at the FIFO pair, so both are built into the floorplan and
+the clock tree stage, and the derivative is built at 133 MHz only. The
+lead that helps the read shortens the write side by the same 0.5 ns. The
+write port takes its address, data and enables from registers, with at
+most 0.97 ns of setup at the slow corner, so about 5 ns remain. Each macro
+has a clock buffer beside its pins, fed from a tree node within the
+floorplan's feed reach, and its edge is aimed 0.5 ns ahead of the mean
+register arrival at the slow corner.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1152,9 +1161,10 @@ Outline and floorplan
 - The line buffers, the count and code pair and the south pins stay where
   they are in the base. The FIFO pair moves to the north-east corner,
   under the north strip, beside the packer and the ``pk_*`` pins. Its two
-  macros face each other across a 42 um channel that holds the skid and
-  the read registers. The output register sits between the pair and the
-  ``pk_*`` pins.
+  macros stand back to back: the upper one faces the north strip, where
+  the output register sits under the ``pk_*`` pins, and the lower one
+  faces the packer. Each macro's skid registers stand in the open rows
+  along its pin edge.
 - The data still flows west to east: input stage in the north-west,
   labeler beside the line buffers, table and centroid in the middle, code
   select in the pair's channel on the south edge, packer east of it, and

@@ -10,7 +10,8 @@ proc um {dbu} { ord::dbu_to_microns $dbu }
 # empty string where the pin sees the edge inverted or not at all.
 proc rise_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner $pin }
-  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] &&
+      [string is double -strict $early] && [string is double -strict $late]} {
     return [expr {($early + $late) / 2.0}]
   }
   return ""
@@ -251,6 +252,11 @@ dict for {group members} $groups {
       set cells [build_branch $group $net $from $center $iterms $first]
       estimate_parasitics -placement
       set arrival [rise_arrival $pin slow]
+      if {$arrival eq ""} {
+        puts "$group from [$net getName] by $first: no rising edge at the pins"
+        remove_branch $cells
+        continue
+      }
       set slew [pin_slew $pin slow]
       set cost [expr {abs($arrival - $macro_target) + $macro_wire_cost * $distance / 1000.0 + $macro_slew_cost * $slew}]
       puts [format "%s from %s (%.3f ns, %.0f um) by %s: %.3f ns, slew %.3f ns, cost %.3f" \
@@ -261,6 +267,9 @@ dict for {group members} $groups {
       remove_branch $cells
       if {[llength $cells] == 1} break
     }
+  }
+  if {$best eq ""} {
+    fail "no branch to $group from the tree nets in reach"
   }
   lassign $best cost net from distance first
   build_branch $group $net $from $center $iterms $first

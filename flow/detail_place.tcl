@@ -20,7 +20,8 @@ repair_design
 # READ REGISTERS
 # The derivative's 512x32 reads too late for its data to travel, so each
 # skid register and the gate in front of it go beside their read data pin,
-# one row per slot from the macro's edge, and the legalizer spreads them.
+# one row per slot out from the macro's pin edge, and the legalizer spreads
+# them.
 if {[info exists fifo_read_pins]} {
   set block [ord::get_db_block]
   set row [ord::microns_to_dbu 3.78]
@@ -33,7 +34,7 @@ if {[info exists fifo_read_pins]} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set macro_box [$macro getBBox]
     set halo [ord::microns_to_dbu $macro_halo]
-    if {$half eq "lo"} {
+    if {[$box yMin] > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
       set y [expr {[$macro_box yMax] + $halo + $slot * $row}]
     } else {
       set y [expr {[$macro_box yMin] - $halo - ($slot + 1) * $row}]

@@ -103,22 +103,26 @@ set y [expr {$channel_high_bottom + [dbu $channel_high]}]
 place_fixed $lb_b1 $core_left $y R0
 set lb_right [expr {$core_left + $lb_width}]
 
-# FIFO pair in the south-east corner, or in the north-east one under the
-# north strip.
+# FIFO pair in the south-east corner, facing its channel. In the
+# north-east corner the pair stands back to back under the north strip
+# instead: the upper macro faces the strip and the output registers, the
+# lower one the packer, and channel_fifo is the gap between them.
 set fifo_lo [find_macro *u_fifo_lo*]
 set fifo_hi [find_macro *u_fifo_hi*]
 set fifo_width [[$fifo_lo getMaster] getWidth]
 set fifo_height [[$fifo_lo getMaster] getHeight]
 set fifo_left [expr {$core_right - $fifo_width}]
 set fifo_bottom $core_bottom
+set fifo_facing 1
 if {[info exists fifo_corner] && $fifo_corner eq "north-east"} {
   set fifo_bottom [expr {$core_top - [dbu $north_strip] - 2 * $fifo_height - [dbu $channel_fifo]}]
   set fifo_bottom [expr {$fifo_bottom - $fifo_bottom % [dbu 0.01]}]
+  set fifo_facing 0
 }
-place_fixed $fifo_lo $fifo_left $fifo_bottom MX
+place_fixed $fifo_lo $fifo_left $fifo_bottom [expr {$fifo_facing ? "MX" : "R0"}]
 set channel_fifo_bottom [expr {$fifo_bottom + $fifo_height}]
 set fifo_hi_bottom [expr {$channel_fifo_bottom + [dbu $channel_fifo]}]
-place_fixed $fifo_hi $fifo_left $fifo_hi_bottom R0
+place_fixed $fifo_hi $fifo_left $fifo_hi_bottom [expr {$fifo_facing ? "R0" : "MX"}]
 set fifo_top [expr {$fifo_hi_bottom + $fifo_height}]
 
 # Count and code pair west of the escape channel, both ending at its edge.
@@ -162,8 +166,9 @@ set channel_high_top [expr {$channel_high_bottom + [dbu $channel_high]}]
 cap_density "channel L" [list $core_left $channel_low_bottom $lb_right $channel_low_top] $channel_density
 cap_density "channel H" [list $core_left $channel_high_bottom $lb_right $channel_high_top] $channel_density
 cap_density "code channel" [list $codes_left $channel_code_bottom $escape_left $codes_bottom] $channel_density
-set fifo_density [expr {[info exists channel_fifo_density] ? $channel_fifo_density : $channel_density}]
-cap_density "FIFO channel" [list $fifo_left $channel_fifo_bottom $core_right $fifo_hi_bottom] $fifo_density
+if {$fifo_facing} {
+  cap_density "FIFO channel" [list $fifo_left $channel_fifo_bottom $core_right $fifo_hi_bottom] $channel_density
+}
 if {$fifo_bottom == $core_bottom} {
   set escape_top [expr {$fifo_top + [dbu $escape_overhang]}]
   cap_density "escape channel" [list $escape_left $core_bottom $fifo_left $escape_top] $escape_density

@@ -77,9 +77,9 @@ if {$variant eq "deep"} {
   set outline_cell_area 1003300
   set core_sites 6300
   set fifo_corner north-east
-  set channel_fifo 70.0                 ;# skid, read registers and hold cells at 60%
-  set channel_fifo_density 60
+  set channel_fifo 12.0                 ;# back to back, the two halos
   set fifo_read_pins 1                  ;# skid registers moved to the read data pins
+  set spare_free_pair {*u_fifo_lo* *u_fifo_hi*}
   set code_east_gap 774.83              ;# the base's 2P 256x32 width and escape channel
 }
 

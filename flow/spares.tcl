@@ -114,15 +114,36 @@ grid core $region_right [$core yMin] [$core xMax] [$core yMax] {*}$spare_core_gr
 set width [dbu $spare_block_width]
 set height [expr {$spare_block_rows * 3780}]
 set halo [dbu $macro_halo]
-set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; $inst getBBox }]
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+# A channel that the read registers fill is kept free of groups too, as if
+# its pair were one macro.
+if {[info exists spare_free_pair]} {
+  set pair [lmap pattern $spare_free_pair {
+    set found ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { set found [$inst getBBox] }
+    }
+    if {$found eq ""} { fail "no macro $pattern for the spare groups to keep clear of" }
+    set found
+  }]
+  lassign $pair first second
+  lappend macros [list \
+    [expr {min([$first xMin], [$second xMin])}] [expr {min([$first yMin], [$second yMin])}] \
+    [expr {max([$first xMax], [$second xMax])}] [expr {max([$first yMax], [$second yMax])}]]
+}
 proc clear {x y} {
   global macros core width height halo
   if {$y - $height / 2 < [$core yMin] || $y + $height / 2 > [$core yMax]} {
     return 0
   }
   foreach box $macros {
-    if {$x + $width / 2 > [$box xMin] - $halo && $x - $width / 2 < [$box xMax] + $halo &&
-        $y + $height / 2 > [$box yMin] - $halo && $y - $height / 2 < [$box yMax] + $halo} {
+    lassign $box x_min y_min x_max y_max
+    if {$x + $width / 2 > $x_min - $halo && $x - $width / 2 < $x_max + $halo &&
+        $y + $height / 2 > $y_min - $halo && $y - $height / 2 < $y_max + $halo} {
       return 0
     }
   }
@@ -137,8 +158,9 @@ proc clear_of_macros {x y} {
   }
   set best ""
   foreach box $macros {
-    foreach candidate [list [expr {[$box yMax] + $halo + $height / 2 + 3780}] \
-                            [expr {[$box yMin] - $halo - $height / 2 - 3780}]] {
+    lassign $box x_min y_min x_max y_max
+    foreach candidate [list [expr {$y_max + $halo + $height / 2 + 3780}] \
+                            [expr {$y_min - $halo - $height / 2 - 3780}]] {
       if {[clear $x $candidate] && ($best eq "" || abs($candidate - $y) < abs($best - $y))} {
         set best $candidate
       }

@@ -195,6 +195,7 @@ def main():
     # Facing pairs: the lower macro is MX and faces up, the upper one R0 and
     # faces down, into a channel whose density stays under its cap.
     cell_boxes = list(cells.values())
+    back_to_back = int(settings.get("fifo_corner") == "north-east")
     channel_cap = float(settings["channel_density"]) + arguments.density_margin
     facing = 0
     for first in names:
@@ -205,13 +206,17 @@ def main():
             channel = (max(low[0], high[0]), low[3], min(low[2], high[2]), high[1])
             if any(boxes_overlap(channel, macros[other]) for other in names if other not in (first, second)):
                 continue
+            if back_to_back and "u_fifo_" in first and "u_fifo_" in second:
+                orients = (DEF_ORIENT[components[first]["orient"]], DEF_ORIENT[components[second]["orient"]])
+                checks.expect(orients == ("R0", "MX"), f"{first} and {second} back to back, facing out", f"{orients}")
+                continue
             facing += 1
             orients = (DEF_ORIENT[components[first]["orient"]], DEF_ORIENT[components[second]["orient"]])
             checks.expect(orients == ("MX", "R0"), f"{first} and {second} face their channel", f"{orients}")
             density = 100.0 * area_inside(channel, cell_boxes) / ((channel[2] - channel[0]) * (channel[3] - channel[1]))
             checks.expect(density <= channel_cap,
                           f"channel {um(channel[3] - channel[1]):.0f} um above {first}: density {density:.0f}% (cap {channel_cap:.0f}%)")
-    checks.expect(facing == 4, f"four facing pairs ({facing})")
+    checks.expect(facing == 4 - back_to_back, f"{4 - back_to_back} facing pairs ({facing})")
 
     # Escape channel between the code pair and the FIFO pair.
     lookup = {pattern: [name for name in names if f"{pattern}." in name] for pattern in ("u_codes", "u_count", "u_fifo_lo", "u_fifo_hi", "u_lb_a0")}

@@ -32,6 +32,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
 
+# DEPTH
+# Held low, pk_ready back-pressures the input only once the FIFO holds its
+# 256 words.
+[[extra_bench]]
+top = "clenc_depth_tb"
+files = ["tests/clenc_depth_tb.sv"]
+plusargs = ["+depth=256"]
+
 # POWER
 # The chip feeds the block where its TopMetal2 straps cross the block's
 # TopMetal1 straps (Integration, section Supply): VDD at y = 50 + 200 k um and

@@ -118,7 +118,19 @@ sources.VDD = [
   ["TopMetal1", 2220.08, 850.0], ["TopMetal1", 2280.08, 850.0], ["TopMetal1", 2340.08, 850.0], ["TopMetal1", 2400.08, 850.0],
   ["TopMetal1", 2460.08, 850.0], ["TopMetal1", 2520.08, 850.0], ["TopMetal1", 2580.08, 850.0], ["TopMetal1", 2640.08, 850.0],
   ["TopMetal1", 2700.08, 850.0], ["TopMetal1", 2760.08, 850.0], ["TopMetal1", 2820.08, 850.0], ["TopMetal1", 2880.08, 850.0],
-  ["TopMetal1", 2940.08, 850.0], ["TopMetal1", 3000.08, 850.0],
+  ["TopMetal1", 2940.08, 850.0], ["TopMetal1", 3000.08, 850.0], ["TopMetal1", 60.08, 1050.0], ["TopMetal1", 120.08, 1050.0],
+  ["TopMetal1", 180.08, 1050.0], ["TopMetal1", 240.08, 1050.0], ["TopMetal1", 300.08, 1050.0], ["TopMetal1", 360.08, 1050.0],
+  ["TopMetal1", 420.08, 1050.0], ["TopMetal1", 480.08, 1050.0], ["TopMetal1", 540.08, 1050.0], ["TopMetal1", 600.08, 1050.0],
+  ["TopMetal1", 660.08, 1050.0], ["TopMetal1", 720.08, 1050.0], ["TopMetal1", 780.08, 1050.0], ["TopMetal1", 840.08, 1050.0],
+  ["TopMetal1", 900.08, 1050.0], ["TopMetal1", 960.08, 1050.0], ["TopMetal1", 1020.08, 1050.0], ["TopMetal1", 1080.08, 1050.0],
+  ["TopMetal1", 1140.08, 1050.0], ["TopMetal1", 1200.08, 1050.0], ["TopMetal1", 1260.08, 1050.0], ["TopMetal1", 1320.08, 1050.0],
+  ["TopMetal1", 1380.08, 1050.0], ["TopMetal1", 1440.08, 1050.0], ["TopMetal1", 1500.08, 1050.0], ["TopMetal1", 1560.08, 1050.0],
+  ["TopMetal1", 1620.08, 1050.0], ["TopMetal1", 1680.08, 1050.0], ["TopMetal1", 1740.08, 1050.0], ["TopMetal1", 1800.08, 1050.0],
+  ["TopMetal1", 1860.08, 1050.0], ["TopMetal1", 1920.08, 1050.0], ["TopMetal1", 1980.08, 1050.0], ["TopMetal1", 2040.08, 1050.0],
+  ["TopMetal1", 2100.08, 1050.0], ["TopMetal1", 2160.08, 1050.0], ["TopMetal1", 2220.08, 1050.0], ["TopMetal1", 2280.08, 1050.0],
+  ["TopMetal1", 2340.08, 1050.0], ["TopMetal1", 2400.08, 1050.0], ["TopMetal1", 2460.08, 1050.0], ["TopMetal1", 2520.08, 1050.0],
+  ["TopMetal1", 2580.08, 1050.0], ["TopMetal1", 2640.08, 1050.0], ["TopMetal1", 2700.08, 1050.0], ["TopMetal1", 2760.08, 1050.0],
+  ["TopMetal1", 2820.08, 1050.0], ["TopMetal1", 2880.08, 1050.0], ["TopMetal1", 2940.08, 1050.0], ["TopMetal1", 3000.08, 1050.0],
 ]
 sources.VSS = [
   ["TopMetal1", 30.08, 150.0], ["TopMetal1", 90.08, 150.0], ["TopMetal1", 150.08, 150.0], ["TopMetal1", 210.08, 150.0],
