@@ -132,6 +132,12 @@ readme-image: $(RESULTS)/final.def scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/final.def LAYOUT_IMAGE=$(abspath doc/layout.png) IMAGE_WIDTH=800 \
 	  $(LIMIT) openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/readme_image.log 2>&1 || { tail -20 $(LOGS)/readme_image.log; exit 1; }
 
+# The routed layout of a grade, committed with its run record.
+.PHONY: routed-image
+routed-image: $(RESULTS)/final.def scripts/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/final.def LAYOUT_IMAGE=$(abspath doc/routed_$(GRADE).png) IMAGE_WIDTH=1200 \
+	  $(LIMIT) openroad -exit -no_splash scripts/layout_image.tcl > $(LOGS)/routed_image.log 2>&1 || { tail -20 $(LOGS)/routed_image.log; exit 1; }
+
 # The floorplan of the routed base with its spare cells and the labeler's
 # region, as the ECO stage found it, committed with the run record of the
 # spares.

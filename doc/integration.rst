@@ -121,7 +121,7 @@ Supply
 
 The block has one supply, VDD (1.2 V nominal, 1.08 V to 1.32 V over the
 signed-off corners), and VSS. The TopMetal1 straps run north to south, from
-y = 11.1 um to y = 986.8 um, alternating between the nets:
+y = 11.1 um to y = 1,021.2 um, alternating between the nets:
 
 .. list-table::
    :header-rows: 1
@@ -130,11 +130,11 @@ y = 11.1 um to y = 986.8 um, alternating between the nets:
      - Strap centres
      - Straps
    * - VDD
-     - x = 60.08 + 60 k um, up to 2,880.08 um
-     - 48
+     - x = 60.08 + 60 k um, up to 3,000.08 um
+     - 50
    * - VSS
-     - x = 30.08 + 60 k um, up to 2,910.08 um
-     - 49
+     - x = 30.08 + 60 k um, up to 3,030.08 um
+     - 51
 
 The chip must feed the block from TopMetal2 straps that cross these straps,
 with TopVia2 at every crossing of its own net. The static drop was signed off
@@ -255,14 +255,49 @@ capacitance at the slow corner raised by 10%. At that allowance the setup
 slack is +0.19 ns at 133 MHz and +0.02 ns at 150 MHz (flow's extraction,
 run record speed150).
 
+Deep-FIFO derivative
+--------------------
+
+``clenc_deep`` is the 133 MHz base with a 512-word output FIFO, for the
+sensors whose frame builder can hold ``pk_ready`` low for several hundred
+cycles. With ``pk_ready`` held low it refuses input only once it holds at
+least 550 words, against about 296 for the base (``make depth-sim``). Its
+ports, functions, budgets and modes are those of the base, and the cell
+name of its views is also ``clenc``, so a chip takes one of the two blocks,
+never both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 3,044.16 x 1,099.98 um (3.349 mm2), the base's width
+   * - Core
+     - 3,024.00 x 1,077.30 um, with the base's margins
+   * - Signal pins
+     - every pin at the base's x position and on the base's edge, so the
+       derivative takes the same periphery columns
+   * - TopMetal1 straps
+     - the base's x positions (50 VDD, 51 VSS), from y = 11.1 to 1,089.3 um
+   * - Feed points of the drop analysis
+     - VDD at y = 50, 250, 450, 650, 850 and 1,050 um, VSS at y = 150, 350,
+       550, 750 and 950 um, on every strap of the net
+
+The chip's straps cross the taller block on the same 200 um grid as the
+base, one more VDD strap reaching it at y = 1,050 um. Its sign-off figures
+come with those of the other configurations under Figures, and its views
+from ``make handoff-deep`` into ``build/handoff/deep``.
+
 Hand-off views
 --------------
 
 Each revision of the block is handed over as one folder of views, written
 from its routed database by ``make handoff``: ``build/handoff/base`` for the
-base revision, ``build/handoff/eco`` for the ECO revision and
-``build/handoff/150`` for the 150 MHz grade (``make handoff-base``,
-``make handoff-eco`` and ``make handoff-150`` build one each). The GDS of
+base revision, ``build/handoff/eco`` for the ECO revision,
+``build/handoff/150`` for the 150 MHz grade and ``build/handoff/deep`` for
+the deep-FIFO derivative (``make handoff-base``, ``make handoff-eco``,
+``make handoff-150`` and ``make handoff-deep`` build one each). The GDS of
 each folder is the filled one. Every view
 of a folder comes from the same routed database.
 

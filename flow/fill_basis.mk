@@ -6,7 +6,7 @@ include tools/fill_basis.mk
 FILL_BASIS_FROM := build
 FILL_BASIS_DIR := build/fill_basis
 FILL_BASIS_PATHS := 20
-FILL_BASIS_REVISIONS := base eco 150
+FILL_BASIS_REVISIONS := base eco 150 deep
 FILL_BASIS_INPUTS := flow/fill_basis.tcl flow/common.tcl flow/settings.tcl tools/fill_basis.mk
 FILL_BASIS_SCRIPTS := scripts/fill_basis.py scripts/fill_basis_threshold.py scripts/fill_basis_geometry.py \
   flow/path_slack.tcl tools/flow.mk
@@ -18,9 +18,12 @@ FILL_BASIS_EXPECT := 0.01
 FILL_BASIS_RESULTS_base = $(FILL_BASIS_FROM)/flow/results
 FILL_BASIS_RESULTS_eco = $(FILL_BASIS_FROM)/eco/results
 FILL_BASIS_RESULTS_150 = $(FILL_BASIS_FROM)/flow150/results
+FILL_BASIS_RESULTS_deep = $(FILL_BASIS_FROM)/flowdeep/results
 FILL_BASIS_SDC_base := constraints/clenc_func.sdc
 FILL_BASIS_SDC_eco := constraints/clenc_func.sdc
 FILL_BASIS_SDC_150 := constraints/clenc_func_150.sdc
+FILL_BASIS_SDC_deep := constraints/clenc_func.sdc
+FILL_BASIS_VARIANT_deep := deep
 
 FILL_BASIS_KIT := $(shell echo 'source flow/settings.tcl; puts "$$rcx_rules $$tech_lef"' | tclsh)
 
@@ -32,7 +35,7 @@ fill-basis: $(foreach revision,$(FILL_BASIS_REVISIONS),$(FILL_BASIS_DIR)/$(revis
 # Arguments: revision, name (nofill or fill), routed DEF, folder.
 define fill_basis_session
 @mkdir -p $(4)
-FLOW_RESULTS=$(abspath $(4)) FLOW_REPORTS=$(abspath $(4)) FLOW_FUNC_SDC=$(abspath $(FILL_BASIS_SDC_$(1))) \
+FLOW_VARIANT=$(or $(FILL_BASIS_VARIANT_$(1)),base) FLOW_RESULTS=$(abspath $(4)) FLOW_REPORTS=$(abspath $(4)) FLOW_FUNC_SDC=$(abspath $(FILL_BASIS_SDC_$(1))) \
   FILL_BASIS_NAME=$(2) FILL_BASIS_DEF=$(abspath $(3)) FILL_BASIS_PATHS=$(FILL_BASIS_PATHS) \
   $(LIMIT) $(FILL_BASIS_SESSION) > $(4)/$(2).log 2>&1 || { tail -20 $(4)/$(2).log; exit 1; }
 @grep -h '^fill boxes\|^worst slack max\|^sample:' $(4)/$(2).log
@@ -40,7 +43,7 @@ endef
 
 # Arguments: revision, bisection folder, target slack (ns).
 define fill_basis_threshold
-FLOW_RESULTS=$(abspath $(FILL_BASIS_RESULTS_$(1))) FLOW_REPORTS=$(abspath $(2)) \
+FLOW_VARIANT=$(or $(FILL_BASIS_VARIANT_$(1)),base) FLOW_RESULTS=$(abspath $(FILL_BASIS_RESULTS_$(1))) FLOW_REPORTS=$(abspath $(2)) \
   FLOW_FUNC_SDC=$(abspath $(FILL_BASIS_SDC_$(1))) \
   $(LIMIT) python3 scripts/fill_basis_threshold.py --command "$(TIME_PATHS)" --reports $(2) --target $(3) --label $(1)
 endef

@@ -3,13 +3,18 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage scan_swap
 
 # PLACEMENT
-# The timing-driven placer may join an inverter pair on a kept column's
-# net, whose name the spare stage looks for, so those nets are left alone
-# while it runs.
-set kept_columns [get_nets u_labeler.next_tag_present*]
-set_dont_touch $kept_columns
+# In the derivative the timing-driven placer joined an inverter pair on a
+# kept column's net, whose name the spare stage looks for, so there those
+# nets are left alone while it runs.
+set kept_columns {}
+if {[info exists keep_column_nets]} {
+  set kept_columns [get_nets $keep_column_nets]
+  set_dont_touch $kept_columns
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-unset_dont_touch $kept_columns
+if {[llength $kept_columns]} {
+  unset_dont_touch $kept_columns
+}
 global_connect
 
 # CHECKS

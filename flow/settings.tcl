@@ -80,6 +80,7 @@ if {$variant eq "deep"} {
   set channel_fifo 12.0                 ;# back to back, the two halos
   set fifo_read_pins 1                  ;# skid registers moved to the read data pins
   set spare_free_pair {*u_fifo_lo* *u_fifo_hi*}
+  set keep_column_nets u_labeler.next_tag_present*
   set code_east_gap 774.83              ;# the base's 2P 256x32 width and escape channel
 }
 
