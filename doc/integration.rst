@@ -248,12 +248,15 @@ block, with its supply straps and its own fill, to at least the kit's 25%
 global density (rule TM2.c), over the chip as over the block.
 
 The fill is not in the routed database, whose timing views and SPEF carry
-no fill. Its capacitance is covered by a margin. The routed repair prices
-the wires of paths near the target at 10% more capacitance, and
-``make fill-allowance`` times the routed database with every wire's
-capacitance at the slow corner raised by 10%. At that allowance the setup
-slack is +0.19 ns at 133 MHz and +0.02 ns at 150 MHz (flow's extraction,
-run record speed150).
+no fill. Its capacitance is covered by an allowance of 12%, measured on the
+fill as drawn (run record fill_basis): extracted with the fill as a
+grounded net, which bounds the floating fill from above, the fill is worth
+9.2% of wire capacitance on the worst path of the 133 MHz base, 11.7% on
+its ECO revision and 10.7% at 150 MHz (release 1.3's layouts). The routed
+repair prices the wires of paths near the target at 12% more capacitance,
+and ``make fill-allowance`` times the routed database with every wire's
+capacitance at the slow corner raised by 12%. The slacks at that allowance
+are given for each configuration in run record fill_basis.
 
 Deep-FIFO derivative
 --------------------

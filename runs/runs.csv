@@ -40,3 +40,11 @@ release13_clenc_150,2026-12-24 17:07,ceb5a1a (clean run),whole sign-off (FAIL on
 release13b_clenc,2026-12-24 20:27,dd1eff1 (second clean run),whole sign-off (OPEN on pending rows),0.297,0,0.033,0,0,3.141,56987
 release13b_clenc_eco,2026-12-24 21:08,dd1eff1 (second clean run),whole sign-off (OPEN on pending rows),0.160,0,0.034,0,0,3.141,57556
 release13b_clenc_150,2026-12-24 21:47,dd1eff1 (second clean run),whole sign-off (OPEN on pending rows),0.187,0,0.058,0,0,3.141,59566
+clock_feeds_133,2026-12-25 02:01,tree of 956cf40 (clone; macro feeds beside the pins),routed (flow's extraction),0.43,0,0.07,0,0,3.141,56995
+deep_a,2026-12-25 02:20,tree before a4375b7 (GRADE=deep; facing FIFO pair; 70 um channel at 50%),routed (flow's extraction),-0.05,,0.05,0,0,3.349,57637
+deep_b,2026-12-25 02:40,tree before a4375b7 (GRADE=deep; placement region over the FIFO channel),clock tree stage stopped (last clock wire 245 um),,,,,,3.349,57637
+deep_c,2026-12-25 02:57,tree before a4375b7 (GRADE=deep; channel at 60%; skid at its pins; feeds within 1000 um),global route failed (730 nets over 294 tracks),0.24,,,521,,3.349,57637
+deep_d,2026-12-25 03:28,a4375b7 (GRADE=deep; FIFO pair back to back),routed (flow's extraction),0.26,0,0.06,0,0,3.349,57637
+release14w_133,2026-12-25 03:50,a9de49c (flow),routed (flow's extraction; +0.22 at 12% fill),0.41,0,0.07,0,0,3.141,56995
+release14w_eco,2026-12-25 03:55,a9de49c (flow),routed ECO (flow's extraction; +0.04 at 12% fill),0.25,0,0.07,0,0,3.141,56995
+release14w_150,2026-12-25 03:50,a9de49c (flow; six routed repair rounds),routed (flow's extraction; +0.02 at 12% fill),0.17,0,0.07,0,0,3.141,59574
