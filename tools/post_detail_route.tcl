@@ -6,14 +6,15 @@
 # on the wires of paths near the target. Extracted on the drawn fill, the
 # fill is worth up to 11.7% on the worst paths (run record fill_basis). The
 # repair may spend 30 times the area share for each share of the period
-# gained, and routes a round for any gain, as the 150 MHz grade needs area
-# and small steps for that margin.
+# gained, and routes up to six rounds, each for any gain, as the 150 MHz
+# grade needs area and small steps for that margin.
 set routed_setup_margin 0.4
 set routed_hold_margin 0.05
 set routed_fill_share 0.012
+set routed_rounds 6
 set_opt_config -area_per_period 30
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -fill_share $routed_fill_share -all_gains -extract_args [list -ext_model_file $rcx_rules]
+  -fill_share $routed_fill_share -all_gains -rounds $routed_rounds -extract_args [list -ext_model_file $rcx_rules]
 
 # Markers left by the route are mended by the router's finishing pass, and
 # the report is written again from a fresh check.
