@@ -613,6 +613,42 @@ copies it at the edge after the load, which is the first edge at which the
 mutant can change it. We found no input that changes an output, so no test
 was added.
 
+Output depth
+------------
+
+``tests/clenc_depth_tb.sv`` shows the output FIFO's depth on both
+configurations, as an extra bench of ``clenc``, ``clenc_150`` and
+``clenc_deep`` and as ``make depth-sim``. It feeds a generated stream of
+6,671 words (``tests/depth/gen_depth.py``, from the reference model, with
+its expected words, the words due after each transfer and a mark of each
+word's kind), offers a transfer only while ``seg_ready`` is high, and
+holds ``pk_ready`` low until the input has been refused for 600 cycles.
+It then drains with no further input and counts the words held.
+
+- Every word must come out in order and equal to the model's, and no word
+  may come out before the input that completes it.
+- Every stall must hold at least the depth given by ``+depth`` (256 or
+  512), with the words that the packer and the record queue still owe.
+- Stalls start after a chosen word, in the middle of a record or at a
+  frame end, and each kind must occur.
+- At least twice the depth must pass after the first back-pressure, so the
+  pointers wrap.
+- With ``+reset_full`` the block is reset twice with the FIFO full, once
+  with ``pk_ready`` low and once high, and the outputs, the start-up sweep
+  (``seg_ready`` rises 259 edges after the release) and a fresh stream are
+  checked.
+
+``FIGURE words_held_at_backpressure`` gives the fewest words held over the
+stalls: 296 on the base and 550 on the derivative. The sign-off does not
+take this figure from an extra bench, so the derivative's goal on it
+stands in ``signoff/pending``. ``make depth-sim-fault`` runs nine cases
+that must each fail on their own check, among them each configuration asked
+for twice its depth and two patched copies of the RTL (a ``pk_valid`` that
+survives the reset, a start-up sweep cut short). The count includes the
+words in flight before the FIFO, so a FIFO short of its depth by less than
+about 35 words would still pass, and the bench cannot see where the packer
+stops.
+
 Known limits
 ------------
 
