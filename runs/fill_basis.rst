@@ -189,6 +189,59 @@ extraction then adds nothing and the check refuses the layout, as it must::
 The whole ``make fill-basis`` took 7 minutes for the three layouts, on four
 threads, with ``FILL_BASIS_FROM`` pointing at the release's build folder.
 
+Release 1.4 layouts
+-------------------
+
+The allowance was raised to 12% from the figures above (the fill worth up
+to 11.7% on a worst path), in the routed repair and in ``make
+fill-allowance``, and the routed repair was given more area and rounds so
+that the 150 MHz grade closes at it. ``make fill-basis`` was then run again
+on the new layouts (commit e18c9ea's flow, the base, its ECO revision and
+the 150 MHz grade, 9 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - As routed
+     - With the fill
+     - At 12%
+     - Allowance at zero slack
+     - Allowance worth the fill
+     - Wire increase, all nets
+   * - 133 MHz base
+     - +0.411 ns
+     - +0.201 ns
+     - +0.22 ns
+     - 22.1%
+     - 12.7%
+     - 12.8%
+   * - 133 MHz ECO revision
+     - +0.247 ns
+     - -0.029 ns
+     - +0.04 ns
+     - 14.2%
+     - 15.7%
+     - 12.7%
+   * - 150 MHz
+     - +0.166 ns
+     - +0.015 ns
+     - +0.02 ns
+     - 13.5%
+     - 12.5%
+     - 12.5%
+
+On these layouts the fill is worth more than on release 1.3's: 12.5 to
+15.7% on the worst path, against 9.2 to 11.7%. Their worst paths run
+longer wires beside fill (the ECO's on the spare gates of its decode), so
+the basis follows the layout, and an allowance fixed ahead of routing does
+not bound it. The base and the 150 MHz grade meet setup with the fill
+extracted as ground, which bounds the floating fill from above. The ECO
+revision misses by 0.029 ns on that bound, and meets at the 12% allowance
+by 0.04 ns. This stays open: the next step is the ECO's own repair priced
+with the fill as drawn, or an allowance of 16% for all layouts, which the
+150 MHz grade (zero at 13.5%) does not meet with this flow.
+
 Not measured
 ------------
 
