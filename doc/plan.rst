@@ -732,7 +732,12 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 90caeb7, the clock gating of release 1.1 (section
-Clock gating) on the RTL of release 1.0. The 150 MHz grade of release 1.3
+Clock gating) on the RTL of release 1.0. The deep-FIFO derivative's RTL is
+frozen at commit b1456a6, which makes the FIFO depth a parameter chosen by
+the define ``CLENC_DEEP_FIFO``. Without the define that RTL is proved equal
+to the freeze of 90caeb7 as release 1.3 carries it (``make rtl-equiv-13``)
+and synthesizes to the same netlist, so the freeze stands for ``clenc``,
+its ECO patch and the 150 MHz grade. The 150 MHz grade of release 1.3
 closed with no change of the RTL (run record speed150), so that freeze
 stands again for both grades at commit ceb5a1a, and the ECO patch, its
 wrong copies and the edge-tag proof are unchanged. Release 1.0 froze it at commit

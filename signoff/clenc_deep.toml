@@ -49,6 +49,13 @@ plusargs = ["+depth=512"]
 figure = "bench_words_held_at_backpressure"
 min = 512
 
+# OUTLINE
+# The die at the RTL freeze of b1456a6: the base's width and 285 rows from
+# the outline rule (Floorplan, section Deep-FIFO derivative).
+[[goal]]
+figure = "die_area_um2"
+max = 3349000
+
 # POWER
 # The chip feeds the block where its TopMetal2 straps cross the block's
 # TopMetal1 straps (Integration, section Supply): VDD at y = 50 + 200 k um and
