@@ -123,8 +123,73 @@ With a feed reach of 600 um the derivative's tree had no node early enough
 for the code pair (lead 0.088 ns, which stopped the clock tree stage), so
 the reach is 1,000 um for every grade.
 
-Not yet run
------------
+Sign-off
+--------
 
-The derivative's whole sign-off, its hand-off views and the extra DRC
-rules are recorded below once run.
+One whole ``signoff run signoff/clenc_deep.toml -j 6`` on this layout
+(build of commit a9de49c's flow; a rebuild from the committed flow in a
+fresh clone gave the same timing, and a DEF that differs only in the order
+of the pins of 61 nets) ended::
+
+  SIGNOFF FAIL clenc_deep (not signed off): 26 passed; failed: mutants, record; open: drc, goals
+
+It failed on the mutant bar (25 of 30 on the derivative's own draw, which
+now stands in ``signoff/pending`` with its survivors) and on the record
+check, since ``runs/signoff.csv`` has no row for the derivative until a run
+with ``--record``. It is open on TM2.c and on the depth goal, whose figure
+the command does not take from an extra bench. Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - ``clenc_deep``
+     - ``clenc``, release 1.3
+   * - Setup, slow corner, func
+     - +0.274 ns
+     - +0.297 ns
+   * - Hold, fast corner, func and shift
+     - +0.039 ns, +0.039 ns (``u_lb_b1`` input)
+     - +0.033 ns, +0.033 ns (code macro input)
+   * - Workload power, typical corner
+     - 27.71 mW (clock 8.27, macros 1.25)
+     - 27.38 mW
+   * - Static IR drop
+     - 0.034%
+     - 0.036%
+   * - Cells synthesized
+     - 57,629
+     - 56,987
+   * - Die area
+     - 3,348,515 um2
+     - 3,141,390 um2
+   * - Utilization placed
+     - 56.6%
+     - 56.7%
+   * - Throughput, workload and dense
+     - 1.704 and 1.953
+     - 1.704 and 1.953
+   * - Coverage, lines and branches
+     - 99.8% and 98.6%
+     - 99.8% and 98.6%
+   * - Mutants, all and control
+     - 25 of 30, 19 of 20
+     - 25 of 30, 19 of 20
+
+The hold figure is the sign-off's extraction; the flow read +0.055 ns on
+the same input (section Macro clocks). The derivative's own checks, its
+hand-off views and the extra DRC rules on its filled layout have not been
+run yet.
+
+Mutants
+-------
+
+The derivative's draw differs from the base's where the FIFO's text
+changed. Its survivors are 3 (``u_out_fifo.read_enable`` never reset), 4
+(the base's edge-tag survivor), 12 and 27 (bits 23 and 26 of the count
+macro's write data) and 28 (the base's ``job_q``); mutant 18
+(``codes_lanes`` never reset) was set aside by rule and redrawn. Survivor 3
+reloads from ``issue``, which is 0 while the fill count is held cleared,
+and the internal reset always spans several clock edges, so no input shows
+it. Survivors 12 and 27 need 2^23 records of one shape. None can be caught
+by a short test.
