@@ -236,6 +236,8 @@ signoff: $(RESULTS)/final_fill.gds
 	  $(SIGNOFF_LIMIT) signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
 	done; \
 	for step in own-checks eco-equiv eco-check handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	$(MAKE) integration-figures INTEGRATION_COMMIT=$$(git rev-parse --short HEAD) INTEGRATION_RUN="make signoff" \
+	  || failed="$$failed integration-figures"; \
 	$(MAKE) GRADE=150 own-checks-150 || failed="$$failed own-checks-150"; \
 	$(MAKE) GRADE=deep own-checks-deep || failed="$$failed own-checks-deep"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: every step passed"

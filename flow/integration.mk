@@ -2,7 +2,7 @@
 # The Figures of the integration note, written from the reports of one whole
 # sign-off run under INTEGRATION_BUILD/signoff. The reports record no commit,
 # so INTEGRATION_COMMIT must name the commit that the run was made from.
-INTEGRATION_CONFIGS := clenc clenc_eco clenc_150
+INTEGRATION_CONFIGS := clenc clenc_eco clenc_150 clenc_deep
 INTEGRATION_BUILD := build/
 INTEGRATION_COMMIT :=
 INTEGRATION_RUN :=
