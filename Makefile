@@ -215,12 +215,13 @@ feed-points: $(RESULTS)/final.def scripts/feed_points.py
 feed-points-check: $(RESULTS)/final.def scripts/feed_points.py
 	$(FEED_POINTS)
 
-# The 133 MHz grade's two revisions and the 150 MHz grade, one whole run at
-# a time on eight threads, into build/signoff/clenc, clenc_eco and
-# clenc_150: the base, the ECO laid on the base's routed database, and the
-# fast grade built into build/flow150. Every step runs even after a failure,
-# and the last line names those that failed. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# The 133 MHz grade's two revisions, the 150 MHz grade and the deep-FIFO
+# derivative, one whole run at a time on eight threads, into
+# build/signoff/clenc, clenc_eco, clenc_150 and clenc_deep: the base, the
+# ECO laid on the base's routed database, the fast grade built into
+# build/flow150 and the derivative into build/flowdeep. Every step runs even
+# after a failure, and the last line names those that failed.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_THREADS := 8
 SIGNOFF_LIMIT := timeout 7200
 SIGNOFF_ARGS :=
