@@ -40,19 +40,23 @@ step model python3 -m pytest -q tests
 
 # FUNCTION
 step function signoff_step clenc ci-function --only lock,design,bench,coverage,mutants
+step function-deep signoff_step clenc_deep ci-function-deep --only design,bench
 
 # FLOW THROUGH PLACEMENT
 step flow make ci-flow
 step flow-150 make GRADE=150 ci-flow
+step flow-deep make GRADE=deep ci-flow
 
 # OWN SIMULATIONS
 step scan make scan-sim scan-sim-fault
 step reset make reset-sim reset-sim-fault
 step proof make edge-tag-proof
+step depth make depth-sim depth-sim-fault
 
 # CONSTRAINTS ON THE PLACED DESIGN
 step early signoff_step clenc ci-early --early build/flow/results/detail_place.def
 step early-150 signoff_step clenc_150 ci-early-150 --early build/flow150/results/detail_place.def
+step early-deep signoff_step clenc_deep ci-early-deep --early build/flowdeep/results/detail_place.def
 
 echo
 if [ "$failed" -gt 0 ]; then
