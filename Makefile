@@ -312,7 +312,7 @@ own-checks-150: check check-routed equiv-final macro-clocks
 # RTL, and the depth bench on both FIFO depths.
 .PHONY: own-checks-deep
 own-checks-deep: check check-routed equiv-final macro-clocks
-	$(MAKE) GRADE=deep scan-sim scan-sim-fault
+	$(MAKE) GRADE=deep scan-sim scan-sim-fault SIM_DESIGN=design_deep.json
 	$(MAKE) reset-sim reset-sim-fault random-start-sim SIM_DESIGN=design_deep.json SIM_DIR=build/sim_deep
 	$(MAKE) depth-sim depth-sim-fault
 
