@@ -185,8 +185,9 @@ check (142 passed), the routed netlist proved equal to the RTL with the
 define (EQUIVALENT, exit 0), the scan shift through 8 chains of 1,091 to
 1,092 flops with its two faults reported, the four-state reset and the
 random starts on the derivative's RTL with their fault, and the depth bench
-with its faults. The extra DRC rules on its filled layout have not been
-run.
+with its faults. ``make handoff-deep`` on the same rebuild wrote its views
+and its check passed (38 passed, 0 failed). The extra DRC rules on its
+filled layout have not been run.
 
 Mutants
 -------
