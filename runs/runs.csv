@@ -53,3 +53,7 @@ release14w_clenc,2026-12-25 05:07,a9de49c (flow; main build),whole sign-off (OPE
 release14w_clenc_eco,2026-12-25 05:31,a9de49c (flow; main build),sign-off --only frozen equiv slack electrical clocks power ir placement routing (PARTIAL: 9 passed),0.251,0,0.063,0,0,3.141,56995
 release14w_clenc_150,2026-12-25 05:44,a9de49c (flow; main build),whole sign-off (OPEN on mutants and drc),0.162,0,0.045,0,0,3.141,59566
 release14w_clenc_eco_whole,2026-12-25 06:22,a9de49c (flow; main build),whole sign-off (OPEN on mutants and drc),0.251,0,0.063,0,0,3.141,56995
+release14_clenc,2026-12-25 08:11,87d1924 (clean run),whole sign-off (OPEN on pending rows),0.420,0,0.062,0,0,3.141,56987
+release14_clenc_eco,2026-12-25 08:43,87d1924 (clean run),whole sign-off (OPEN on pending rows),0.251,0,0.063,0,0,3.141,57556
+release14_clenc_150,2026-12-25 09:20,87d1924 (clean run),whole sign-off (OPEN on pending rows),0.162,0,0.045,0,0,3.141,59566
+release14_clenc_deep,2026-12-25 09:57,87d1924 (clean run),whole sign-off (OPEN on pending rows),0.274,0,0.039,0,0,3.349,57629

@@ -1,0 +1,160 @@
+Run release14: release 1.4, four configurations
+===============================================
+
+Release 1.4 delivers the 133 MHz grade (``clenc`` and its metal-only ECO
+revision ``clenc_eco``), the 150 MHz grade (``clenc_150``) and the
+deep-FIFO derivative (``clenc_deep``, run record deep), each with metal
+fill. Against release 1.3 it adds the derivative, a buffer beside the clock
+pins of every macro (run record clock_feeds), a fill allowance of 12% from
+a measurement of the fill as drawn (run record fill_basis) and the
+integration note's figures written from a whole sign-off run
+(``make integration-figures``). The base's RTL is proved equal to release
+1.3's (``make rtl-equiv-13``) and synthesizes to the same netlist.
+
+Clean run
+---------
+
+One ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+87d1924, with ``build/`` linked to an empty folder, from 07:30 to 10:29
+UTC on 2026-12-25. So that the flows would not wait on each other, ``make
+GRADE=150 gds-fill`` and ``make GRADE=deep gds-fill`` were started in the
+same clone beside it; they build into their own folders
+(``build/flow150``, ``build/flowdeep``) and had ended before the sign-off
+target reached them, which then found both up to date. It rebuilt the two
+grades, the derivative and the ECO revision, filled the four layouts, ran
+the four configurations one at a time and then every own step::
+
+   SIGNOFF OPEN clenc (not signed off): 27 passed; open: mutants, drc; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN clenc_eco (not signed off): 28 passed; open: mutants, drc; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN clenc_150 (not signed off): 27 passed; open: mutants, drc; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN clenc_deep (not signed off): 26 passed; open: mutants, drc, goals; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: every step passed
+
+Each configuration is open on the rows of ``signoff/pending`` alone. The
+``drc`` item is TM2.c, the global TopMetal2 density, which the block
+leaves to the chip. The ``mutants`` item is the bar of all modules: 25 of
+30 caught on every configuration (83.3% against 85%), 19 of 20 in control
+logic, with the same five survivors on each, 3 (``u_out_fifo.read_enable``
+never reset), 4 (the edge-tag survivor), 12 and 27 (bits 23 and 26 of the
+count macro's write data) and 28 (``u_labeler.job_q`` never reset);
+mutant 18 was set aside by rule and redrawn, and the analysis of survivor
+4 again did not finish. The derivative's ``goals`` item is its depth goal,
+which the sign-off reports as not measured, since it takes FIGURE lines
+only from the design's own bench; the depth bench in the own steps printed
+``words_held_at_backpressure`` 550 and 551 on the derivative and 296 on
+the base. The ``record`` check writes ``runs/signoff.csv`` in a run with
+``--record`` and compares nothing; the file gained the derivative's 14
+figures and the others' release 1.4 figures.
+
+The own steps that passed: the floorplan and routed checks of each grade
+(139 and 143 passed on the 133 and 150 MHz bases, 138 and 142 on the
+derivative, 143 on the ECO revision), each routed netlist proved equal to
+its RTL (four proofs), the macro clock reports,
+the scan shift of every grade with its cut-chain faults, the reset and
+random-start runs with their faults on the base, the ECO's patched copy
+and the derivative, both edge-tag proofs with their failing variants, the
+bench with release 1.1's gates held open, the ECO's two equivalence proofs, the ECO checks with their three faults refused,
+the depth bench with its faults, the integration figures
+(``doc/integration_figures.rst``, written from this run's reports) and
+the hand-off views of all four configurations (38 passed, 0 failed,
+each).
+
+The routed DEFs are byte for byte those of the working build for the 133
+MHz base, its ECO revision and the 150 MHz base (SHA-256 7dc82532,
+c7f95f0b and e3d6bd98), and the derivative's that of the rebuild from the
+committed flow in run record deep (29b51be8); the working build's
+derivative, on which run record deep's sign-off ran, was laid out before
+the last flow commit and differs from it in the order of the pins of 61
+nets. The four filled GDS equal, record for record, those of a first
+attempt in another fresh clone (below), on which the extra rules ran, but
+for the dates in their library and cell headers (section Extra rules).
+
+A first attempt, in another fresh clone of the same commit from 06:43 UTC,
+was stopped: the machine ran out of memory while the base's sign-off ran
+beside four extra-rule runs, and the kernel ended the base's sign-off
+(``Killed``) and two of the extra-rule runs. Its layouts are the same as
+the clean run's. The clean run above ran beside two to four extra-rule
+runs with a swap file on the machine, and nothing else was ended.
+
+.. list-table:: Sign-off figures of the clean run
+   :header-rows: 1
+
+   * - Figure
+     - ``clenc``
+     - ``clenc_eco``
+     - ``clenc_150``
+     - ``clenc_deep``
+   * - Setup, slow corner, func
+     - +0.420 ns
+     - +0.251 ns
+     - +0.162 ns at 6.666 ns
+     - +0.274 ns
+   * - Hold, fast corner, func and shift
+     - +0.081, +0.062 ns
+     - +0.081, +0.063 ns
+     - +0.055, +0.045 ns
+     - +0.039, +0.039 ns
+   * - ``scan_clk`` setup, slow corner
+     - +26.30 ns
+     - +26.30 ns
+     - +27.30 ns
+     - +26.33 ns
+   * - Workload power, typical corner
+     - 27.46 mW
+     - 27.48 mW
+     - 31.35 mW
+     - 27.71 mW
+   * - Static IR drop, worst rail
+     - 0.043%
+     - 0.043%
+     - 0.043%
+     - 0.034%
+   * - Cells synthesized; placed utilization
+     - 56,987; 56.8%
+     - 57,556; 56.8%
+     - 59,566; 58.7%
+     - 57,629; 56.6%
+   * - Die
+     - 3,141,390 um2
+     - 3,141,390 um2
+     - 3,141,390 um2
+     - 3,348,515 um2
+   * - Throughput, workload and dense
+     - 1.704, 1.953
+     - 1.704, 1.953
+     - 1.704, 1.953
+     - 1.704, 1.953
+   * - Coverage, lines and branches
+     - 99.8%, 98.6%
+     - 99.8%, 98.6%
+     - 99.8%, 98.6%
+     - 99.8%, 98.6%
+   * - Router and DRC markers
+     - 0; TM2.c alone
+     - 0; TM2.c alone
+     - 0; TM2.c alone
+     - 0; TM2.c alone
+
+The ECO revision uses 64 spares, adds, removes, resizes and moves no cell
+and reroutes 173 nets (the sign-off's frozen check). Against release 1.3
+(run record release13), the 133 MHz base gained 0.123 ns of setup and
+0.029 to 0.048 ns of hold, with the macro clock feeds and the routed
+repair of release 1.4 (run records clock_feeds and fill_basis), and the
+fast grade lost 0.025 ns of setup and 0.013 to 0.014 ns of hold; power
+rose by 0.01 to 0.08 mW.
+
+Extra rules
+-----------
+
+The extra rules ran beside the clean run on copies of the four filled
+layouts of the first attempt (``make drc-extra-NAME``), which equal the
+clean run's (section Clean run). The runs of the 150 MHz base and the
+derivative that the first attempt's shortage of memory ended were started
+again at 09:01 UTC. The results are in run record drc_extra.
+
+Release runs
+------------
+
+``make release`` (``signoff run --release`` on the four configurations,
+one at a time) started in the same clone at 09:58 UTC and had not ended
+at this commit.
