@@ -216,7 +216,7 @@ Figures
 -------
 
 The tables below give the sign-off figures of every delivered
-configuration, as measured in release 1.3's clean run (commit dd1eff1).
+configuration, as measured in release 1.4's clean run (commit 87d1924).
 Clock arrival is the mean over the clock pins of the registers, the SRAMs
 left out, from the block's clock pin. ``clk`` is timed in functional
 mode and ``scan_clk`` in shift mode, the only mode in which it clocks the
@@ -252,7 +252,11 @@ no fill. Its capacitance is covered by an allowance of 12%, measured on the
 fill as drawn (run record fill_basis): extracted with the fill as a
 grounded net, which bounds the floating fill from above, the fill is worth
 9.2% of wire capacitance on the worst path of the 133 MHz base, 11.7% on
-its ECO revision and 10.7% at 150 MHz (release 1.3's layouts). The routed
+its ECO revision and 10.7% at 150 MHz on release 1.3's layouts, and
+12.7%, 15.7% and 12.5% on release 1.4's, above the allowance: the ECO
+revision misses setup by 0.029 ns with the fill so extracted, an upper
+bound that is still open (run record fill_basis, section Release 1.4
+layouts). The routed
 repair prices the wires of paths near the target at 12% more capacitance,
 and ``make fill-allowance`` times the routed database with every wire's
 capacitance at the slow corner raised by 12%. The slacks at that allowance
