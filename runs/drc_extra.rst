@@ -133,3 +133,63 @@ a copy named ``extra``, which the pending rows do not name. The GDS held to
 the database in every run (``gds/wires`` and ``gds/cells`` passed). The
 fill made the extra deck about three times slower than on the unfilled
 layouts above (88 to 133 minutes). The macros are black boxes to the deck.
+
+Release 1.4: the four filled layouts
+------------------------------------
+
+``make drc-extra-NAME`` ran on copies of the four filled GDS of release
+1.4 (commit 87d1924): the 133 MHz base, its ECO revision, the 150 MHz base
+and the deep-FIFO derivative. They were built in a first fresh clone of
+that commit, whose sign-off was stopped for want of memory (run record
+release14, section Clean run); their DEFs are those of the clean run
+(SHA-256 7dc82532, c7f95f0b, e3d6bd98 and 29b51be8), and each filled GDS
+equals, record for record, the one that the clean run rebuilt, but for
+the dates in its library and cell headers. The four were started between
+06:54 and 06:59 UTC on 2026-12-25. The same shortage of memory ended the
+extra deck of the 150 MHz base and the derivative at 07:20 UTC
+(``klayout exited with -9``, no result); those two were started again at
+09:01 UTC. All ran beside the clean run and the release runs.
+
+.. code-block:: text
+
+   clenc       FAIL  drc  3 of 4 items passed, 14195 s
+               KLayout DRC run for maximum ruleSet completed in 13284.91 seconds
+               Number of DRC errors for maximum rule set: 0
+   clenc_eco   FAIL  drc  3 of 4 items passed, 13419 s
+               KLayout DRC run for maximum ruleSet completed in 12928.03 seconds
+               Number of DRC errors for maximum rule set: 0
+   clenc_150   not ended at this commit (started again at 09:01 UTC)
+   clenc_deep  not ended at this commit (started again at 09:01 UTC)
+   each:       fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Extra deck, 292 rules
+     - Extra deck, run time
+     - Main and density rules
+   * - 133 MHz base
+     - 0 markers
+     - 3 h 41 min
+     - TM2.c alone
+   * - 133 MHz ECO revision
+     - 0 markers
+     - 3 h 35 min
+     - TM2.c alone
+   * - 150 MHz base
+     - not ended at this commit
+     - 
+     - 
+   * - Deep-FIFO derivative
+     - not ended at this commit
+     - 
+     - 
+
+Each of the 292 rules of the extra deck logged 0 errors on each layout
+that ran to the end, the filler rules among them. As in release 1.3, the
+only marker of each check is TM2.c (``signoff/pending``), and the verdict
+is ``FAIL`` and not ``OPEN`` because the configuration is a copy named
+``extra``. The GDS held to the database in every run (``gds/wires`` and
+``gds/cells`` passed). The derivative's two 2P 512x32 macros are black
+boxes to the deck, as are the other macros.
