@@ -157,10 +157,11 @@ Release runs
 
 ``make release`` (``signoff run --release`` on the four configurations,
 one at a time) started in the same clone at 09:58 UTC, beside the end of
-the own steps and the extra rules. At this commit two runs had ended::
+the own steps and the extra rules. At this commit three runs had ended::
 
    SIGNOFF FAIL clenc (not signed off): 28 passed; failed: mutants, drc; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL clenc_eco (not signed off): 29 passed; failed: mutants, drc; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL clenc_150 (not signed off): 28 passed; failed: mutants, drc; not applicable: frozen, rebuilt, levels, faults
 
 A release run allows nothing open, so the two rows of ``signoff/pending``
 fail there: the only failed items are the mutant bar of all modules (25
