@@ -156,16 +156,20 @@ Release runs
 ------------
 
 ``make release`` (``signoff run --release`` on the four configurations,
-one at a time) started in the same clone at 09:58 UTC, beside the end of
-the own steps and the extra rules. At this commit three runs had ended::
+one at a time) ran in the same clone from 09:58 to 12:45 UTC, beside the
+end of the own steps, CI and the extra rules, and ended::
 
    SIGNOFF FAIL clenc (not signed off): 28 passed; failed: mutants, drc; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL clenc_eco (not signed off): 29 passed; failed: mutants, drc; not applicable: rebuilt, levels, faults
    SIGNOFF FAIL clenc_150 (not signed off): 28 passed; failed: mutants, drc; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL clenc_deep (not signed off): 27 passed; failed: mutants, drc, goals; not applicable: frozen, rebuilt, levels, faults
+   release: failed: clenc clenc_eco clenc_150 clenc_deep
 
-A release run allows nothing open, so the two rows of ``signoff/pending``
+A release run allows nothing open, so the rows of ``signoff/pending``
 fail there: the only failed items are the mutant bar of all modules (25
-of 30, the same five survivors) and TM2.c. Every other check passed, the
-comparison with ``runs/signoff.csv`` (``record``) among them, and each run
-noted that it leaves the extra rules out, as for a release of over 10,000
-cells.
+of 30, the same five survivors), TM2.c and, on the derivative, the depth
+goal, which the run reports as an error because it measured no such
+figure. Every other check passed, the comparison with ``runs/signoff.csv``
+(``record``) among them, and each run noted that it leaves the extra rules
+out, as for a release of over 10,000 cells; those ran apart (section
+Extra rules). Release 1.4 is therefore **not signed off**.
