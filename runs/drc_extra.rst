@@ -158,8 +158,12 @@ extra deck of the 150 MHz base and the derivative at 07:20 UTC
    clenc_eco   FAIL  drc  3 of 4 items passed, 13419 s
                KLayout DRC run for maximum ruleSet completed in 12928.03 seconds
                Number of DRC errors for maximum rule set: 0
-   clenc_150   not ended at this commit (started again at 09:01 UTC)
-   clenc_deep  not ended at this commit (started again at 09:01 UTC)
+   clenc_150   FAIL  drc  3 of 4 items passed, 15163 s
+               KLayout DRC run for maximum ruleSet completed in 14638.42 seconds
+               Number of DRC errors for maximum rule set: 0
+   clenc_deep  FAIL  drc  3 of 4 items passed, 13688 s
+               KLayout DRC run for maximum ruleSet completed in 13129.87 seconds
+               Number of DRC errors for maximum rule set: 0
    each:       fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
 
 .. list-table::
@@ -178,16 +182,17 @@ extra deck of the 150 MHz base and the derivative at 07:20 UTC
      - 3 h 35 min
      - TM2.c alone
    * - 150 MHz base
-     - not ended at this commit
-     - 
-     - 
+     - 0 markers
+     - 4 h 4 min
+     - TM2.c alone
    * - Deep-FIFO derivative
-     - not ended at this commit
-     - 
-     - 
+     - 0 markers
+     - 3 h 39 min
+     - TM2.c alone
 
-Each of the 292 rules of the extra deck logged 0 errors on each layout
-that ran to the end, the filler rules among them. As in release 1.3, the
+Each of the 292 rules of the extra deck logged 0 errors on each of the
+four layouts, the filler rules among them; the runs of the 150 MHz base
+and the derivative ended at 13:14 and 12:50 UTC. As in release 1.3, the
 only marker of each check is TM2.c (``signoff/pending``), and the verdict
 is ``FAIL`` and not ``OPEN`` because the configuration is a copy named
 ``extra``. The GDS held to the database in every run (``gds/wires`` and
