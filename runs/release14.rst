@@ -152,7 +152,7 @@ clean run's (section Clean run). The runs of the 150 MHz base and the
 derivative that the first attempt's shortage of memory ended were started
 again at 09:01 UTC. All four ran to the end, with 0 markers in the 292
 rules of the extra deck on each and TM2.c alone in the density rules, in
-3.6 to 4.1 hours each (run record drc_extra, section Release 1.4).
+3.6 to 4.1 hours each (run record drc_extra, section Release 1.4: the four filled layouts).
 
 Release runs
 ------------
