@@ -175,3 +175,27 @@ figure. Every other check passed, the comparison with ``runs/signoff.csv``
 (``record``) among them, and each run noted that it leaves the extra rules
 out, as for a release of over 10,000 cells; those ran apart (section
 Extra rules). Release 1.4 is therefore **not signed off**.
+
+Tool rows tried again
+---------------------
+
+On 2026-12-25 at 13:30 UTC, on a newly installed machine with sign-off 1.6d,
+the ``tool:`` rows of ``signoff/pending`` were tried again on commit
+8ecfe57, whose RTL and configurations are release 1.4's:
+
+- ``signoff run signoff/clenc.toml --only mutants`` (220 s): 25 of 30
+  caught (1 proved equivalent, 1 set aside), mutant 18 set aside by rule
+  and redrawn, the same five survivors 3, 4, 12, 27 and 28; 19 of 20 in
+  control logic, with survivor 111. The two proof steps of survivor 4 ran
+  with the same limits of 20 and 31 s of processor time as before: the
+  first log is empty and the second ends in its search with no verdict.
+- ``signoff run signoff/clenc_deep.toml --only bench,mutants,goals``: the
+  bench passed (16 items) and the mutants gave the same draw and survivors
+  as the base. The goal ``bench_words_held_at_backpressure`` was again
+  reported as no such figure, with the extra bench run as part of the
+  mutant check. The goals of power and die area had nothing to read in a
+  run without the layout, as expected.
+
+The rows keep their reasons. The ECO revision's and the 150 MHz grade's
+mutant rows were not run again: their draw is the base's (section Clean
+run).
