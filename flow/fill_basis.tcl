@@ -35,8 +35,47 @@ if {$fill ne "NULL"} {
 }
 puts "fill boxes in the database: $boxes"
 
+# FLOATING BOXES
+# In the floating variant, the fill boxes near the sampled wires are nets of
+# their own. After the extraction each net's coupling to them is reduced to
+# the charge that it moves with the boxes floating (scripts/fill_float.py),
+# and the timing reads that, with the corners' spread of the final stage.
+set floats 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match FLOAT_* [$net getName]]} {
+    incr floats
+  }
+}
+puts "floating fill boxes in the database: $floats"
+
 # EXTRACTION AND TIMING
-report_extracted_timing $name
+if {[info exists ::env(FILL_BASIS_FLOAT)]} {
+  if {$floats == 0} {
+    fail "no floating fill box in $::env(FILL_BASIS_DEF)"
+  }
+  # Every coupling of a box kept apart, where the extraction would lump those
+  # under 0.1 fF into ground.
+  extract_parasitics -ext_model_file $rcx_rules -coupling_threshold 0.001
+  write_spef $results/$name.raw.spef
+  exec python3 [file join [file dirname [info script]] .. scripts fill_float.py] spef \
+    $results/$name.raw.spef $results/$name.spef >@ stdout
+  set file [open $results/$name.spef]
+  set parasitics [read $file]
+  close $file
+  if {[string first "*C_UNIT 1 PF" $parasitics] < 0} {
+    fail "$results/$name.spef has no capacitance unit of 1 PF"
+  }
+  dict for {corner scale} {slow 1.12 fast 0.88} {
+    set file [open $results/$name.$corner.spef w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $parasitics]
+    close $file
+    read_spef -corner $corner $results/$name.$corner.spef
+  }
+  report_stage_timing $name
+  report_corner_slack
+} else {
+  report_extracted_timing $name
+}
 
 # SAMPLE
 # The nets of the worst setup paths at the slow corner, each with its pin
