@@ -254,9 +254,13 @@ grounded net, which bounds the floating fill from above, the fill is worth
 9.2% of wire capacitance on the worst path of the 133 MHz base, 11.7% on
 its ECO revision and 10.7% at 150 MHz on release 1.3's layouts, and
 12.7%, 15.7% and 12.5% on release 1.4's, above the allowance: the ECO
-revision misses setup by 0.029 ns with the fill so extracted, an upper
-bound that is still open (run record fill_basis, section Release 1.4
-layouts). The routed
+revision misses setup by 0.029 ns with the fill so extracted (run record
+fill_basis, section Release 1.4 layouts). With the fill floating, as
+drawn, and still bounded from above, it is worth 11.2% on the 133 MHz
+base, 14.3% on its ECO revision, 11.6% at 150 MHz and 12.4% on the
+derivative; the ECO revision misses setup by 0.002 ns with it, which is
+still open, and the others meet (run record fill_basis, section Floating
+fill). The routed
 repair prices the wires of paths near the target at 12% more capacitance,
 and ``make fill-allowance`` times the routed database with every wire's
 capacitance at the slow corner raised by 12%. The slacks at that allowance

@@ -242,10 +242,128 @@ by 0.04 ns. This stays open: the next step is the ECO's own repair priced
 with the fill as drawn, or an allowance of 16% for all layouts, which the
 150 MHz grade (zero at 13.5%) does not meet with this flow.
 
+Floating fill
+-------------
+
+The drawn fill floats, and the grounded figures above bound it from above.
+``make fill-float`` (commit 11aa22b) measures it more closely, on the same
+four layouts of release 1.4, rebuilt on a new machine from commit 8ecfe57:
+their routed DEFs equal those of the release's clean run (SHA-256
+7dc82532, c7f95f0b, e3d6bd98 and 29b51be8 for the base, the ECO revision,
+the 150 MHz grade and the derivative). It took 15 minutes for the four,
+three at a time on four threads each, on 2026-12-25.
+
+- The sample is the nets of the 100 worst setup paths as routed and of the
+  100 worst with the fill grounded, then, in a second round, also of the
+  100 worst with the first round's floating fill.
+- Every fill box within 5 um of a sampled wire, on any metal layer, is
+  written into the DEF as a net of its own, with a pin that no cell reads
+  (the extraction leaves out a net with no pin); the other boxes stay in
+  the grounded net ``FILL``. On the base that is 99,280 boxes floating and
+  the rest of the 629,626 grounded.
+- The extraction keeps every coupling over 0.001 fF apart
+  (``-coupling_threshold 0.001``); its usual threshold of 0.1 fF would
+  lump most of a box's couplings into ground.
+- ``scripts/fill_float.py`` then solves, for each net that couples to a
+  floating box, the potentials of the boxes within two box-to-box
+  couplings of it, with the net at 1 V and every other net quiet at 0 V,
+  and writes each coupling ``c`` from the net to box ``i`` as ``c (1 -
+  v_i)`` to ground at the same node. The layout is timed with that, as
+  the final stage is.
+
+Grounding a floating box can only raise the capacitance that a net sees
+(the boxes settle where the field's energy is least), so the boxes left
+grounded, beyond 5 um or beyond two couplings, keep this an upper bound,
+below the grounded one. Couplings under 0.001 fF are lumped into ground,
+which also errs upward. The other nets are taken as quiet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - As routed
+     - Fill grounded
+     - Fill floating
+     - Worth, grounded
+     - Worth, floating
+     - At zero slack
+     - Worst path's nets sampled
+   * - 133 MHz base
+     - +0.411 ns
+     - +0.201 ns
+     - +0.234 ns
+     - 12.7%
+     - 11.2% (10.6 to 11.3)
+     - 22.1%
+     - 39 of 39
+   * - 133 MHz ECO revision
+     - +0.247 ns
+     - -0.029 ns
+     - -0.002 ns
+     - 15.7%
+     - 14.3% (13.8 to 14.4)
+     - 14.2%
+     - 40 of 40
+   * - 150 MHz
+     - +0.166 ns
+     - +0.015 ns
+     - +0.028 ns
+     - 12.5%
+     - 11.6% (11.3 to 11.9)
+     - 13.5%
+     - 36 of 36
+   * - Derivative
+     - +0.258 ns
+     - +0.135 ns
+     - +0.154 ns
+     - 13.2%
+     - 12.4% (11.9 to 12.5)
+     - 18.9%
+     - 40 of 40
+
+Worth is the allowance that gives the slack with the fill, bisected with
+``flow/path_slack.tcl`` as above, with the last bracket in parentheses. At
+zero slack is the allowance at which setup reaches zero. The last column
+counts the nets of the worst path with the floating fill that lay in the
+sample, so that all of its fill near the path floated. Each coupling from
+a net to a floating box moves 85.4 to 85.8% of its charge (on the base,
+12.26 pF of such coupling as ground, 10.48 pF floating), and summed over
+the sampled nets' wire the fill adds 10.6% floating against 11.6% grounded
+on the base, 11.4% against 12.6% on the ECO revision.
+
+How the figure settles as the floating set grows, on the ECO revision:
+boxes within 2 um and on the next layer only, with couplings under 0.1 fF
+lumped, -0.008 ns; within 2 um and two layers, couplings kept, -0.003 ns;
+within 5 um on every layer, one round, -0.002 ns; the same with the second
+round, -0.0016 ns.
+
+So with the fill as drawn, the 133 MHz base and the 150 MHz grade stay
+within the 12% allowance (11.2% and 11.6%), the derivative is worth 12.4%
+and meets setup by 0.154 ns with it, and the ECO revision is worth 14.3%
+and misses setup by 0.002 ns on this bound. The ECO revision's item stays
+open. Its worst path runs, as in release 1.3, from
+``u_labeler.job_head_q[1]`` through the edit's nets
+``u_labeler.eco_net_present_17`` and ``u_labeler.next_tag_present[17]`` to
+``u_labeler.step_runs_q[24]``, on spare gates that the metal-only change
+takes where the spare plan put them.
+
+``make fill-float-fault`` runs the first step on the base's GDS before the
+fill: no box lies near a sampled wire, and the step refuses the layout::
+
+  fill_float: 957 sampled nets, 7423 wire boxes; floating boxes: Metal1 0, Metal2 0, Metal3 0, Metal4 0, Metal5 0, TopMetal1 0; grounded boxes: 0
+  fill_float: no fill box lies near a sampled wire: the layout holds no fill
+  fill-float-fault: the unfilled layout was refused
+
+``tests/test_fill_float.py`` checks the reduction on small extractions (a
+box alone gives the series capacitance, two boxes float together) and that
+it refuses couplings that the two nets list differently, an extraction
+with no floating box and an unparsed line.
+
 Not measured
 ------------
 
-- Floating fill. The extraction takes the fill as ground.
+- The fill with every box floating at once. ``make fill-float`` floats the
+  boxes near the sampled paths and grounds the rest, an upper bound.
 - The chip's TopMetal2 fill and straps over the block, which no layout here
   holds.
 - The sign-off's own timing with the fill. Only the flow's timing was run.
