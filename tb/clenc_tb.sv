@@ -114,6 +114,7 @@ module clenc_tb;
   longint frame_segments = 0;
   longint body_cycles = 0;
   longint body_segments = 0;
+  real slowest_frame = 0.0;  // cycles per segment of the slowest frame
 
   // ERRORS AND END
   // After ERROR_LIMIT errors the run goes on quietly, so that it still ends
@@ -435,6 +436,8 @@ module clenc_tb;
   task automatic close_frame_body();
     body_cycles += frame_last - frame_start;
     body_segments += frame_segments;
+    if (frame_segments > 0 && real'(frame_last - frame_start) / real'(frame_segments) > slowest_frame)
+      slowest_frame = real'(frame_last - frame_start) / real'(frame_segments);
     frame_open = 1'b0;
   endtask
 
@@ -598,7 +601,7 @@ module clenc_tb;
       end else begin
         rate = real'(body_cycles) / real'(body_segments);
         if (test_name == "dense")
-          $display("FIGURE cycles_per_segment_dense %.3f", rate);
+          $display("FIGURE cycles_per_segment_dense %.3f", slowest_frame);
         else
           $display("FIGURE cycles_per_segment %.3f", rate);
       end

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import importlib.util
 import math
 import random
 import subprocess
@@ -880,18 +879,17 @@ def case_random(name, seed, frames, density):
 
 
 # DENSE BUNDLE
-DENSE_TRACKS = 16
 DENSE_ROWS = 64
 DENSE_RUNS = 4                          # fewest runs in a half that holds hits
-DENSE_OPEN = 16                         # most open clusters, so the table never drops
+DENSE_LENGTHS = ((1, 100, 9), (2, 300, 0), (3, 200, 12), (4, 420, 20), (8, 10, 5), (32, 140, 0))  # segments a row, top row, first segment
 
 
-def track_bundle(rng, top, segment):
-    # Track i keeps to columns 4 i to 4 i + 2 of the segment pair, so every
-    # half holds four tracks and neighbours stay one empty column apart,
-    # diagonals included.
+def track_bundle(rng, top, segment, segments):
+    # Track i keeps to columns 4 i to 4 i + 2 from the first segment on, 8 tracks
+    # a segment, so every half holds four tracks and neighbours stay one empty
+    # column apart, diagonals included.
     pixels = set()
-    for track in range(DENSE_TRACKS):
+    for track in range(8 * segments):
         left = 32 * segment + 4 * track
         offset = rng.randrange(3)
         move = top + rng.randrange(2, 6)
@@ -908,46 +906,42 @@ def runs_in(half):
     return bin(half & ~(half << 1)).count("1")
 
 
-def load_model():
-    spec = importlib.util.spec_from_file_location("clenc_model", MODEL)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
-    return module
-
-
 def check_dense(stream):
-    # The model takes the last transfer of a frame as a body transfer and then
-    # ends the frame, so that the clusters of the last row are counted open.
-    encoder = load_model().Encoder(CT_ENTRIES)
-    most_open = 0
+    # Every frame holds DENSE_ROWS rows of its own length in segments, every
+    # half with hits holds DENSE_RUNS runs or more; the table may drop tracks.
+    frame, rows = 0, {}
     for index, (control, data) in enumerate(stream.transfers()):
         kind = data >> 46
+        row = data >> 37 & 0x1FF
+        segment = data >> 32 & 0x1F
         hits = data & 0xFFFF_FFFF
         assert index == 0 or not control & RESET, "dense: one section only"
         assert kind != CONFIG and hits, "dense: transfer %d is not a segment with hits" % index
         for half in (hits & 0xFFFF, hits >> 16):
             assert not half or runs_in(half) >= DENSE_RUNS, \
                 "dense: transfer %d has a half of %d runs (%04x)" % (index, runs_in(half), half)
-        encoder.transfer(data & ~(LAST << 46) if kind == LAST else data, strobe=bool(control & STROBE))
-        most_open = max(most_open, sum(entry.state == "open" for entry in encoder.frame.entries))
+        rows.setdefault(row, set()).add(segment)
         if kind == LAST:
-            encoder.end_frame()
-    assert most_open <= DENSE_OPEN, "dense: %d clusters open at once" % most_open
-    for number, frame in enumerate(encoder.frames):
-        assert frame.dropped == 0, "dense: frame %d drops %d hits" % (number, frame.dropped)
-        assert len(frame.records) == DENSE_TRACKS, \
-            "dense: frame %d closes %d clusters, not one per track" % (number, len(frame.records))
+            length, top, first = DENSE_LENGTHS[frame]
+            want = set(range(first, first + length))
+            assert sorted(rows) == list(range(top, top + DENSE_ROWS)), \
+                "dense: frame %d does not hold rows %d to %d" % (frame, top, top + DENSE_ROWS - 1)
+            for y, segments in rows.items():
+                assert segments == want, "dense: frame %d row %d holds segments %s, not %s" \
+                    % (frame, y, sorted(segments), sorted(want))
+            frame, rows = frame + 1, {}
+    assert frame == len(DENSE_LENGTHS), "dense: %d frames, not %d" % (frame, len(DENSE_LENGTHS))
 
 
 def case_dense():
     stream = Stream("dense")
     rng = random.Random(1313)
-    stream.note("%d parallel tracks over %d rows of two segments, at least four runs in every half"
-                % (DENSE_TRACKS, DENSE_ROWS))
+    stream.note("tracks over %d rows of 1, 2, 3, 4, 8 and 32 segments, a frame for each, "
+                "four runs in every half" % DENSE_ROWS)
     stream.reset()
     first = True
-    for top, segment in ((100, 9), (300, 0), (448, 30), (0, 15)):
-        stream.frame(track_bundle(rng, top, segment), strobe=not first)
+    for length, top, segment in DENSE_LENGTHS:
+        stream.frame(track_bundle(rng, top, segment, length), strobe=not first)
         first = False
     check_dense(stream)
     return stream
