@@ -15,6 +15,7 @@ module clenc_cluster_table
   input  logic [TAG_BITS-1:0]                  step_current_tag,  // current-row neighbour of run 0, 0 if none
   input  runs_t                                step_runs,
   output logic                                 step_accept,
+  output logic                                 step_drops,   // a run of the half finds no entry
   output logic [HALF_PIXELS-1:0][TAG_BITS-1:0] half_tags,
   // record stream
   output logic                                 rec_valid,
@@ -292,6 +293,7 @@ module clenc_cluster_table
       run_tag[i] = tag_of(set[i]) | chosen_tag[i];
       dropped_run[i] = new_run[i] & (chosen_tag[i] == '0);
     end
+    step_drops = dropped_run != '0;
     for (int p = 0; p < HALF_PIXELS; p++) begin
       half_tags[p] = '0;
       untaken[p] = 1'b0;
@@ -857,19 +859,22 @@ module clenc_cluster_table
   end
 
   // CHECKS
-  // Simulation only. From a random start the internal reset can begin
-  // released, so the checks wait until it has been applied once.
+  // Simulation only. A random start can begin with the internal reset
+  // released, and a scan shift leaves any contents, so the checks wait for
+  // a reset after either.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !test_en) begin
       assert (!(drain & take_token));
       assert (!(drop_add & (drop_amount != '0) & take_token & (step.kind != STEP_CONFIG)));
       assert (!(take_half & multiple_any));

@@ -585,20 +585,23 @@ module clenc_code_select
   end
 
   // CHECKS
-  // Simulation only. From a random start the internal reset can begin
-  // released, so the checks wait until it has been applied once.
+  // Simulation only. A random start can begin with the internal reset
+  // released, and a scan shift leaves any contents, so the checks wait for
+  // a reset after either.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   // Gate enables cover every load and clear of their banks
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !test_en) begin
       assert (!sweep_value || product_enable);
       assert (!(sweep_product || state == DRAIN) || cost_enable);
       for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin

@@ -23,11 +23,14 @@ module clenc_labeler
   output logic [TAG_BITS-1:0]                 step_current_tag,
   output runs_t                               step_runs,
   input  logic                                step_accept,
+  input  logic                                step_drops,
   input  logic [HALF_PIXELS-1:0][TAG_BITS-1:0] half_tags
 );
 
-  localparam int JOBS = 4;
-  localparam int TAIL_WORDS = 5;  // halves of a row still unwritten when the next row starts reading
+  localparam int JOBS = 8;        // covers the read latency behind one-cycle jobs
+  localparam int SLOT_BITS = $clog2(JOBS);
+  localparam int TAIL_WORDS = 8;  // halves of a row still unwritten when the next row starts reading
+  localparam int SEQUENCE_BITS = 4;  // tells apart the rows between the result register and the queue's tail
 
   typedef logic [HALF_PIXELS-1:0][TAG_BITS-1:0] word_t;
 
@@ -40,7 +43,7 @@ module clenc_labeler
     logic adjacent;
     logic close_after;
     logic previous_empty;
-    logic [2:0] sequence_number;
+    logic [SEQUENCE_BITS-1:0] sequence_number;
     logic [15:0] frame;
     logic [47:0] data;
   } job_t;
@@ -56,32 +59,32 @@ module clenc_labeler
 
   // ISSUE STAGE
   logic       issue_second_q;    // the second word of the last job is read this cycle
-  logic [1:0] issue_slot_q;
+  logic [SLOT_BITS-1:0] issue_slot_q;
   logic       issue_set_q;
   logic [4:0] issue_segment_q;
-  logic [2:0] issue_sequence_q;  // row sequence number of the last job taken
+  logic [SEQUENCE_BITS-1:0] issue_sequence_q;  // row sequence number of the last job taken
   logic       row_previous_empty_q;
-  logic [3:0] outstanding_q;     // filled halves taken and not yet written back
+  logic [4:0] outstanding_q;     // filled halves taken and not yet written back
 
   logic       room;
   logic       take;
   logic       releasing;
   logic       first_of_row;
-  logic [2:0] job_count_q;
-  logic [1:0] job_head_q;
-  logic [1:0] job_tail;
+  logic [SLOT_BITS:0]   job_count_q;
+  logic [SLOT_BITS-1:0] job_head_q;
+  logic [SLOT_BITS-1:0] job_tail;
   job_t       job_in;
   logic [1:0] filled;            // halves of the command with hits
   logic [1:0] reads;             // previous-row words read for this job
   logic       read_set_in;
-  logic [2:0] sequence_now;
+  logic [SEQUENCE_BITS-1:0] sequence_now;
   logic       written;
 
   // The first job of a row makes every later word of the row before it go
   // to the tail, so it waits until those words fit there.
-  assign job_tail = job_head_q + job_count_q[1:0];
+  assign job_tail = job_head_q + job_count_q[SLOT_BITS-1:0];
   assign first_of_row = cmd_new_row & ~cmd_config;
-  assign room = (job_count_q != 3'(JOBS)) & (~first_of_row | (outstanding_q <= 4'(TAIL_WORDS)));
+  assign room = (job_count_q != (SLOT_BITS + 1)'(JOBS)) & (~first_of_row | (outstanding_q <= 5'(TAIL_WORDS)));
   assign take = cmd_valid & ~issue_second_q & room;
   assign cmd_ready = take;
 
@@ -94,7 +97,7 @@ module clenc_labeler
     job_in.adjacent = cmd_adjacent;
     job_in.close_after = cmd_close_after;
     job_in.previous_empty = cmd_new_row ? ~cmd_adjacent : row_previous_empty_q;
-    job_in.sequence_number = first_of_row ? issue_sequence_q + 3'd1 : issue_sequence_q;
+    job_in.sequence_number = first_of_row ? issue_sequence_q + 1'b1 : issue_sequence_q;
     job_in.frame = cmd_frame;
     job_in.data = cmd_data;
   end
@@ -124,7 +127,7 @@ module clenc_labeler
       outstanding_q <= '0;
     end else begin
       issue_second_q <= take & (reads == 2'b11);
-      outstanding_q <= outstanding_q + (take ? 4'(filled[0]) + 4'(filled[1]) : 4'd0) - 4'(written);
+      outstanding_q <= outstanding_q + (take ? 5'(filled[0]) + 5'(filled[1]) : 5'd0) - 5'(written);
       if (take) begin
         issue_slot_q <= job_tail;
         issue_set_q <= ~cmd_data[37];
@@ -141,7 +144,7 @@ module clenc_labeler
   logic       read_request;
   logic       read_set;
   logic [5:0] read_address;
-  logic [1:0] read_slot;
+  logic [SLOT_BITS-1:0] read_slot;
   logic       read_half;
 
 
@@ -161,9 +164,9 @@ module clenc_labeler
       job_count_q <= '0;
       job_head_q <= '0;
     end else begin
-      job_count_q <= job_count_q + {2'd0, take} - {2'd0, releasing};
+      job_count_q <= job_count_q + (SLOT_BITS + 1)'(take) - (SLOT_BITS + 1)'(releasing);
       if (releasing) begin
-        job_head_q <= job_head_q + 2'd1;
+        job_head_q <= job_head_q + 1'b1;
       end
     end
   end
@@ -174,7 +177,7 @@ module clenc_labeler
   logic            job_offered;
   logic [JOBS-1:0] job_enable;
 
-  assign job_offered = cmd_valid & ~issue_second_q & (job_count_q != 3'(JOBS));
+  assign job_offered = cmd_valid & ~issue_second_q & (job_count_q != (SLOT_BITS + 1)'(JOBS));
 
   for (genvar j = 0; j < JOBS; j++) begin : g_job_slot
     logic job_clock;
@@ -199,7 +202,7 @@ module clenc_labeler
 
   // Words arrive three edges after their read: the port registers, the macro, then here.
   logic       track_valid_q [2];
-  logic [1:0] track_slot_q [2];
+  logic [SLOT_BITS-1:0] track_slot_q [2];
   logic       track_half_q [2];
   logic       track_set_q [2];
 
@@ -233,9 +236,9 @@ module clenc_labeler
     end else begin
       for (int s = 0; s < JOBS; s++) begin
         for (int h = 0; h < 2; h++) begin
-          if (take & (job_tail == s[1:0])) begin
+          if (take & (job_tail == s[SLOT_BITS-1:0])) begin
             word_ready_q[s][h] <= ~reads[h];
-          end else if (track_valid_q[1] & (track_slot_q[1] == s[1:0]) & (track_half_q[1] == h[0])) begin
+          end else if (track_valid_q[1] & (track_slot_q[1] == s[SLOT_BITS-1:0]) & (track_half_q[1] == h[0])) begin
             word_ready_q[s][h] <= 1'b1;
           end
         end
@@ -284,12 +287,12 @@ module clenc_labeler
   logic [1:0][TAIL_WORDS-1:0]       tail_valid_q;
   logic [1:0][TAIL_WORDS-1:0][5:0]  tail_address_q;
   word_t                            tail_word_q [2][TAIL_WORDS];
-  logic [1:0][2:0]                  tail_count_q;
+  logic [1:0][3:0]                  tail_count_q;
 
   logic                  result_valid_q;
   logic                  result_set_q;
   logic [5:0]            result_address_q;
-  logic [2:0]            result_sequence_q;
+  logic [SEQUENCE_BITS-1:0] result_sequence_q;
   word_t                 result_word_q;
 
   // ASSEMBLY
@@ -303,6 +306,35 @@ module clenc_labeler
   assign head = job_q[job_head_q];
   assign head_set = ~head.data[37];
   assign head_segment = head.data[36:32];
+
+  // STEP REGISTER
+  logic       step_valid_q;
+  step_t      step_q;
+  logic       step_clear_q;      // clear the row set of this step's row when it is taken
+  logic [SEQUENCE_BITS-1:0] step_sequence_q;
+
+  // ROW ABOVE IN THE STEP REGISTER
+  // A half of the row above that is still being joined reaches the result
+  // register one edge after it is taken, and the first step of that row
+  // clears its set only as it is taken. The head's steps are built anyway:
+  // the columns of that half are left empty and are filled from the result
+  // register a cycle later, and behind a clearing step the rest of the set
+  // reads as empty.
+  logic above;
+  logic above_half;
+  logic above_clear;
+  logic from_left;
+  logic from_lower;
+  logic from_upper;
+  logic from_right;
+
+  assign above = step_valid_q & (step_sequence_q + 1'b1 == head.sequence_number) & ~head.previous_empty;
+  assign above_half = above & (step_q.kind == STEP_HALF);
+  assign above_clear = above & step_clear_q;
+  assign from_left = above_half & (head_segment != 5'd0) & (step_q.half == {head_segment - 5'd1, 1'b1});
+  assign from_lower = above_half & (step_q.half == {head_segment, 1'b0});
+  assign from_upper = above_half & (step_q.half == {head_segment, 1'b1});
+  assign from_right = above_half & (head_segment != 5'd31) & (step_q.half == {head_segment + 5'd1, 1'b0});
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -318,7 +350,7 @@ module clenc_labeler
           tail_data = tail_data | tail_word_q[head_set][e];
         end
       end
-      if (head.previous_empty) begin
+      if (head.previous_empty | above_clear | (h == 0 ? from_lower : from_upper)) begin
         assembled[h] = '0;
       end else if (result_valid_q & (result_set_q == head_set) & (result_address_q == address)) begin
         assembled[h] = result_word_q;
@@ -335,14 +367,14 @@ module clenc_labeler
   always_comb begin
     left_edge = '0;
     right_edge = '0;
-    if (~head.previous_empty & (head_segment != 5'd0)) begin
+    if (~head.previous_empty & ~above_clear & ~from_left & (head_segment != 5'd0)) begin
       if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment - 5'd1, 1'b1})) begin
         left_edge = result_word_q[HALF_PIXELS - 1];
       end else if (edge_last_valid_q[head_set][head_segment - 5'd1]) begin
         left_edge = edge_last_q[head_set][head_segment - 5'd1];
       end
     end
-    if (~head.previous_empty & (head_segment != 5'd31)) begin
+    if (~head.previous_empty & ~above_clear & ~from_right & (head_segment != 5'd31)) begin
       if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment + 5'd1, 1'b0})) begin
         right_edge = result_word_q[0];
       end else if (edge_first_valid_q[head_set][head_segment + 5'd1]) begin
@@ -357,16 +389,13 @@ module clenc_labeler
   // step, and the rest (second half, closing events) waits in the rest
   // register. A half without hits takes no step. The main step of a row's
   // first job also ends the row before it.
-  logic       step_valid_q;
-  step_t      step_q;
-  logic       step_clear_q;      // clear the row set of this step's row when it is taken
-  logic [2:0] step_sequence_q;
 
   logic       rest_second_q;
   step_t      rest_step_q;
   logic [1:0] rest_close_q;      // closing steps still due: row end, then frame end
   logic [8:0] rest_row_q;
-  logic [2:0] rest_sequence_q;
+  logic [SEQUENCE_BITS-1:0] rest_sequence_q;
+  logic [2:0] rest_fill_q;       // columns of the rest step to fill from the result register
 
   logic [1:0] phase_q;
   logic [1:0] phase;
@@ -374,11 +403,21 @@ module clenc_labeler
   logic       next_valid;
   step_t      next_step;
   logic       next_clear;
-  logic [2:0] next_sequence;
+  logic [SEQUENCE_BITS-1:0] next_sequence;
   logic       from_rest;
   logic [1:0] head_filled;
   step_t      first_step;
   step_t      second_step;
+  step_t      rest_step;
+
+  // Columns filled from the result register: previous-row column -1, 0 to 15, 16
+  logic [2:0]        step_fill_q;
+  logic [2:0]        next_fill;
+  logic [2:0]        first_fill;
+  logic [2:0]        second_fill;
+  logic [WINDOW-1:0] next_held;  // such columns that will hold a tag
+  logic [WINDOW-1:0] first_held;
+  logic [WINDOW-1:0] second_held;
 
   runs_t      step_runs_q;
   runs_t      next_runs;
@@ -401,17 +440,16 @@ module clenc_labeler
   assign head_filled[0] = head.data[15:0] != 16'd0;
   assign head_filled[1] = head.data[31:16] != 16'd0;
 
-  // A half of the row above that is still being joined reaches the result
-  // register one edge after it is taken, and the first step of that row
-  // clears its set only as it is taken. A main step that borders the half,
-  // or follows that first step, waits a cycle.
-  logic       above;
-  logic [4:0] above_segment;
-  logic       hazard;
+  // Every hit of the half in the step register holds a tag unless the table
+  // drops its run, so the hits stand for the tags in the runs. A main step
+  // that takes columns from a half that drops waits a cycle.
+  logic hazard;
 
-  assign above = step_valid_q & (step_sequence_q + 3'd1 == head.sequence_number) & ~head.previous_empty;
-  assign above_segment = step_q.half[5:1];
-  assign hazard = above & (step_clear_q | ((step_q.kind == STEP_HALF) & ((above_segment == head_segment) | ((above_segment + 5'd1 == head_segment) & step_q.half[0]) | ((above_segment == head_segment + 5'd1) & ~step_q.half[0]))));
+  assign first_fill = {from_upper, from_lower, from_left};
+  assign second_fill = {from_right, from_upper, from_lower};
+  assign first_held = {from_upper & step_q.hits[0], {HALF_PIXELS{from_lower}} & step_q.hits, from_left & step_q.hits[HALF_PIXELS - 1]};
+  assign second_held = {from_right & step_q.hits[0], {HALF_PIXELS{from_upper}} & step_q.hits, from_lower & step_q.hits[HALF_PIXELS - 1]};
+  assign hazard = step_drops & ((head_filled[0] ? first_fill : second_fill) != 3'd0);
 
   always_comb begin
     first_step.kind = STEP_HALF;
@@ -433,14 +471,25 @@ module clenc_labeler
   end
 
   always_comb begin
+    rest_step = rest_step_q;
+    rest_step.tags[0] = rest_step_q.tags[0] | ({TAG_BITS{rest_fill_q[0]}} & result_word_q[HALF_PIXELS - 1]);
+    for (int p = 0; p < HALF_PIXELS; p++) begin
+      rest_step.tags[p + 1] = rest_step_q.tags[p + 1] | ({TAG_BITS{rest_fill_q[1]}} & result_word_q[p]);
+    end
+    rest_step.tags[WINDOW - 1] = rest_step_q.tags[WINDOW - 1] | ({TAG_BITS{rest_fill_q[2]}} & result_word_q[0]);
+  end
+
+  always_comb begin
     from_rest = rest_second_q | (rest_close_q != 2'd0);
     next_step = head_filled[0] ? first_step : second_step;
+    next_fill = 3'd0;
+    next_held = '0;
     next_clear = 1'b0;
     next_sequence = head.sequence_number;
     next_valid = 1'b0;
     if (rest_second_q) begin
       next_valid = 1'b1;
-      next_step = rest_step_q;
+      next_step = rest_step;
       next_sequence = rest_sequence_q;
     end else if (rest_close_q != 2'd0) begin
       next_valid = 1'b1;
@@ -477,6 +526,8 @@ module clenc_labeler
           end else begin
             next_valid = word_ready_q[job_head_q][0] & word_ready_q[job_head_q][1] & ~hazard;
             next_clear = head.new_row;
+            next_fill = head_filled[0] ? first_fill : second_fill;
+            next_held = head_filled[0] ? first_held : second_held;
           end
         end
       endcase
@@ -506,11 +557,13 @@ module clenc_labeler
       step_runs_q <= '0;
       step_clear_q <= 1'b0;
       step_sequence_q <= '0;
+      step_fill_q <= '0;
     end else begin
       step_q <= next_step;
       step_runs_q <= next_runs;
       step_clear_q <= next_clear;
       step_sequence_q <= next_sequence;
+      step_fill_q <= next_fill;
     end
   end
 
@@ -557,16 +610,26 @@ module clenc_labeler
       rest_step_q <= '0;
       rest_row_q <= '0;
       rest_sequence_q <= '0;
+      rest_fill_q <= '0;
     end else if (releasing) begin
       rest_step_q <= second_step;
       rest_row_q <= head.data[45:37];
       rest_sequence_q <= head.sequence_number;
+      rest_fill_q <= second_fill;
     end
   end
 
   assign step_valid = step_valid_q;
-  assign step = step_q;
   assign step_runs = step_runs_q;
+
+  always_comb begin
+    step = step_q;
+    step.tags[0] = step_q.tags[0] | ({TAG_BITS{step_fill_q[0]}} & result_word_q[HALF_PIXELS - 1]);
+    for (int p = 0; p < HALF_PIXELS; p++) begin
+      step.tags[p + 1] = step_q.tags[p + 1] | ({TAG_BITS{step_fill_q[1]}} & result_word_q[p]);
+    end
+    step.tags[WINDOW - 1] = step_q.tags[WINDOW - 1] | ({TAG_BITS{step_fill_q[2]}} & result_word_q[0]);
+  end
 
   // RUNS
   // The runs of the next step are split and checked against its tags as it is
@@ -577,7 +640,7 @@ module clenc_labeler
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
-      next_tag_present[j] = next_step.tags[j] != '0;
+      next_tag_present[j] = (next_step.tags[j] != '0) | next_held[j];
     end
   end
 
@@ -594,7 +657,7 @@ module clenc_labeler
   // one taken in this row. An empty transfer changes nothing, except as the
   // first of its row.
   logic                 last_valid_q;
-  logic [2:0]           last_sequence_q;
+  logic [SEQUENCE_BITS-1:0] last_sequence_q;
   logic [5:0]           last_half_q;
   logic [TAG_BITS-1:0]  last_tag_q;
   logic                 taken;
@@ -694,7 +757,7 @@ module clenc_labeler
         end
         if (tail_push & (result_set_q == s)) begin
           tail_valid_q[s][tail_count_q[s]] <= 1'b1;
-          tail_count_q[s] <= tail_count_q[s] + 3'd1;
+          tail_count_q[s] <= tail_count_q[s] + 4'd1;
         end
       end
     end
@@ -869,21 +932,31 @@ module clenc_labeler
   );
 
   // CHECKS
-  // Simulation only. From a random start the internal reset can begin
-  // released, so the checks wait until it has been applied once.
+  // Simulation only. A random start can begin with the internal reset
+  // released, and a scan shift leaves any contents, so the checks wait for
+  // a reset after either.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !test_en) begin
       assert (!(read_request & write_request & (read_set == result_set_q)));
-      assert (!(tail_push & (tail_count_q[result_set_q] == TAIL_WORDS[2:0])));
+      assert (!(tail_push & (tail_count_q[result_set_q] == TAIL_WORDS[3:0])));
+
+      // Columns filled from the result register count only where a tag arrives
+      assert (!(step_valid_q & step_fill_q[0] & step_runs_q.tag_present[0]) || (step.tags[0] != '0));
+      for (int j = 1; j <= HALF_PIXELS; j++) begin
+        assert (!(step_valid_q & step_fill_q[1] & step_runs_q.tag_present[j]) || (step.tags[j] != '0));
+      end
+      assert (!(step_valid_q & step_fill_q[2] & step_runs_q.tag_present[WINDOW - 1]) || (step.tags[WINDOW - 1] != '0));
 
       // Gate enables cover every load and clear of their banks
       for (int j = 0; j < JOBS; j++) begin

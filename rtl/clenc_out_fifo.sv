@@ -185,13 +185,16 @@ module clenc_out_fifo #(
   end
 
   // CHECKS
-  // Simulation only. From a random start the internal reset can begin
-  // released, so the checks wait until it has been applied once.
+  // Simulation only. A random start can begin with the internal reset
+  // released, and a scan shift leaves any contents, so the checks wait for
+  // a reset after either.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
@@ -201,7 +204,7 @@ module clenc_out_fifo #(
 
   // Gate enables cover every load of the skid
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !test_en) begin
       for (int slot = 0; slot < SKID_DEPTH; slot++) begin
         assert (!(arrive && skid_write == 2'(slot)) || skid_enable[slot]);
       end

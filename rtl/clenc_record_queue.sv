@@ -63,19 +63,22 @@ module clenc_record_queue
   end
 
   // CHECKS
-  // Simulation only. From a random start the internal reset can begin
-  // released, so the checks wait until it has been applied once.
+  // Simulation only. A random start can begin with the internal reset
+  // released, and a scan shift leaves any contents, so the checks wait for
+  // a reset after either.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (test_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reset_seen) begin
+    if (rst_n && reset_seen && !test_en) begin
       assert (!(push & full));
       for (int i = 0; i < DEPTH; i++) begin
         assert (!(push & (tail == i)) || slot_enable[i]);
