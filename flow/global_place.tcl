@@ -3,18 +3,13 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage scan_swap
 
 # PLACEMENT
-# In the derivative the timing-driven placer joined an inverter pair on a
-# kept column's net, whose name the spare stage looks for, so there those
-# nets are left alone while it runs.
-set kept_columns {}
-if {[info exists keep_column_nets]} {
-  set kept_columns [get_nets $keep_column_nets]
-  set_dont_touch $kept_columns
-}
+# The timing-driven placer can join an inverter pair on a kept column's net,
+# whose name the spare stage looks for, so those nets are left alone while
+# it runs.
+set kept_columns [get_nets $keep_column_nets]
+set_dont_touch $kept_columns
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-if {[llength $kept_columns]} {
-  unset_dont_touch $kept_columns
-}
+unset_dont_touch $kept_columns
 global_connect
 
 # CHECKS

@@ -80,7 +80,6 @@ if {$variant eq "deep"} {
   set channel_fifo 12.0                 ;# back to back, the two halos
   set fifo_read_pins 1                  ;# skid registers moved to the read data pins
   set spare_free_pair {*u_fifo_lo* *u_fifo_hi*}
-  set keep_column_nets u_labeler.next_tag_present*
   set code_east_gap 774.83              ;# the base's 2P 256x32 width and escape channel
 }
 
@@ -134,6 +133,7 @@ set scan_short_chain {u_labeler.*}      ;# flops whose chain is kept short
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+set keep_column_nets u_labeler.next_tag_present*  ;# left alone by the timing-driven placer
 set port_buffer sg13g2_buf_4
 set case_ports {scan_mode scan_en}
 
