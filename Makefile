@@ -97,6 +97,7 @@ include flow/backend.mk
 include flow/fill.mk
 include flow/fill_basis.mk
 include tests/tests.mk
+include tests/throughput.mk
 include tests/depth.mk
 include eco/eco.mk
 include flow/eco.mk
@@ -296,7 +297,8 @@ drc-extra-%: signoff/%.toml
 # the routed netlist with the RTL.
 own-checks: check check-routed equiv-final macro-clocks
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
-	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco open-gates-sim
+	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco open-gates-sim \
+	  throughput-sim throughput-sim-fault throughput-sim-eco shift-checks-sim shift-checks-sim-fault shift-checks-sim-eco
 
 # The 150 MHz grade's own checks, on its build: floorplan and scan
 # targets before and after routing, the scan shift through its final
@@ -309,11 +311,12 @@ own-checks-150: check check-routed equiv-final macro-clocks
 # targets before and after routing, the macro clocks, the scan shift
 # through its final netlist, the equivalence of its routed netlist with the
 # RTL under its define, the four-state reset and the random starts on its
-# RTL, and the depth bench on both FIFO depths.
+# RTL, the throughput and scan-shift benches on its RTL, and the depth
+# bench on both FIFO depths.
 .PHONY: own-checks-deep
 own-checks-deep: check check-routed equiv-final macro-clocks
 	$(MAKE) GRADE=deep scan-sim scan-sim-fault SIM_DESIGN=design_deep.json
-	$(MAKE) reset-sim reset-sim-fault random-start-sim SIM_DESIGN=design_deep.json SIM_DIR=build/sim_deep
+	$(MAKE) reset-sim reset-sim-fault random-start-sim throughput-sim shift-checks-sim SIM_DESIGN=design_deep.json SIM_DIR=build/sim_deep
 	$(MAKE) depth-sim depth-sim-fault
 
 # The routed layout again, with its clock leaves and the spare sink.

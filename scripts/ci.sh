@@ -52,6 +52,8 @@ step scan make scan-sim scan-sim-fault
 step reset make reset-sim reset-sim-fault
 step proof make edge-tag-proof
 step depth make depth-sim depth-sim-fault
+step throughput make throughput-sim throughput-sim-fault
+step shift-checks make shift-checks-sim shift-checks-sim-fault
 
 # CONSTRAINTS ON THE PLACED DESIGN
 step early signoff_step clenc ci-early --early build/flow/results/detail_place.def
