@@ -271,8 +271,8 @@ Deep-FIFO derivative
 
 ``clenc_deep`` is the 133 MHz base with a 512-word output FIFO, for the
 sensors whose frame builder can hold ``pk_ready`` low for several hundred
-cycles. With ``pk_ready`` held low it refuses input only once it holds at
-least 550 words, against about 296 for the base (``make depth-sim``). Its
+cycles. With ``pk_ready`` held low it refuses input only once at least 512
+complete output words wait for ``pk_ready``, against 256 for the base. Its
 ports, functions, budgets and modes are those of the base, and the cell
 name of its views is also ``clenc``, so a chip takes one of the two blocks,
 never both.

@@ -92,7 +92,7 @@ Handshakes
 A transfer takes place at a rising edge of ``clk`` at which both valid and
 ready are 1. On the segment bus the source keeps ``seg_data`` stable while
 ``seg_valid`` is 1 and ``seg_ready`` is 0, and ``seg_ready`` does not depend
-on ``seg_valid``. On the packed output ``pk_valid`` does not depend on
+on ``seg_valid``. The source may lower ``seg_valid`` before the transfer. On the packed output ``pk_valid`` does not depend on
 ``pk_ready``, and once ``pk_valid`` is 1 it stays 1, with ``pk_data``
 unchanged, until the word is taken. While ``pk_valid`` is 0, ``pk_data`` keeps
 the last word sent, or 0 after reset. A word is never sent twice and never
@@ -142,9 +142,9 @@ reserved for configuration, a frame can never be mistaken for a packet.
 
 Within a frame the readout sends rows in increasing order and, within a row,
 segments in increasing order. Segments and rows without hits may be left
-out. A transfer with an empty hit map is allowed anywhere, may repeat the
-row and segment of the transfer before it, and counts for row tracking like
-any other segment. For example, a frame whose hits all lie in row 7, segment
+out. A transfer with an empty hit map is allowed anywhere, may share its row
+and segment with the transfer before or after it, and counts for row tracking
+like any other segment. For example, a frame whose hits all lie in row 7, segment
 3 may be sent as a first transfer with those hits and a last transfer for
 row 7, segment 3 with an empty hit map. A stream that sends a row or segment out of
 this order gives unspecified records, but the block keeps running and the
@@ -154,8 +154,8 @@ does (section Rows).
 
 The block recovers from a broken frame structure as follows:
 
-- A first transfer while a frame is open ends that frame, as a last transfer
-  with an empty hit map would, and then opens the new one.
+- A first transfer while a frame is open ends that frame at once, as a frame
+  end does (section Frame end), and then opens the new one.
 - A body or last transfer while no frame is open opens a frame, as a first
   transfer would. A last transfer then also ends the frame that it opened.
 
@@ -170,8 +170,9 @@ open frame: its pulse counts for the frame that it opens. Chip control must not 
 frame ``n + 1`` before the first transfer of frame ``n`` has been accepted.
 Pulses sampled while ``rst_n`` is low, and at the first two edges at which it
 is high again, are not counted.
-Later pulses are allowed at any time, so a frame that waits at the input or
-in the pipeline keeps its own number.
+Later pulses may come at any time within that rule, and each one counts,
+whether or not a frame follows it, so a frame that waits at the input or in
+the pipeline keeps its own number.
 
 Configuration
 -------------
@@ -208,7 +209,8 @@ Code entries
 
 A codeword is the low ``L`` bits of ``[11:0]``, sent most significant bit
 first. ``L`` must be 1 to 12. A write of a code entry is refused, and counted
-in the refused-write count of the next trailer, when:
+in the refused-write count of the trailer of the first frame that ends after
+it in stream order, when:
 
 - ``k`` is the candidate serving the current frame, or
 - ``L`` is 0 or above 12.
@@ -510,7 +512,8 @@ Throughput
 
 With ``pk_ready`` at 1, the block takes one 16-pixel half a cycle, so one
 non-empty segment every two cycles, and sends one word per cycle. Empty
-segments and configuration packets take one cycle. A half takes longer in
+segments and configuration packets take one cycle. These are the most cycles
+that a transfer takes; a half without hits takes none. A half takes longer in
 these cases:
 
 .. list-table::
@@ -527,7 +530,12 @@ these cases:
      - 2 more for each such run
    * - A new cluster is given an entry that closed at the row end just
        before, and its record is not yet queued
-     - waits until it is queued
+     - waits until it is queued; entries closed at one row end are queued in
+       entry order, one a cycle while the record queue has room
+   * - The half is the first of its row, the last half of the row above
+       lies at it or beside it, and a run of that half was dropped for want
+       of a free entry
+     - 1 more
 
 Entries are given in order of index, so clusters that start in one half get
 consecutive entries, and a half with up to four clusters started together
@@ -539,4 +547,6 @@ frame's records cannot be counted. The readout is expected to leave a frame
 gap of at least 400 cycles between the last transfer of one frame and the
 first transfer of the next. With a shorter gap the next frame's segments are
 still accepted until the record queue and the labeler are full, and then
-wait, so the rate within that frame falls below the figure above.
+wait, so the rate within that frame falls below the figure above. A shorter
+gap also delays that frame's code choice, so the frames after it can be
+slowed as well.

@@ -98,7 +98,26 @@ the neighbouring segments.
 A word is written back about four cycles after its read. The last words
 written in a row are held in flops with their addresses, and the next row's
 reads take them from there by address, so they never compete with the next
-row's reads for the single port.
+row's reads for the single port. At one half a cycle about seven halves of
+a row are still unwritten when the next row starts, so the tail holds eight
+words for each set, and a row's first job waits only when more are
+outstanding.
+
+Commands wait in a job queue of eight slots while their words are read. A
+word arrives four cycles after its job is taken, so the queue must hold
+enough one-cycle jobs (empty segments and packets) ahead of a segment to
+cover that latency, and four slots did not. The queue can hold jobs of up
+to ten rows, so rows carry a 4-bit sequence number.
+
+The first step of a row often borders the last half of the row before,
+which is still in the step register, so its tags are not yet in the result
+register. The step is loaded anyway with those columns empty, and the
+labeler fills them from the result register in the next cycle, on the way
+to the table. The runs are formed at the load from that half's hits, which
+stand for its tags unless the table drops a run of it. In that case, for
+want of a free entry, the step waits a cycle. The second half of the
+segment takes its columns from the result register as it leaves the rest
+register.
 
 Set A of the line buffers holds even rows and set B odd rows, one 128-bit
 word (16 tags of 8 bits) per address and 64 addresses per row. The set of
@@ -331,8 +350,8 @@ and all 20 entries close at the frame end.
 
 The last five parts are the code choice, 270 cycles from the frame-end token
 whatever the data. The first two depend on the data, because the frozen join
-takes one cycle per run and up to six transfers wait in the front end (two in
-the input skid buffer and four in the labeler's job queue). The next frame's
+takes one cycle per run and up to ten transfers wait in the front end (two in
+the input skid buffer and eight in the labeler's job queue). The next frame's
 first transfer is taken one cycle after the gap, and its frame-start token
 reaches the code select 11 cycles later, after the port register, the
 labeler, its frame-start step, the table and the seven centroid stages.

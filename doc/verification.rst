@@ -128,12 +128,14 @@ timing only, and repeat exactly for a given seed.
    * - ``+test=dense +seed=13 +frame_gap=400``
      - ``seg_valid`` held inside frames, 400 idle cycles ahead of each first
        transfer, ``pk_ready`` always high
-     - Four frames, each a bundle of 16 parallel tracks that cross 64 rows
-       of two adjacent segments (9 and 10, 0 and 1, 30 and 31, 15 and 16).
-       Track ``i`` is one or two pixels wide and drifts by a column every two
-       to five rows within columns ``4i`` to ``4i + 2`` of the pair, so every
-       half holds four runs, no two tracks touch, and 16 clusters stay open.
-       Segments without hits are left out. Dense throughput figure
+     - Six frames of 64 rows, one for each row length of 1, 2, 3, 4, 8 and
+       32 segments, with eight parallel tracks a segment. Track ``i`` is one
+       or two pixels wide and drifts by a column every two to five rows
+       within columns ``4i`` to ``4i + 2`` from the frame's first segment,
+       so every half holds four runs and no two tracks touch. Rows of three
+       or more segments hold more tracks than the table's 20 entries, and
+       the rest are dropped and counted. Dense throughput figure, from the
+       slowest frame
 
 Every reset holds ``rst_n`` low for exactly two cycles in mid-traffic. The
 first reset of a run, at power-on, clears the random start state. After that,
@@ -205,9 +207,11 @@ samples, in every simulator and on netlists without delays.
 Scan and reset simulations
 --------------------------
 
-Three short simulations of our own cover what the bench and sign-off do not:
+Short simulations of our own cover what the bench and sign-off do not:
 shifting through the scan chains of the final netlist, the reset from an
-unknown start, and the bench from random register values. The block is flat, so there is no timing across a hierarchy
+unknown start, the bench from random register values, the rate of every row
+length and position against the Throughput section of the interface
+specification, and scan shifts in the middle of traffic. The block is flat, so there is no timing across a hierarchy
 to check with a script of our own. The simulator commands are in ``tools/``.
 
 The scan run takes the newest of ``final.v`` and the stage databases from scan
@@ -256,6 +260,29 @@ nothing.
        those gates asks (plan, section Clock gating); with the 38 gates of
        release 1.0 held open instead, the ``joins`` run must fail, and fails
        with 573 errors
+   * - ``throughput-sim``
+     - with ``pk_ready`` high and ``seg_valid`` held through each frame,
+       every frame takes at most its budget (2 cycles for a segment with
+       hits in both halves, 1 for any other transfer, 1 more where the
+       specification's table adds one) plus 4 cycles for the first row.
+       Frames: rows of 1, 2, 3, 4, 8 and 32 segments, rows at segment 31,
+       one half only, tracks that cross the half border, five empty
+       transfers after each segment, and six random frames of fixed tracks
+       with 0 to 5 empty transfers between segments
+   * - ``throughput-sim-fault``
+     - the RTL with ``tests/faults/throughput_jobs4.patch`` (four job slots)
+       misses the budget behind the empty transfers (7.958 against 7)
+   * - ``shift-checks-sim``
+     - 40 shifts of 50 to 350 ``scan_clk`` cycles in the middle of traffic,
+       with the functional inputs moving in 18, each followed by a reset of 2
+       to 5 cycles, fire no assertion of the design, and a known frame gives
+       the same words after every reset
+   * - ``shift-checks-sim-fault``
+     - with ``tests/faults/shift_checks_live.patch`` (the labeler's checks
+       live in shift) an assertion fires
+   * - ``throughput-sim-eco``, ``shift-checks-sim-eco``
+     - the same two benches on the ECO revision's patched copy; the
+       derivative's own checks run both on its RTL
    * - ``equiv-final``
      - the routed netlist of the base, with its clock tree, repairs and
        fill, is proved equal to the RTL (scan held off, from a reset); the
@@ -267,7 +294,8 @@ The random-start run is the bench's ``resets`` run (``+test=resets +seed=8
 design drawn at random in two states. The power-on reset must clear them
 before the first word is compared. The design's assertions wait until the
 internal reset has been applied once, because the reset register itself can
-start released, and the outputs are undefined until the second edge at
+start released, and they wait again after a scan shift, which leaves any
+contents, and the outputs are undefined until the second edge at
 which ``rst_n`` is sampled low (interface specification, section Reset). The assertions of the earlier RTL, which
 checked from the first edge with the internal reset high, fired on all five
 seeds that we tried (cluster table, lines 850 to 866). The guard and its flag
@@ -331,16 +359,15 @@ Figures
 The workload run prints ``FIGURE cycles_per_segment N``: the cycles from the
 acceptance of each frame's first transfer to the acceptance of its last,
 summed over the frames, divided by their non-empty segments. The dense run
-prints ``FIGURE cycles_per_segment_dense N``, measured in the same way. The
-specification requires at most 2.0 for both, whatever the number of runs in
-a half. Neither figure decides whether its run passes. Every run also prints
+prints ``FIGURE cycles_per_segment_dense N``, the same ratio for its slowest
+frame. The specification requires at most 2.0 for both, whatever the number
+of runs in a half. Neither figure decides whether its run passes. Every run also prints
 the longest wait for ``seg_ready`` after a reset, and the runs with long
 stalls print how many bursts were checked and the fewest words seen in one.
 
-The generator refuses a dense stimulus in which a transfer has no hits or a
-half with hits holds fewer than four runs. It also runs the model on it, and
-refuses it when more than 16 clusters are open at once, when a hit is
-dropped, or when a frame closes other than one cluster per track.
+The generator refuses a dense stimulus in which a transfer has no hits, a
+half with hits holds fewer than four runs, or a row of a frame holds other
+segments than the frame's length from its first segment.
 
 Status
 ------
@@ -496,8 +523,8 @@ row before it sees an empty previous row and reads no edge tag. Of the
 others, the current row reads the set until its last step, and the row
 after next reads it once the next row has started. The first step of the
 next row clears the set, and a clear that meets a mark on one edge wins. A
-main step that would read the set at the edge of that clear waits a cycle
-(the hazard in the labeler's sequencer). The mark is therefore read only
+main step that would read the set at the edge of that clear reads it as
+empty, but for the half that the clearing step joins. The mark is therefore read only
 when a row goes back to a lower segment, and the interface specification
 (section Frames) leaves the records of such a stream unspecified. In the
 twelve runs the mark landed 8 to 2,805 times a run and was never read.
@@ -639,7 +666,8 @@ It then drains with no further input and counts the words held.
   checked.
 
 ``FIGURE words_held_at_backpressure`` gives the fewest words held over the
-stalls: 296 on the base and 550 on the derivative. The sign-off does not
+stalls of the bench's own stream: 307 on the base and 563 on the
+derivative (``make depth-sim``, both runs of each). The sign-off does not
 take this figure from an extra bench, so the derivative's goal on it
 stands in ``signoff/pending``. ``make depth-sim-fault`` runs nine cases
 that must each fail on their own check, among them each configuration asked
