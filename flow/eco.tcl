@@ -212,14 +212,12 @@ proc register_net {name pin} {
   return $net
 }
 
+# The repairs after placement may rename a kept net, so each column is
+# found from its register instead: bits 17 to 0 of step_runs_q are the
+# columns' tag_present, loaded from the kept nets.
 set present {}
-foreach net [$block getNets] {
-  if {[regexp {^u_labeler\.next_tag_present\[(\d+)\]$} [string map {\\ {}} [$net getName]] - column]} {
-    dict set present $column $net
-  }
-}
-if {[dict size $present] != 18} {
-  fail "[dict size $present] of the 18 kept nets next_tag_present were found"
+for {set column 0} {$column < 18} {incr column} {
+  dict set present $column [register_net "step_runs_q\[$column\]" D]
 }
 
 # The layout's repairs may hang loads of a column on buffers and inverters
