@@ -45,7 +45,7 @@ CONDITION = ("result_valid_q & (result_set_q == s) & ~result_address_q[0] & "
              "(result_address_q[5:1] == segment)")
 MUTATED = ("result_valid_q & (result_set_q == s) & ~result_address_q[0] & "
            "({1'b1, result_address_q[4:1]} == segment)")
-ANCHOR = "  localparam int JOBS = 4;\n"
+ANCHOR = "  localparam int SLOT_BITS = $clog2(JOBS);\n"
 
 VARIANTS = {
     # name: (range, test enable held at 0, mode, expected sby status)
