@@ -265,7 +265,8 @@ Checks
 ------
 
 ``make check`` runs ``scripts/check_floorplan.py`` on the placed DEF and the
-settings. It checks the starting and placed utilization, the outline's
+settings. It checks the starting utilization, the placed utilization (at
+most 65%, cells after repair and macros), the outline's
 aspect, the macros (orientation, fixed, manufacturing grid, inside the core,
 clear of the north strip and of each other, halo, facing their channel),
 the channel, escape and labeler densities, every cell clear of the macro
