@@ -28,8 +28,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NEW_GATES = ["u_older_gate", "u_cost_gate", "u_product_gate", "u_queue_gate", "u_first_gate",
              "u_job_gate", "u_last_gate", "u_rest_gate", "u_tail_gate", "u_valid_gate",
              "u_skid_gate", "u_slot_gate"]
-NEW_COUNT = 39
-ALL_COUNT = 77
+# Counts of the RTL of release 1.5, whose eight job slots and sixteen tail
+# words have a gate each (39 and 77 with four slots and ten tail words).
+NEW_COUNT = 49
+ALL_COUNT = 95
 
 PRINTER = """// Written by scripts/open_gates_sim.py: prints every clock gate's path.
 module open_gates_printer;
