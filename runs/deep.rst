@@ -201,3 +201,23 @@ reloads from ``issue``, which is 0 while the fill count is held cleared,
 and the internal reset always spans several clock edges, so no input shows
 it. Survivors 12 and 27 need 2^23 records of one shape. None can be caught
 by a short test.
+
+Depth on release 1.5
+--------------------
+
+The labeler of release 1.5 holds up to eight commands in its job queue
+instead of four, so more transfers can wait upstream of the FIFO when the
+output stalls. ``make depth-sim`` on its RTL gives
+``words_held_at_backpressure`` 563 and 564 on the derivative and 309 and
+307 on the base, the fewest over the stalls of the bench's own stream
+(release 1.4: 550 and 551, and 296). The figure counts the words that
+the packer and the record queue still owe, so it depends on the stream.
+The FIFO alone holds 512 words (256 on the base) before the packer stops,
+which is what the integration note gives.
+
+With release 1.5's RTL the derivative's mutant draw changed as the base's
+did. It passes the bar (26 of 30, 86.7%) with survivors 4
+(``u_out_fifo.read_enable`` never reset), 12 and 30 (bits 23 and 26 of the
+count macro's write data) and 22 (the edge-tag survivor of earlier
+releases, ``result_address_q[5]`` stuck at 1 in an upper-range edge tag's
+load condition), so its pending row was removed.

@@ -57,3 +57,9 @@ release14_clenc,2026-12-25 08:11,87d1924 (clean run),whole sign-off (OPEN on pen
 release14_clenc_eco,2026-12-25 08:43,87d1924 (clean run),whole sign-off (OPEN on pending rows),0.251,0,0.063,0,0,3.141,57556
 release14_clenc_150,2026-12-25 09:20,87d1924 (clean run),whole sign-off (OPEN on pending rows),0.162,0,0.045,0,0,3.141,59566
 release14_clenc_deep,2026-12-25 09:57,87d1924 (clean run),whole sign-off (OPEN on pending rows),0.274,0,0.039,0,0,3.349,57629
+release15_flow,2026-12-25 23:05,0d8d6cb to 97284aa (flow; main build),GDS of the four layouts and the ECO revision (flow's extraction 133/150/deep/ECO),0.44,0,,0,0,3.141,63574
+release15_clenc,2026-12-26 00:07,731767e (work tree),whole sign-off (OPEN on pending rows),0.397,0,0.061,0,0,3.141,63566
+release15_clenc_eco,2026-12-26 00:47,731767e (work tree),whole sign-off (OPEN on pending rows),0.209,0,0.061,0,0,3.141,63816
+release15_clenc_150,2026-12-26 01:26,731767e (work tree),whole sign-off (OPEN on pending rows),0.046,0,0.038,0,0,3.141,65156
+release15_clenc_deep,2026-12-26 01:58,731767e (work tree),whole sign-off (OPEN on pending rows),0.301,0,0.034,0,0,3.349,64357
+release15_rebuild,2026-12-26 01:35,3321591 (fresh clone),GDS of the four layouts; routed DEFs equal to the sign-off run's,,,,0,0,,
