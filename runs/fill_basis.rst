@@ -368,3 +368,56 @@ Not measured
   holds.
 - The sign-off's own timing with the fill. Only the flow's timing was run.
 - Setup at the fast corner and crosstalk with the fill.
+
+Release 1.5 layouts
+-------------------
+
+``make fill-float`` ran again on the four layouts of release 1.5 (commit
+731767e's flow, the layouts of that release's sign-off run), one at a
+time on four threads, in about 75 minutes beside the sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - As routed
+     - Fill grounded
+     - Fill floating
+     - Allowance worth the floating fill
+   * - 133 MHz base
+     - +0.442 ns
+     - +0.203 ns
+     - +0.230 ns
+     - 11.3%
+   * - 133 MHz ECO revision
+     - +0.215 ns
+     - -0.438 ns
+     - -0.357 ns
+     - 16.2%
+   * - 150 MHz
+     - +0.037 ns
+     - -0.230 ns
+     - -0.201 ns
+     - 12.3%
+   * - Derivative
+     - +0.274 ns
+     - +0.228 ns
+     - +0.240 ns
+     - 10.1%
+
+``make fill-allowance`` at 12% gave +0.214 ns on the base, +0.217 ns on
+the derivative and -0.195 ns at 150 MHz, where 157 endpoints of the Take
+class and 332 of the Tags class fail. The 150 MHz grade meets the clock
+by only +0.037 ns as routed (+0.046 ns at sign-off), so its join loop has
+no room for the fill. Its worst path runs from ``u_labeler.job_head_q[1]``
+through the job queue's choice of the head, now one of eight slots, and
+the assembly of the previous-row words into ``u_labeler.step_runs_q``;
+the next ones start at the table's targets and end at the result
+register. The ECO revision's worst path with the fill is the decode of
+``CTRL.NO_DIAGONAL``: from ``u_labeler.step_q[12]`` through nine spare
+gates (the taps, the address decode, the bypass, the enable and a keep
+gate) to the column mask of ``next_tag_present[15]``, with 0.08 to 0.12 pF
+on each of five wires driven by x1 and x2 spares. Both items are open: the
+150 MHz grade needs the head of the job queue in a register of its own,
+and the ECO stronger spares on the decode's long wires or spares placed
+nearer the step register.
