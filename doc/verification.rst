@@ -255,11 +255,11 @@ nothing.
      - ``reset-sim`` and ``random-start-sim`` on the ECO revision's patched
        copy (``build/eco/src``), the second with the copy's bench and cases
    * - ``open-gates-sim``
-     - every bench run passes with the 39 clock gates of release 1.1 held
-       open (each gate's output forced to its clock), as the plan's rule for
-       those gates asks (plan, section Clock gating); with the 38 gates of
-       release 1.0 held open instead, the ``joins`` run must fail, and fails
-       with 573 errors
+     - every bench run passes with the 49 clock gates of the kinds that
+       release 1.1 added held open (each gate's output forced to its clock),
+       as the plan's rule for those gates asks (plan, section Clock gating);
+       with the 46 gates of the kinds of release 1.0 held open instead, the
+       ``joins`` run must fail, and fails with 621 errors
    * - ``throughput-sim``
      - with ``pk_ready`` high and ``seg_valid`` held through each frame,
        every frame takes at most its budget (2 cycles for a segment with
@@ -372,13 +372,14 @@ segments than the frame's length from its first segment.
 Status
 ------
 
-On the RTL of this revision (the whole-half join, commit 031118c and its
-ECO provision in 0d94700) every run passes in Verilator and in the
-simulator. The twelve runs take about 4 s of simulation together and cover
-99.8% of the RTL's lines and 99.6% of its branches (sign-off run so4). The
-workload run measures 1.704 cycles per segment and the dense run 1.953,
-both within the 2.0 that the specification requires. The run-at-a-time
-join of 32d03b2 measured 1.726 and 7.648.
+On the RTL of release 1.5 every run passes in Verilator, as the sign-off
+runs them, on the base, the ECO revision's patched copy and the
+derivative. The simulator ran the dense and table runs and the
+random-start runs of the resets run. The twelve runs cover 99.1% of the RTL's lines and 97.6% of its
+branches (sign-off of release 1.5, run record release15). The workload run
+measures 1.313 cycles per segment and the dense run 1.996 for its slowest
+frame, both within the 2.0 that the specification requires. Release 1.4's
+RTL measured 1.704 and 2.828 on the same cases.
 
 Mutants
 -------
@@ -639,6 +640,18 @@ and a valid stage 1 always holds the kind loaded with its token. Stage 2
 copies it at the edge after the load, which is the first edge at which the
 mutant can change it. We found no input that changes an output, so no test
 was added.
+
+Release 1.5's RTL gives a new draw on every configuration, and each
+meets its bar: 26 of 30 over all modules (86.7%) and every control mutant
+on the base, the 150 MHz grade and the derivative. The survivors are 4
+(``u_out_fifo.read_enable`` never reset, reloaded from ``issue`` before any
+read), 12 and 30 (bits 23 and 26 of the count macro's write data, which
+need 2^23 records of one shape) and 22 (``result_address_q[5]`` stuck at 1
+in an upper-range edge tag's load condition, the survivor that ``make
+edge-tag-proof`` shows inert in function mode). The ECO revision's copy
+keeps the same four and, in its control draw, survivor 111, the load
+condition of ``edge_last_q`` inverted, still within its bar. No test
+catches these yet.
 
 Output depth
 ------------
