@@ -86,7 +86,7 @@ module clenc
   logic [TAG_BITS-1:0] step_current_tag;
   runs_t step_runs;
   logic step_accept;
-  logic step_drops;
+  logic [HALF_PIXELS-1:0] step_untaken;
   logic [HALF_PIXELS-1:0][TAG_BITS-1:0] half_tags;
 
   clenc_labeler u_labeler (
@@ -109,7 +109,7 @@ module clenc
     .step_current_tag(step_current_tag),
     .step_runs(step_runs),
     .step_accept(step_accept),
-    .step_drops(step_drops),
+    .step_untaken(step_untaken),
     .half_tags(half_tags)
   );
 
@@ -129,7 +129,7 @@ module clenc
     .step_current_tag(step_current_tag),
     .step_runs(step_runs),
     .step_accept(step_accept),
-    .step_drops(step_drops),
+    .step_untaken(step_untaken),
     .half_tags(half_tags),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),

@@ -15,7 +15,7 @@ module clenc_cluster_table
   input  logic [TAG_BITS-1:0]                  step_current_tag,  // current-row neighbour of run 0, 0 if none
   input  runs_t                                step_runs,
   output logic                                 step_accept,
-  output logic                                 step_drops,   // a run of the half finds no entry
+  output logic [HALF_PIXELS-1:0]               step_untaken, // hits of the half whose runs find no entry
   output logic [HALF_PIXELS-1:0][TAG_BITS-1:0] half_tags,
   // record stream
   output logic                                 rec_valid,
@@ -293,7 +293,6 @@ module clenc_cluster_table
       run_tag[i] = tag_of(set[i]) | chosen_tag[i];
       dropped_run[i] = new_run[i] & (chosen_tag[i] == '0);
     end
-    step_drops = dropped_run != '0;
     for (int p = 0; p < HALF_PIXELS; p++) begin
       half_tags[p] = '0;
       untaken[p] = 1'b0;
@@ -305,6 +304,8 @@ module clenc_cluster_table
       end
     end
   end
+
+  assign step_untaken = untaken;
 
   // STEP CONTROL
   // A half whose sets all hold at most one entry is taken. Otherwise the set

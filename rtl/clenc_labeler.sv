@@ -23,7 +23,7 @@ module clenc_labeler
   output logic [TAG_BITS-1:0]                 step_current_tag,
   output runs_t                               step_runs,
   input  logic                                step_accept,
-  input  logic                                step_drops,
+  input  logic [HALF_PIXELS-1:0]              step_untaken,
   input  logic [HALF_PIXELS-1:0][TAG_BITS-1:0] half_tags
 );
 
@@ -303,7 +303,22 @@ module clenc_labeler
   logic [TAG_BITS-1:0] left_edge;
   logic [TAG_BITS-1:0] right_edge;
 
-  assign head = job_q[job_head_q];
+  // The head job has a register of its own, loaded from the slot behind it
+  // or from the command as it leaves, so that the join reads it without the
+  // queue's multiplexer.
+  job_t   head_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_q <= '0;
+    end else if (releasing) begin
+      head_q <= (job_count_q == (SLOT_BITS + 1)'(1)) ? job_in : job_q[job_head_q + 1'b1];
+    end else if (take & (job_count_q == '0)) begin
+      head_q <= job_in;
+    end
+  end
+
+  assign head = head_q;
   assign head_set = ~head.data[37];
   assign head_segment = head.data[36:32];
 
@@ -440,16 +455,16 @@ module clenc_labeler
   assign head_filled[0] = head.data[15:0] != 16'd0;
   assign head_filled[1] = head.data[31:16] != 16'd0;
 
-  // Every hit of the half in the step register holds a tag unless the table
-  // drops its run, so the hits stand for the tags in the runs. A main step
-  // that takes columns from a half that drops waits a cycle.
-  logic hazard;
+  // A hit of the half in the step register holds a tag unless the table
+  // drops its run as it takes the half, so the kept hits stand for the tags
+  // in the runs and a dropped run's columns count as empty.
+  logic [HALF_PIXELS-1:0] kept;
 
+  assign kept = step_q.hits & ~step_untaken;
   assign first_fill = {from_upper, from_lower, from_left};
   assign second_fill = {from_right, from_upper, from_lower};
-  assign first_held = {from_upper & step_q.hits[0], {HALF_PIXELS{from_lower}} & step_q.hits, from_left & step_q.hits[HALF_PIXELS - 1]};
-  assign second_held = {from_right & step_q.hits[0], {HALF_PIXELS{from_upper}} & step_q.hits, from_lower & step_q.hits[HALF_PIXELS - 1]};
-  assign hazard = step_drops & ((head_filled[0] ? first_fill : second_fill) != 3'd0);
+  assign first_held = {from_upper & kept[0], {HALF_PIXELS{from_lower}} & kept, from_left & kept[HALF_PIXELS - 1]};
+  assign second_held = {from_right & kept[0], {HALF_PIXELS{from_upper}} & kept, from_lower & kept[HALF_PIXELS - 1]};
 
   always_comb begin
     first_step.kind = STEP_HALF;
@@ -524,7 +539,7 @@ module clenc_labeler
             next_step.half = {head_segment, 1'b1};
             next_clear = head.new_row;
           end else begin
-            next_valid = word_ready_q[job_head_q][0] & word_ready_q[job_head_q][1] & ~hazard;
+            next_valid = word_ready_q[job_head_q][0] & word_ready_q[job_head_q][1];
             next_clear = head.new_row;
             next_fill = head_filled[0] ? first_fill : second_fill;
             next_held = head_filled[0] ? first_held : second_held;
@@ -957,6 +972,9 @@ module clenc_labeler
         assert (!(step_valid_q & step_fill_q[1] & step_runs_q.tag_present[j]) || (step.tags[j] != '0));
       end
       assert (!(step_valid_q & step_fill_q[2] & step_runs_q.tag_present[WINDOW - 1]) || (step.tags[WINDOW - 1] != '0));
+
+      // The head register holds the head slot's job
+      assert ((job_count_q == '0) || (head_q == job_q[job_head_q]));
 
       // Gate enables cover every load and clear of their banks
       for (int j = 0; j < JOBS; j++) begin

@@ -11,8 +11,6 @@ module throughput_tb;
   localparam int OFFER_LIMIT = 3000;    // cycles one transfer may wait for seg_ready
   localparam int TRAILER_LIMIT = 5000;
   localparam int RECORD_BITS = 47;      // 8-bit default codeword, xq, yq and size
-  localparam int TABLE_ENTRIES = 20;
-  localparam int COLUMNS = 1024;
   // Allowance once a frame, none per row: the first row starts the labeler
   // from empty, which the input's skid buffer covers only in part.
   localparam int WARM_UP = 4;
@@ -187,6 +185,25 @@ module throughput_tb;
     build_rows(100, 160, first_segment, pattern, pattern, empties);
   endtask
 
+  // Rows that drop runs at a row change: even rows hold segments 0 to 2, odd
+  // rows segment 2 alone, with four runs in each half of segments 0 and 1 and
+  // the given hits in segment 2. With four runs in both halves of segment 2,
+  // even rows hold 24 runs for the table's 20 entries, so the four runs of
+  // segment 2's upper half are dropped, and the odd row's first half lies
+  // beside that half. The first transfer opens the frame and the last, with
+  // hits, closes it.
+  task automatic build_drop_rows(input logic [31:0] third);
+    transfers.delete();
+    frame_note = "";
+    for (int p = 0; p < 40; p++) begin
+      add_transfer(100 + 2 * p, 0, 32'h1111_1111);
+      add_transfer(100 + 2 * p, 1, 32'h1111_1111);
+      add_transfer(100 + 2 * p, 2, third);
+      add_transfer(101 + 2 * p, 2, third);
+    end
+    transfers[$][47:46] = LAST;
+  endtask
+
   // BUDGET
   // Cycles a transfer may hold the input: two for a segment with hits in both
   // halves, one for anything else.
@@ -198,92 +215,6 @@ module throughput_tb;
 
   function automatic bit has_hits(input logic [47:0] transfer);
     return transfer[47:46] != CONFIG && transfer[31:0] != '0;
-  endfunction
-
-  // A row's first half with hits takes one cycle more when the last half
-  // with hits of the row above lies at it or beside it and drops a run for
-  // want of a free entry.
-  // The frames here never merge or close a cluster before the frame end, so
-  // a table that only fills is enough to tell which runs are dropped.
-  function automatic int drop_cycles();
-    bit above [COLUMNS];
-    bit current [COLUMNS];
-    int allocated;
-    int extra;
-    int row;
-    int segment_base;
-    int last_row;
-    int last_half_above;
-    int last_half;
-    bit last_dropped;
-    bit dropped_above;
-    bit row_started;
-    int half;
-    int run_end;
-    bit kept;
-    bit dropped;
-    logic [31:0] hits;
-
-    allocated = 0;
-    extra = 0;
-    last_row = -2;
-    last_half = -2;
-    last_half_above = -2;
-    foreach (transfers[i]) begin
-      if (transfers[i][47:46] == CONFIG) continue;
-      row = int'(transfers[i][45:37]);
-      segment_base = 32 * int'(transfers[i][36:32]);
-      hits = transfers[i][31:0];
-
-      // Row change
-      if (row != last_row) begin
-        if (row == last_row + 1) begin
-          above = current;
-          last_half_above = last_half;
-          dropped_above = last_dropped;
-        end else begin
-          above = '{default: 1'b0};
-          last_half_above = -2;
-          dropped_above = 1'b0;
-        end
-        current = '{default: 1'b0};
-        last_half = -2;
-        last_dropped = 1'b0;
-        row_started = 1'b0;
-        last_row = row;
-      end
-
-      // Runs of each half, left to right
-      for (int side = 0; side < 2; side++) begin
-        if (hits[16 * side +: 16] == '0) continue;
-        half = segment_base / 16 + side;
-        dropped = 1'b0;
-        for (int first = 16 * side; first < 16 * side + 16; first++) begin
-          if (!hits[first] || (first > 16 * side && hits[first - 1])) continue;
-          run_end = first;
-          while (run_end < 16 * side + 15 && hits[run_end + 1]) run_end++;
-          kept = segment_base + first > 0 && current[segment_base + first - 1];
-          for (int column = segment_base + first - 1; column <= segment_base + run_end + 1; column++)
-            if (column >= 0 && column < COLUMNS && above[column]) kept = 1'b1;
-          if (!kept && allocated < TABLE_ENTRIES) begin
-            allocated++;
-            kept = 1'b1;
-          end
-          if (kept) begin
-            for (int column = segment_base + first; column <= segment_base + run_end; column++)
-              current[column] = 1'b1;
-          end else begin
-            dropped = 1'b1;
-          end
-        end
-        if (!row_started && dropped_above && half >= last_half_above - 1 && half <= last_half_above + 1)
-          extra++;
-        row_started = 1'b1;
-        last_half = half;
-        last_dropped = dropped;
-      end
-    end
-    return extra;
   endfunction
 
   // SEGMENT BUS
@@ -329,12 +260,16 @@ module throughput_tb;
   // Sends the frame in transfers, waits for its trailer and the frame gap,
   // and prints one verdict line. A frame that stalls or loses its trailer
   // ends the run, since the frames behind it would no longer be measured.
-  task automatic run_case(input string name);
+  // A budget of -1 is the sum of the transfers' budgets; a case with
+  // MEASURE_ONLY as its budget is measured and judged only on finishing.
+  localparam int MEASURE_ONLY = -2;
+  longint last_cycles = 0;
+
+  task automatic run_case(input string name, input int given_budget = -1);
     longint first_edge;
     longint last_edge;
     longint cycles;
     int budget;
-    int drops;
     int segments;
     int trailers_before;
     int waited;
@@ -349,12 +284,12 @@ module throughput_tb;
       if (i < transfers.size() - 1) budget += transfer_budget(transfers[i]);
       if (has_hits(transfers[i])) segments++;
     end
-    drops = drop_cycles();
-    budget += drops;
+    if (given_budget != -1) budget = given_budget;
 
     trailers_before = trailers;
     send_frame(first_edge, last_edge, stuck);
     cycles = last_edge - first_edge;
+    last_cycles = cycles;
 
     waited = 0;
     while (!stuck && trailers == trailers_before && waited < TRAILER_LIMIT) begin
@@ -363,10 +298,14 @@ module throughput_tb;
     end
 
     cases++;
-    passed = !stuck && trailers > trailers_before && cycles <= budget + WARM_UP;
+    passed = !stuck && trailers > trailers_before &&
+             (given_budget == MEASURE_ONLY || cycles <= budget + (given_budget == -1 ? WARM_UP : 0));
     if (!passed) failed_cases++;
-    $display("THROUGHPUT %s %.3f budget %.3f %s", name, real'(cycles) / real'(segments),
-             real'(budget) / real'(segments), passed ? "pass" : "FAIL");
+    if (given_budget == MEASURE_ONLY)
+      $display("THROUGHPUT %s %.3f measured %s", name, real'(cycles) / real'(segments), passed ? "pass" : "FAIL");
+    else
+      $display("THROUGHPUT %s %.3f budget %.3f %s", name, real'(cycles) / real'(segments),
+               real'(budget) / real'(segments), passed ? "pass" : "FAIL");
     if (stuck) begin
       $display("  %s: transfer not taken for %0d cycles", name, OFFER_LIMIT);
       finish_run();
@@ -377,9 +316,11 @@ module throughput_tb;
       finish_run();
       return;
     end
-    $display("  %s: %0d cycles for %0d transfers, %0d with hits, budget %0d (%0d for drops) + %0d, %s%0d records, %0d hits dropped%s",
-             name, cycles, transfers.size(), segments, budget, drops, WARM_UP, "trailer: ", trailer_records,
-             trailer_dropped, frame_note);
+    $display("  %s: %0d cycles for %0d transfers, %0d with hits, %s, trailer: %0d records, %0d hits dropped%s",
+             name, cycles, transfers.size(), segments,
+             given_budget == MEASURE_ONLY ? "no budget" :
+             $sformatf("budget %0d + %0d", budget, given_budget == -1 ? WARM_UP : 0),
+             trailer_records, trailer_dropped, frame_note);
 
     repeat (FRAME_GAP) @(negedge clk);
   endtask
@@ -523,6 +464,22 @@ module throughput_tb;
     even_hits = '{32'h0001_0001, 32'h0000_0001};
     build_rows(100, 160, 0, even_hits, even_hits, 0);
     run_case("second_lower");
+
+    // Dropped runs at row changes, against the same frame without them: the
+    // dropped halves may add their own cycles and nothing else. Every
+    // transfer of the frame counts, the last one too.
+    begin
+      int reference;
+      int difference;
+      build_drop_rows(32'h0000_1111);
+      reference = 0;
+      foreach (transfers[i]) reference -= transfer_budget(transfers[i]);
+      run_case("drop_reference", MEASURE_ONLY);
+      build_drop_rows(32'h1111_1111);
+      difference = reference;
+      foreach (transfers[i]) difference += transfer_budget(transfers[i]);
+      run_case("drop_rows", int'(last_cycles) + difference);
+    end
 
     // Random mix
     for (int frame = 0; frame < mix_frames; frame++) begin
