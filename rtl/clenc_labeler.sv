@@ -427,6 +427,7 @@ module clenc_labeler
 
   // Columns filled from the result register: previous-row column -1, 0 to 15, 16
   logic [2:0]        step_fill_q;
+  logic [WINDOW-1:0] step_held_q;  // filled columns that take a tag, one register each
   logic [2:0]        next_fill;
   logic [2:0]        first_fill;
   logic [2:0]        second_fill;
@@ -573,12 +574,14 @@ module clenc_labeler
       step_clear_q <= 1'b0;
       step_sequence_q <= '0;
       step_fill_q <= '0;
+      step_held_q <= '0;
     end else begin
       step_q <= next_step;
       step_runs_q <= next_runs;
       step_clear_q <= next_clear;
       step_sequence_q <= next_sequence;
       step_fill_q <= next_fill;
+      step_held_q <= next_held;
     end
   end
 
@@ -639,11 +642,11 @@ module clenc_labeler
 
   always_comb begin
     step = step_q;
-    step.tags[0] = step_q.tags[0] | ({TAG_BITS{step_fill_q[0]}} & result_word_q[HALF_PIXELS - 1]);
+    step.tags[0] = step_q.tags[0] | ({TAG_BITS{step_held_q[0]}} & result_word_q[HALF_PIXELS - 1]);
     for (int p = 0; p < HALF_PIXELS; p++) begin
-      step.tags[p + 1] = step_q.tags[p + 1] | ({TAG_BITS{step_fill_q[1]}} & result_word_q[p]);
+      step.tags[p + 1] = step_q.tags[p + 1] | ({TAG_BITS{step_held_q[p + 1]}} & result_word_q[p]);
     end
-    step.tags[WINDOW - 1] = step_q.tags[WINDOW - 1] | ({TAG_BITS{step_fill_q[2]}} & result_word_q[0]);
+    step.tags[WINDOW - 1] = step_q.tags[WINDOW - 1] | ({TAG_BITS{step_held_q[WINDOW - 1]}} & result_word_q[0]);
   end
 
   // RUNS
@@ -966,12 +969,18 @@ module clenc_labeler
       assert (!(read_request & write_request & (read_set == result_set_q)));
       assert (!(tail_push & (tail_count_q[result_set_q] == TAIL_WORDS[3:0])));
 
-      // Columns filled from the result register count only where a tag arrives
+      // Columns filled from the result register count only where a tag
+      // arrives, and a filled column that takes none has none to take
       assert (!(step_valid_q & step_fill_q[0] & step_runs_q.tag_present[0]) || (step.tags[0] != '0));
       for (int j = 1; j <= HALF_PIXELS; j++) begin
         assert (!(step_valid_q & step_fill_q[1] & step_runs_q.tag_present[j]) || (step.tags[j] != '0));
       end
       assert (!(step_valid_q & step_fill_q[2] & step_runs_q.tag_present[WINDOW - 1]) || (step.tags[WINDOW - 1] != '0));
+      assert (!(step_valid_q & step_fill_q[0] & ~step_held_q[0]) || (result_word_q[HALF_PIXELS - 1] == '0));
+      for (int p = 0; p < HALF_PIXELS; p++) begin
+        assert (!(step_valid_q & step_fill_q[1] & ~step_held_q[p + 1]) || (result_word_q[p] == '0));
+      end
+      assert (!(step_valid_q & step_fill_q[2] & ~step_held_q[WINDOW - 1]) || (result_word_q[0] == '0));
 
       // The head register holds the head slot's job
       assert ((job_count_q == '0) || (head_q == job_q[job_head_q]));
