@@ -1,7 +1,7 @@
 diff -ruN a/rtl/clenc_labeler.sv b/rtl/clenc_labeler.sv
 --- a/rtl/clenc_labeler.sv
 +++ b/rtl/clenc_labeler.sv
-@@ -555,6 +555,25 @@
+@@ -556,6 +556,25 @@
  
    assign releasing = load & next_valid & ~from_rest & (phase == PHASE_MAIN);
  
@@ -27,7 +27,7 @@ diff -ruN a/rtl/clenc_labeler.sv b/rtl/clenc_labeler.sv
    // The step registers are clocked only when a step is loaded, which keeps
    // the take enable off their data inputs.
    logic step_clock;
-@@ -659,9 +678,18 @@
+@@ -662,9 +681,18 @@
      end
    end
  
