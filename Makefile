@@ -110,11 +110,12 @@ include flow/integration.mk
 # The placed DEF is written with the detailed placement database. The
 # derivative's pins must stand where the base has them.
 SIGNOFF_CONFIG ?= signoff/clenc.toml
+LIMITS_FILE := $(if $(filter deep,$(GRADE)),signoff/clenc_deep.limits.toml,signoff/clenc.limits.toml)
 CHECK_PINS_LIKE ?=
 CHECK_ARGS := $(if $(CHECK_PINS_LIKE),--pins_like $(CHECK_PINS_LIKE))
 
 check: $(RESULTS)/detail_place.odb
-	python3 scripts/check_floorplan.py $(RESULTS)/detail_place.def flow/settings.tcl flow/pins_north.txt $(CHECK_ARGS)
+	python3 scripts/check_floorplan.py $(RESULTS)/detail_place.def flow/settings.tcl flow/pins_north.txt --synthesis $(RESULTS)/clenc.v --limits $(LIMITS_FILE) $(CHECK_ARGS)
 
 demand: $(REPORTS)/routing_demand.png
 
@@ -321,7 +322,7 @@ own-checks-deep: check check-routed equiv-final macro-clocks
 
 # The routed layout again, with its clock leaves and the spare sink.
 check-routed: $(RESULTS)/final.def
-	python3 scripts/check_floorplan.py $(RESULTS)/final.def flow/settings.tcl flow/pins_north.txt --clock_tree $(CHECK_ARGS)
+	python3 scripts/check_floorplan.py $(RESULTS)/final.def flow/settings.tcl flow/pins_north.txt --clock_tree --synthesis $(RESULTS)/clenc.v --limits $(LIMITS_FILE) $(CHECK_ARGS)
 
 clean:
 	rm -rf $(BUILD)

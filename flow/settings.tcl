@@ -164,7 +164,7 @@ set hold_margin 0.1                     ;# ns, hold into the SRAMs needs more th
 set repair_max_slew 0.5                 ;# ns, slow corner, for the metal fill's capacitance
 
 # CHECKS
-set placed_utilization_max 65           ;# percent, cells after repair and macros
+set placed_utilization_max 60           ;# percent, cells after repair and macros
 
 # CLOCK TREE CHECK
 set leaf_sinks 8                        ;# Liberty fanout limit on the clock tree too

@@ -5,6 +5,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from routing_demand import read_lef, read_settings  # noqa: E402
@@ -13,6 +14,17 @@ DEF_ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "
 
 
 # INPUTS
+# Instances of the synthesized netlist by master.
+def read_netlist_masters(path):
+    counts = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$.\[\]]*)\s*\($", line.rstrip())
+            if match and match.group(1) != "module":
+                counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    return counts
+
+
 def read_placed_def(path):
     with open(path) as handle:
         text = handle.read()
@@ -113,6 +125,10 @@ def main():
                         help="the layout has its clock tree: check the leaves and the spare sink")
     parser.add_argument("--eco_flop",
                         help="the layout carries the ECO: this flop took the spare sink and lengthened the short chain")
+    parser.add_argument("--synthesis", required=True,
+                        help="the synthesized netlist, whose cells with scan the outline holds")
+    parser.add_argument("--limits", required=True,
+                        help="the specification's limits, whose cells figure is the planned ceiling")
     parser.add_argument("--pins_like",
                         help="a placed DEF of another outline whose pins this one must keep, at the same x and edge")
     arguments = parser.parse_args()
@@ -138,13 +154,30 @@ def main():
              and not fnmatch.fnmatchcase(component["master"], "sg13g2_fill_*")}
 
     # UTILIZATION
-    # The outline holds the first synthesis at the starting utilization;
-    # repair then adds buffers up to a ceiling.
+    # The outline holds the synthesis, every flop counted as its scan twin, at
+    # the starting utilization; repair then adds buffers up to a ceiling.
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in macros.values())
-    starting = 100.0 * (dbu(settings["outline_cell_area"]) * dbu(1) + macro_area) / core_area
+    synthesized = read_netlist_masters(arguments.synthesis)
+    unknown = sorted(master for master in synthesized if master not in masters)
+    checks.expect(not unknown, f"synthesized netlist: every master in the libraries",
+                  f"unknown {', '.join(unknown[:5])}")
+    cell_masters = {master: count for master, count in synthesized.items()
+                    if master in masters and not masters[master]["block"]}
+    cell_count = sum(cell_masters.values())
+    flops = cell_masters.get("sg13g2_dfrbpq_1", 0)
+    checks.expect(cell_count > 0 and flops > 0, f"synthesized netlist: {cell_count:,} cells, {flops:,} flops")
+    with open(arguments.limits, "rb") as handle:
+        planned = int(tomllib.load(handle)["cells"])
+    checks.expect(cell_count <= planned, f"synthesized cells {cell_count:,} (at most {planned:,} planned)")
+    area_of = lambda master: masters[master]["size"][0] * masters[master]["size"][1]  # noqa: E731
+    cell_area = sum(count * area_of(master) for master, count in cell_masters.items())
+    scan_area = cell_area + flops * (area_of("sg13g2_sdfrbpq_1") - area_of("sg13g2_dfrbpq_1"))
+    starting = 100.0 * (dbu(scan_area) * dbu(1) + macro_area) / core_area
     target = 100.0 * float(settings["core_utilization"])
-    checks.expect(abs(starting - target) <= 0.5, f"starting utilization {starting:.1f}% (target {target:.0f}%)")
+    checks.expect(abs(starting - target) <= 0.5,
+                  f"starting utilization {starting:.1f}% (target {target:.0f}%), "
+                  f"{scan_area:,.0f} um2 of cells with scan from {cell_count:,} synthesized cells")
     used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in list(macros.values()) + list(cells.values()))
     utilization = 100.0 * used / core_area
     ceiling = float(settings["placed_utilization_max"])
