@@ -532,10 +532,6 @@ these cases:
        before, and its record is not yet queued
      - waits until it is queued; entries closed at one row end are queued in
        entry order, one a cycle while the record queue has room
-   * - The half is the first of its row, the last half of the row above
-       lies at it or beside it, and a run of that half was dropped for want
-       of a free entry
-     - 1 more
 
 Entries are given in order of index, so clusters that start in one half get
 consecutive entries, and a half with up to four clusters started together

@@ -114,10 +114,15 @@ which is still in the step register, so its tags are not yet in the result
 register. The step is loaded anyway with those columns empty, and the
 labeler fills them from the result register in the next cycle, on the way
 to the table. The runs are formed at the load from that half's hits, which
-stand for its tags unless the table drops a run of it. In that case, for
-want of a free entry, the step waits a cycle. The second half of the
-segment takes its columns from the result register as it leaves the rest
-register.
+stand for its tags unless the table drops a run of it for want of a free
+entry. The table reports the hits of its dropped runs as it takes the half,
+so the columns of those hits count as empty and the step is loaded without
+waiting. The second half of the segment takes its columns from the result
+register as it leaves the rest register.
+
+The head job has a register of its own, loaded from the slot behind it as
+the head leaves, or from the command when the queue is empty, so the join
+reads the head without the queue's multiplexer.
 
 Set A of the line buffers holds even rows and set B odd rows, one 128-bit
 word (16 tags of 8 bits) per address and 64 addresses per row. The set of

@@ -263,12 +263,17 @@ nothing.
    * - ``throughput-sim``
      - with ``pk_ready`` high and ``seg_valid`` held through each frame,
        every frame takes at most its budget (2 cycles for a segment with
-       hits in both halves, 1 for any other transfer, 1 more where the
-       specification's table adds one) plus 4 cycles for the first row.
-       Frames: rows of 1, 2, 3, 4, 8 and 32 segments, rows at segment 31,
-       one half only, tracks that cross the half border, five empty
+       hits in both halves, 1 for any other transfer) plus 4 cycles for the
+       first row. Frames: rows of 1, 2, 3, 4, 8 and 32 segments (the last
+       also with four runs a half, dropping most of them), rows at segment
+       31, one half only, tracks that cross the half border, five empty
        transfers after each segment, and six random frames of fixed tracks
-       with 0 to 5 empty transfers between segments
+       with 0 to 5 empty transfers between segments. One frame of 80 rows
+       drops four runs of the half that borders each odd row's first half
+       (segments 0 to 2 with four runs a half on even rows, segment 2 on odd
+       rows); it is held to the same frame without those upper halves
+       (751 cycles) plus their own 80 cycles, and release 1.5's RTL takes
+       867 cycles there (829 now)
    * - ``throughput-sim-fault``
      - the RTL with ``tests/faults/throughput_jobs4.patch`` (four job slots)
        misses the budget behind the empty transfers (7.958 against 7)
