@@ -4,7 +4,8 @@
 FILL_SCRIPT := scripts/metal_fill.py
 FILL_JOBS ?= 4
 FILL_TOP ?= clenc
-FILL_STRICT ?=
+# A density out of the kit's limits stops the build.
+FILL_STRICT ?= 1
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 # Arguments: merged GDS, filled GDS, log, and the routed DEF (optional).

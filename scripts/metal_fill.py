@@ -23,11 +23,13 @@ GRID = 5  # dbu: the kit's drawing grid of 5 nm, which the filler layers must ke
 # draws into what the passes before it left. Lengths in um. The spaces are a
 # little over the rules': 0.45 for 0.42 um (MFil.b, MFil.c), 3.1 for 3.0 um
 # (TM1Fil.b, TM1Fil.c). Boxes are 1 to 5 um wide (MFil.a1, a2) and 5 to 10 um
-# on TopMetal1 (TM1Fil.a, a1). Metal1's free strips between the cells' rails
-# are 3.34 - 2 x 0.45 = 2.44 um high.
-METAL_PASSES = [(4.0, 4.0), (2.0, 4.0), (4.0, 2.0), (2.0, 2.0), (1.0, 5.0), (5.0, 1.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
+# on TopMetal1 (TM1Fil.a, a1); the 3 um boxes fill the gaps that 4 um boxes
+# leave, which keeps every metal over the kit's 35% global density. Metal1's
+# free strips between the cells' rails are 3.34 - 2 x 0.45 = 2.44 um high.
+METAL_PASSES = [(4.0, 4.0), (3.0, 4.0), (4.0, 3.0), (3.0, 3.0), (2.0, 4.0), (4.0, 2.0), (3.0, 2.0), (2.0, 3.0), (2.0, 2.0),
+                (1.0, 5.0), (5.0, 1.0), (1.0, 3.0), (3.0, 1.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
 LAYERS = {
-    "Metal1": dict(layer=8, vias=(6, 19), space=0.45, trans=1.0, gap=0.45, passes=[(4.0, 2.4), (2.0, 2.4)] + METAL_PASSES[3:]),
+    "Metal1": dict(layer=8, vias=(6, 19), space=0.45, trans=1.0, gap=0.45, passes=[(4.0, 2.4), (2.0, 2.4), (2.0, 2.0), (1.0, 5.0), (5.0, 1.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]),
     "Metal2": dict(layer=10, vias=(19, 29), space=0.45, trans=1.0, gap=0.45, passes=METAL_PASSES),
     "Metal3": dict(layer=30, vias=(29, 49), space=0.45, trans=1.0, gap=0.45, passes=METAL_PASSES),
     "Metal4": dict(layer=50, vias=(49, 66), space=0.45, trans=1.0, gap=0.45, passes=METAL_PASSES),
