@@ -155,28 +155,46 @@ module clenc_cluster_table
   // RESOLUTION
   // Every tag of the previous row and the current-row neighbour name an open
   // entry or an alias, and an alias always points at an open entry, so one
-  // look-up of the target gives the open entry.
-  function automatic logic [E-1:0] resolve(input logic [E-1:0][4:0] leads, input logic [TAG_BITS-1:0] tag, input logic present);
-    logic [4:0] lead;
-    logic       named;
-    lead = '0;
-    named = 1'b0;
+  // look-up of the target gives the open entry. The look-up gives it as a
+  // tag, which the sets decode and the tags take as it is.
+  logic [E-1:0][TAG_BITS-1:0] lead_tags;
+
+  always_comb begin
     for (int e = 0; e < E; e++) begin
-      lead = lead | ({5{tag == TAG_BITS'(e + 1)}} & leads[e]);
-      named = named | (tag == TAG_BITS'(e + 1));
+      lead_tags[e] = (targets[e] < 5'(E)) ? TAG_BITS'(targets[e]) + TAG_BITS'(1) : '0;
     end
-    resolve = (named & present) ? one_hot(lead) : '0;
+  end
+
+  function automatic logic [TAG_BITS-1:0] lead_tag(input logic [E-1:0][TAG_BITS-1:0] leads,
+                                                   input logic [TAG_BITS-1:0] tag, input logic present);
+    lead_tag = '0;
+    for (int e = 0; e < E; e++) begin
+      lead_tag = lead_tag | ({TAG_BITS{tag == TAG_BITS'(e + 1)}} & leads[e]);
+    end
+    if (!present) begin
+      lead_tag = '0;
+    end
   endfunction
 
+  function automatic logic [E-1:0] entries_of(input logic [TAG_BITS-1:0] tag);
+    for (int e = 0; e < E; e++) begin
+      entries_of[e] = tag == TAG_BITS'(e + 1);
+    end
+  endfunction
+
+  logic [TAG_BITS-1:0] column_tag [WINDOW];
   logic [E-1:0] resolved [WINDOW];
+  logic [TAG_BITS-1:0] neighbour_tag;
   logic [E-1:0] neighbour;
   logic         neighbour_named;
 
   always_comb begin
     for (int j = 0; j < WINDOW; j++) begin
-      resolved[j] = resolve(targets, step.tags[j], step_runs.tag_present[j]);
+      column_tag[j] = lead_tag(lead_tags, step.tags[j], step_runs.tag_present[j]);
+      resolved[j] = entries_of(column_tag[j]);
     end
-    neighbour = resolve(targets, step_current_tag, 1'b1);
+    neighbour_tag = lead_tag(lead_tags, step_current_tag, 1'b1);
+    neighbour = entries_of(neighbour_tag);
     neighbour_named = step_current_tag != '0;
   end
 
@@ -284,13 +302,19 @@ module clenc_cluster_table
 
   // TAGS
   // Pixel p belongs to run p / 2 at most. A dropped run leaves its pixels at 0.
+  // A half is taken only while each run's set holds at most one entry, and
+  // then every tag in the run's window and the neighbour's give that entry,
+  // so the run's tag is the OR of theirs, without the set's encoding.
   logic [RUNS-1:0][TAG_BITS-1:0] run_tag;
   logic [RUNS-1:0]               dropped_run;
   logic [HALF_PIXELS-1:0]        untaken;
 
   always_comb begin
     for (int i = 0; i < RUNS; i++) begin
-      run_tag[i] = tag_of(set[i]) | chosen_tag[i];
+      run_tag[i] = chosen_tag[i] | ((i == 0) ? neighbour_tag : '0);
+      for (int j = 2 * i; j < WINDOW; j++) begin
+        run_tag[i] = run_tag[i] | ({TAG_BITS{step_runs.window[i][j]}} & column_tag[j]);
+      end
       dropped_run[i] = new_run[i] & (chosen_tag[i] == '0);
     end
     for (int p = 0; p < HALF_PIXELS; p++) begin
@@ -879,6 +903,10 @@ module clenc_cluster_table
       assert (!(drain & take_token));
       assert (!(drop_add & (drop_amount != '0) & take_token & (step.kind != STEP_CONFIG)));
       assert (!(take_half & multiple_any));
+      for (int i = 0; i < RUNS; i++) begin
+        // A taken half's run tags are those of its sets
+        assert (!take_half || (run_tag[i] == (tag_of(set[i]) | chosen_tag[i])));
+      end
       assert (!(take_half & ((allocated & waiting) != '0)));
       assert (!(take_half & update_left));
       assert (!(merge_valid_q & take_row_end));
