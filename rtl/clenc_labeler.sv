@@ -351,27 +351,35 @@ module clenc_labeler
   assign from_upper = above_half & (step_q.half == {head_segment, 1'b1});
   assign from_right = above_half & (head_segment != 5'd31) & (step_q.half == {head_segment + 5'd1, 1'b0});
 
+  // Both row sets are looked up and the head's set is chosen last, so that
+  // the set bit of the head drives a few selects instead of every word bit.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       logic [5:0] address;
       logic       tail_hit;
       word_t      tail_data;
+      logic       result_hit;
+      logic       stored;
       address = {head_segment, h[0]};
       tail_hit = 1'b0;
       tail_data = '0;
-      for (int e = 0; e < TAIL_WORDS; e++) begin
-        if (tail_valid_q[head_set][e] & (tail_address_q[head_set][e] == address)) begin
-          tail_hit = 1'b1;
-          tail_data = tail_data | tail_word_q[head_set][e];
+      for (int t = 0; t < 2; t++) begin
+        for (int e = 0; e < TAIL_WORDS; e++) begin
+          logic chosen;
+          chosen = tail_valid_q[t][e] & (tail_address_q[t][e] == address) & (head_set == t[0]);
+          tail_hit = tail_hit | chosen;
+          tail_data = tail_data | ({$bits(word_t){chosen}} & tail_word_q[t][e]);
         end
       end
+      result_hit = result_valid_q & (result_address_q == address) & (result_set_q == head_set);
+      stored = head_set ? word_valid_q[1][address] : word_valid_q[0][address];
       if (head.previous_empty | above_clear | (h == 0 ? from_lower : from_upper)) begin
         assembled[h] = '0;
-      end else if (result_valid_q & (result_set_q == head_set) & (result_address_q == address)) begin
+      end else if (result_hit) begin
         assembled[h] = result_word_q;
       end else if (tail_hit) begin
         assembled[h] = tail_data;
-      end else if (word_valid_q[head_set][address]) begin
+      end else if (stored) begin
         assembled[h] = word_q[job_head_q][h];
       end else begin
         assembled[h] = '0;
@@ -380,20 +388,30 @@ module clenc_labeler
   end
 
   always_comb begin
+    logic [1:0]                last_valid;
+    logic [1:0]                first_valid;
+    logic [1:0][TAG_BITS-1:0]  last_tag;
+    logic [1:0][TAG_BITS-1:0]  first_tag;
+    for (int t = 0; t < 2; t++) begin
+      last_valid[t] = edge_last_valid_q[t][head_segment - 5'd1];
+      last_tag[t] = edge_last_q[t][head_segment - 5'd1];
+      first_valid[t] = edge_first_valid_q[t][head_segment + 5'd1];
+      first_tag[t] = edge_first_q[t][head_segment + 5'd1];
+    end
     left_edge = '0;
     right_edge = '0;
     if (~head.previous_empty & ~above_clear & ~from_left & (head_segment != 5'd0)) begin
       if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment - 5'd1, 1'b1})) begin
         left_edge = result_word_q[HALF_PIXELS - 1];
-      end else if (edge_last_valid_q[head_set][head_segment - 5'd1]) begin
-        left_edge = edge_last_q[head_set][head_segment - 5'd1];
+      end else if (last_valid[head_set]) begin
+        left_edge = last_tag[head_set];
       end
     end
     if (~head.previous_empty & ~above_clear & ~from_right & (head_segment != 5'd31)) begin
       if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment + 5'd1, 1'b0})) begin
         right_edge = result_word_q[0];
-      end else if (edge_first_valid_q[head_set][head_segment + 5'd1]) begin
-        right_edge = edge_first_q[head_set][head_segment + 5'd1];
+      end else if (first_valid[head_set]) begin
+        right_edge = first_tag[head_set];
       end
     end
   end
