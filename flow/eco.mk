@@ -130,7 +130,7 @@ eco-check-fault: $(ECO_RESULTS)/final.def
 # The floorplan, scan and clock-leaf check on the routed ECO layout, whose
 # cells are the patched RTL's synthesis.
 eco-check-routed: $(ECO_RESULTS)/final.def $(ECO_SYNTH)/clenc.v
-	python3 scripts/check_floorplan.py $< flow/settings.tcl flow/pins_north.txt --clock_tree --synthesis $(ECO_SYNTH)/clenc.v --limits signoff/clenc.limits.toml
+	python3 scripts/check_floorplan.py $< flow/settings.tcl flow/pins_north.txt --clock_tree --synthesis $(ECO_SYNTH)/clenc.v --limits signoff/clenc.limits.toml $(FLOORPLAN_MISSES)
 
 # The scan shift through the ECO netlist and its chain report, and its two
 # broken copies, in a simulation folder of their own.

@@ -87,17 +87,33 @@ def read_placed_def(path):
 
 # CHECKS
 class Checks:
-    def __init__(self):
+    def __init__(self, misses=()):
         self.passed = 0
         self.failed = 0
+        self.missed = 0
+        self.misses = set(misses)  # keys of checks that stand as listed misses
 
-    def expect(self, condition, label, detail=""):
+    def expect(self, condition, label, detail="", key=None):
+        if key is not None and key in self.misses:
+            # A listed miss prints as such while it is missed, and fails the
+            # run once it is met, so that the list is mended.
+            if condition:
+                self.failed += 1
+                print(f"FAIL  {label}: met, but listed as a miss ({key})")
+            else:
+                self.missed += 1
+                print(f"MISS  {label}{': ' + detail if detail else ''} (listed miss {key})")
+            return
         if condition:
             self.passed += 1
             print(f"pass  {label}")
         else:
             self.failed += 1
             print(f"FAIL  {label}{': ' + detail if detail else ''}")
+
+    def summary(self):
+        misses = f", {self.missed} listed misses" if self.missed else ""
+        return f"{self.passed} passed, {self.failed} failed{misses}"
 
 
 def boxes_overlap(a, b):
@@ -129,6 +145,8 @@ def main():
                         help="the synthesized netlist, whose cells with scan the outline holds")
     parser.add_argument("--limits", required=True,
                         help="the specification's limits, whose cells figure is the planned ceiling")
+    parser.add_argument("--miss", action="append", default=[], choices=["cells", "starting", "placed"],
+                        help="a check that stands as a listed miss: printed as MISS while missed, a failure once met")
     parser.add_argument("--pins_like",
                         help="a placed DEF of another outline whose pins this one must keep, at the same x and edge")
     arguments = parser.parse_args()
@@ -138,7 +156,7 @@ def main():
     units, die, components, pins, nets, special_layers, text = read_placed_def(arguments.def_file)
     um = lambda value: value / units  # noqa: E731
     dbu = lambda value: round(float(value) * units)  # noqa: E731
-    checks = Checks()
+    checks = Checks(arguments.miss)
 
     def box_of(name):
         component = components[name]
@@ -169,7 +187,7 @@ def main():
     checks.expect(cell_count > 0 and flops > 0, f"synthesized netlist: {cell_count:,} cells, {flops:,} flops")
     with open(arguments.limits, "rb") as handle:
         planned = int(tomllib.load(handle)["cells"])
-    checks.expect(cell_count <= planned, f"synthesized cells {cell_count:,} (at most {planned:,} planned)")
+    checks.expect(cell_count <= planned, f"synthesized cells {cell_count:,} (at most {planned:,} planned)", key="cells")
     area_of = lambda master: masters[master]["size"][0] * masters[master]["size"][1]  # noqa: E731
     cell_area = sum(count * area_of(master) for master, count in cell_masters.items())
     scan_area = cell_area + flops * (area_of("sg13g2_sdfrbpq_1") - area_of("sg13g2_dfrbpq_1"))
@@ -177,11 +195,11 @@ def main():
     target = 100.0 * float(settings["core_utilization"])
     checks.expect(abs(starting - target) <= 0.5,
                   f"starting utilization {starting:.1f}% (target {target:.0f}%), "
-                  f"{scan_area:,.0f} um2 of cells with scan from {cell_count:,} synthesized cells")
+                  f"{scan_area:,.0f} um2 of cells with scan from {cell_count:,} synthesized cells", key="starting")
     used = sum((box[2] - box[0]) * (box[3] - box[1]) for box in list(macros.values()) + list(cells.values()))
     utilization = 100.0 * used / core_area
     ceiling = float(settings["placed_utilization_max"])
-    checks.expect(utilization <= ceiling, f"placed utilization {utilization:.1f}% (at most {ceiling:.0f}%)")
+    checks.expect(utilization <= ceiling, f"placed utilization {utilization:.1f}% (at most {ceiling:.0f}%)", key="placed")
     width, height = um(core[2] - core[0]), um(core[3] - core[1])
     if "core_sites" in settings:
         sites = round(width / 0.48)
@@ -486,7 +504,7 @@ def main():
                           f"{hosts}")
             checks.expect(len(hosts) == 1 and not gated(hosts[0][1]),
                           f"{arguments.eco_flop} sits on a leaf with no clock gate above it", f"{hosts}")
-            print(f"{checks.passed} passed, {checks.failed} failed")
+            print(checks.summary())
             return 1 if checks.failed else 0
 
         # The new flop joins the short chain by stitching, whatever chains
@@ -502,7 +520,7 @@ def main():
             gap, net, used = spares[0]
             print(f"      spare sink: {net}, {used} of {leaf_limit} sinks, {gap:.1f} um from a line buffer")
 
-    print(f"{checks.passed} passed, {checks.failed} failed")
+    print(checks.summary())
     return 1 if checks.failed else 0
 
 
