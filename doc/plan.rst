@@ -175,7 +175,8 @@ one cycle, and each merging run adds two.
 - Resolution: each of the 18 previous-row tags of the half, and the
   current-row neighbour, is looked up in the entries' targets in parallel.
   An alias always points at an open entry, so one look-up gives the open
-  entry, as a one-hot vector of ``CT_ENTRIES`` bits. The current-row
+  entry, as its tag, decoded into a one-hot vector of ``CT_ENTRIES`` bits
+  for the sets. The current-row
   neighbour is the tag of pixel 15 of the previous half only when that half
   is the left neighbour in the same row, as now.
 - Sets: run ``i``'s set ``S(i)`` is the OR of the resolved vectors of its
@@ -183,7 +184,10 @@ one cycle, and each merging run adds two.
   pixel 0. A run sees no tag exactly when its set is empty, because every
   tag of the previous row names an open entry or an alias.
 - No merge: when no set holds two or more entries, the half is taken. A run
-  with one entry joins it, and several runs may join the same entry. The
+  with one entry joins it, and several runs may join the same entry; its
+  tag is then the OR of the tags that its window's columns and the
+  neighbour looked up, all naming that entry, so the tags do not wait for
+  the sets. The
   runs with an empty set are new. Their entries are chosen from the free and
   closed entries together, the ``k``-th new run from the left taking the
   ``k``-th lowest of them, as the rule frees a closing entry at the row end.
@@ -258,7 +262,7 @@ The loops that set the cycle are:
    * - Take
      - step tags, 18 target look-ups, window OR, two-or-more test, take enable to the step and run registers
    * - Tags
-     - step tags, 18 target look-ups, window OR, entry of a single set or the chosen free entry, encode, 8:1 choice per pixel, result register
+     - step tags, 18 target look-ups, window OR of the looked-up tags or the chosen free entry, 8:1 choice per pixel, result register
    * - Merge
      - registered set, earliest seed among its entries, target redirect
    * - Allocation
