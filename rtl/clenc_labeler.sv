@@ -305,16 +305,24 @@ module clenc_labeler
 
   // The head job has a register of its own, loaded from the slot behind it
   // or from the command as it leaves, so that the join reads it without the
-  // queue's multiplexer.
+  // queue's multiplexer. It is clocked only when the head changes, so the
+  // late release drives one gate instead of every bit's select: with at
+  // most one job queued the new head is the command, else the slot behind.
   job_t   head_q;
+  logic   head_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clenc_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(releasing | (take & (job_count_q == '0))),
+    .test_en(test_en),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge rst_n) begin
     if (!rst_n) begin
       head_q <= '0;
-    end else if (releasing) begin
-      head_q <= (job_count_q == (SLOT_BITS + 1)'(1)) ? job_in : job_q[job_head_q + 1'b1];
-    end else if (take & (job_count_q == '0)) begin
-      head_q <= job_in;
+    end else begin
+      head_q <= (job_count_q <= (SLOT_BITS + 1)'(1)) ? job_in : job_q[job_head_q + 1'b1];
     end
   end
 

@@ -28,10 +28,13 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NEW_GATES = ["u_older_gate", "u_cost_gate", "u_product_gate", "u_queue_gate", "u_first_gate",
              "u_job_gate", "u_last_gate", "u_rest_gate", "u_tail_gate", "u_valid_gate",
              "u_skid_gate", "u_slot_gate"]
-# Counts of the RTL of release 1.5, whose eight job slots and sixteen tail
-# words have a gate each (39 and 77 with four slots and ten tail words).
+# Counts of the current RTL, whose eight job slots and sixteen tail words
+# have a gate each (39 and 77 with four slots and ten tail words). The head
+# register's gate, like the step register's, loads only when the head
+# changes, so it counts with the gates of release 1.0's kind, which may not
+# be held open.
 NEW_COUNT = 49
-ALL_COUNT = 95
+ALL_COUNT = 96
 
 PRINTER = """// Written by scripts/open_gates_sim.py: prints every clock gate's path.
 module open_gates_printer;
