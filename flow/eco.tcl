@@ -276,8 +276,36 @@ proc mean_place {nets} {
   return [list [expr {$x / [llength $nets]}] [expr {$y / [llength $nets]}]]
 }
 
-# A nor4 with its fourth input left on the tie serves as a nor3.
-set zero_groups {{0 1 2 3} {4 5 6 7} {8 9 10 11} {12 13 170}}
+# A net that must cross more than eco_far_reach to its next gate leaves its
+# driver through a spare buf_2 beside it: a nor4_1 or and4_1 on a wire of
+# 400 um took 1 to 1.8 ns at the slow corner.
+set eco_far_reach [dbu 150]
+
+proc near_input {net name x y} {
+  global eco_far_reach
+  lassign [place_of $net] driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) <= $eco_far_reach} {
+    return $net
+  }
+  set buffer [use_gate sg13g2_buf_2 far_$name $driver_x $driver_y [dict create A $net]]
+  return [output_net $buffer far_$name]
+}
+
+# A gate at the mean place of its inputs' drivers, with each far input
+# driven through a buffer.
+proc decode_gate {master name inputs} {
+  lassign [mean_place [dict values $inputs]] x y
+  set pins {}
+  dict for {pin net} $inputs {
+    dict set pins $pin [near_input $net ${name}_$pin $x $y]
+  }
+  return [output_net [use_gate $master $name $x $y $pins] $name]
+}
+
+# The address bits lie together, so each nor4 takes neighbours; a nor4 with
+# inputs left on the tie serves as a narrower NOR. Bit 170 of the kind goes
+# with bit 171, into a nor2b (171 and not 170).
+set zero_groups {{0 1 2 3} {4 5 6 7} {8 9 10 11} {12 13}}
 set address_zero {}
 foreach group $zero_groups {
   set pins {}
@@ -285,15 +313,13 @@ foreach group $zero_groups {
     if {$bit eq ""} continue
     dict set pins $input [step_bit $bit]
   }
-  set gate [use_gate sg13g2_nor4_1 address_zero_[lindex $group 0] {*}[mean_place [dict values $pins]] $pins]
-  lappend address_zero [output_net $gate address_zero_[lindex $group 0]]
+  lappend address_zero [decode_gate sg13g2_nor4_1 address_zero_[lindex $group 0] $pins]
 }
-set gate [use_gate sg13g2_and4_1 control_address {*}[mean_place $address_zero] \
+set control_address [decode_gate sg13g2_and4_1 control_address \
   [dict create A [lindex $address_zero 0] B [lindex $address_zero 1] C [lindex $address_zero 2] D [lindex $address_zero 3]]]
-set control_address [output_net $gate control_address]
-set pins [dict create A $control_address B [step_bit 171] C [step_bit 169] D [step_tap step_valid_q step_valid]]
-set gate [use_gate sg13g2_and4_1 control_step {*}[mean_place [dict values $pins]] $pins]
-set control_step [output_net $gate control_step]
+set control_kind [decode_gate sg13g2_nor2b_2 control_kind [dict create A [step_bit 170] B_N [step_bit 171]]]
+set control_step [decode_gate sg13g2_and4_1 control_step \
+  [dict create A $control_address B $control_kind C [step_bit 169] D [step_tap step_valid_q step_valid]]]
 
 # REGISTER
 # A spare flop near the decode holds the bit. It is already on an ungated
