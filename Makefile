@@ -114,13 +114,15 @@ LIMITS_FILE := $(if $(filter deep,$(GRADE)),signoff/clenc_deep.limits.toml,signo
 # Floorplan checks that stand as misses, listed with their figures in the
 # README (Open): the synthesized cells over the planned 62,000, the
 # outline's starting utilization over 52% and the placed utilization over
-# 60%. Each prints as MISS while missed and fails once met.
+# 60%, which the derivative meets at detailed placement and misses routed.
+# Each prints as MISS while missed and fails once met.
 FLOORPLAN_MISSES := --miss cells --miss starting --miss placed
+PLACED_MISSES := --miss cells --miss starting $(if $(filter deep,$(GRADE)),,--miss placed)
 CHECK_PINS_LIKE ?=
 CHECK_ARGS := $(if $(CHECK_PINS_LIKE),--pins_like $(CHECK_PINS_LIKE))
 
 check: $(RESULTS)/detail_place.odb
-	python3 scripts/check_floorplan.py $(RESULTS)/detail_place.def flow/settings.tcl flow/pins_north.txt --synthesis $(RESULTS)/clenc.v --limits $(LIMITS_FILE) $(FLOORPLAN_MISSES) $(CHECK_ARGS)
+	python3 scripts/check_floorplan.py $(RESULTS)/detail_place.def flow/settings.tcl flow/pins_north.txt --synthesis $(RESULTS)/clenc.v --limits $(LIMITS_FILE) $(PLACED_MISSES) $(CHECK_ARGS)
 
 demand: $(REPORTS)/routing_demand.png
 
