@@ -54,6 +54,46 @@ frozen RTL takes 994,500 um2 with scan and starts at 51.7% instead of 52%.
 We kept the outline. The outline follows ``outline_cell_area`` alone, and
 the macro positions and pins follow the core edges.
 
+The outline no longer holds the design at 52%. The labeler that meets the
+rate behind one-cycle transfers and at every row change (eight job slots
+with two words each, eight tail words for each row set, a head register and
+a fill register for each column) takes the synthesis to 10,260 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis of the current RTL
+     - Cells
+     - Cells with scan
+     - Starting utilization
+     - Placed, routed
+   * - 133 MHz grade
+     - 63,635
+     - 1,147,350 um2
+     - 56.7%
+     - 60.3%, 65.1%
+   * - 150 MHz grade
+     - 65,553
+     - 1,167,882 um2
+     - 57.4%
+     - 61.2%, 65.1%
+   * - Derivative (its own outline, section Deep-FIFO derivative)
+     - 63,848
+     - 1,156,613 um2
+     - 56.8%
+     - 60.0%, 62.1%
+
+All three miss the 52% starting utilization, and the placed utilization
+passes the 60% that this note allows (section Checks) on every routed
+layout (figures of ``make check`` and ``make check-routed`` on the layouts
+of release 1.6's sign-off run). An outline at 52% for this
+synthesis needs a core of 3.327 mm2, more than the die area fixed at the
+RTL freeze (3,142,000 um2), and a job queue of four slots, which would
+take back most of the flops, misses the rate behind empty transfers (7.958
+cycles against 7, ``make throughput-sim-fault``). The outline is therefore
+kept, and the starting utilization, the placed ceiling and the 62,000
+planned cells stand as misses in the README.
+
 Macros
 ------
 
@@ -264,9 +304,13 @@ port. Repair builds the buffer tree of ``scan_en``.
 Checks
 ------
 
-``make check`` runs ``scripts/check_floorplan.py`` on the placed DEF and the
-settings. It checks the starting utilization, the placed utilization (at
-most 65%, cells after repair and macros), the outline's
+``make check`` runs ``scripts/check_floorplan.py`` on the placed DEF, the
+synthesized netlist, the settings and the limits. It checks the synthesized
+cells against the limits' planned 62,000, the starting utilization of the
+synthesis that the layout holds (its cells by the libraries' sizes, each
+flop as its scan twin, with the macros, over the core; target 52% within
+0.5 points), the placed utilization (at most 60%, cells after repair and
+macros), the outline's
 aspect, the macros (orientation, fixed, manufacturing grid, inside the core,
 clear of the north strip and of each other, halo, facing their channel),
 the channel, escape and labeler densities, every cell clear of the macro
@@ -381,7 +425,8 @@ pins. Its settings stand in the variant block of ``flow/settings.tcl``.
      - 3,044.16 x 1,099.98 um (3.349 mm2, 2.77 to 1)
      - core plus the base's margins
 
-The starting utilization is 52.1%. The line buffers, the count and code
+The starting utilization was 52.1% for the synthesis of release 1.4; the
+current synthesis starts at 56.8% (section Outline). The line buffers, the count and code
 pair (its east edge 774.83 um from the core's east edge, where the base's
 FIFO and escape channel put it) and therefore the south pins stay where
 the base has them, and the north pins follow the core edges, which the

@@ -1050,10 +1050,12 @@ Planned use in the diagonal-join ECO
      - step groups, the nearest free buffer to each register
      - under 40 um from the register
    * - Address and kind decode
-     - 4 ``nor4_1``, 2 ``and4_1``
-     - step groups
-     - under 300 um, the bits 1, 5, 7 and 169 to 171 lying 450 to 600 um
-       east of the others
+     - 4 ``nor4_1``, 2 ``and4_1``, a ``nor2b_2`` for kind bits 170 and
+       171, and a ``buf_2`` beside the driver of each decode net that
+       crosses more than 150 um
+     - step groups, each gate at the mean place of its inputs' drivers
+     - the address bits grouped as they lie; a weak gate never drives a
+       long wire (a ``nor4_1`` on 440 um took 1.8 ns in release 1.5)
    * - Bypass, synchronous reset, register
      - ``mux2_2``, ``and2_2``, ``sdfrbpq_1``
      - the step group nearest the decode
