@@ -248,23 +248,42 @@ block, with its supply straps and its own fill, to at least the kit's 25%
 global density (rule TM2.c), over the chip as over the block.
 
 The fill is not in the routed database, whose timing views and SPEF carry
-no fill. Its capacitance is covered by an allowance of 12%, measured on the
-fill as drawn (run record fill_basis): extracted with the fill as a
-grounded net, which bounds the floating fill from above, the fill is worth
-9.2% of wire capacitance on the worst path of the 133 MHz base, 11.7% on
-its ECO revision and 10.7% at 150 MHz on release 1.3's layouts, and
-12.7%, 15.7% and 12.5% on release 1.4's, above the allowance: the ECO
-revision misses setup by 0.029 ns with the fill so extracted (run record
-fill_basis, section Release 1.4 layouts). With the fill floating, as
-drawn, and still bounded from above, it is worth 11.2% on the 133 MHz
-base, 14.3% on its ECO revision, 11.6% at 150 MHz and 12.4% on the
-derivative; the ECO revision misses setup by 0.002 ns with it, which is
-still open, and the others meet (run record fill_basis, section Floating
-fill). The routed
+no fill. Its capacitance is covered by an allowance of 12%: the routed
 repair prices the wires of paths near the target at 12% more capacitance,
 and ``make fill-allowance`` times the routed database with every wire's
-capacitance at the slow corner raised by 12%. The slacks at that allowance
-are given for each configuration in run record fill_basis.
+capacitance at the slow corner raised by 12%. ``make fill-float`` times
+each layout with the fill as drawn, floating, which still bounds it from
+above (run record fill_basis, section Release 1.6 layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup at the slow corner
+     - As routed
+     - Fill floating
+     - 12% allowance
+   * - 133 MHz base
+     - +0.439 ns
+     - +0.281 ns
+     - +0.26 ns
+   * - ECO revision
+     - +0.114 ns
+     - +0.039 ns
+     - -0.08 ns
+   * - 150 MHz grade
+     - +0.015 ns
+     - -0.283 ns
+     - -0.23 ns
+   * - Derivative
+     - +0.308 ns
+     - +0.217 ns
+     - +0.20 ns
+
+The 133 MHz base and the derivative meet setup with the fill either way.
+The ECO revision meets it with the fill as drawn, whose worth on its worst
+paths is 4.5% of wire capacitance, but not at the 12% allowance. The
+150 MHz grade misses setup with the fill in both measures and is not
+ready for a chip that carries the fill.
 
 Deep-FIFO derivative
 --------------------

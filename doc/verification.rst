@@ -258,8 +258,9 @@ nothing.
      - every bench run passes with the 49 clock gates of the kinds that
        release 1.1 added held open (each gate's output forced to its clock),
        as the plan's rule for those gates asks (plan, section Clock gating);
-       with the 46 gates of the kinds of release 1.0 held open instead, the
-       ``joins`` run must fail, and fails with 621 errors
+       with the other 47 held open instead (the kinds of release 1.0 and
+       the head register's gate, which load only when their registers
+       change), the ``joins`` run must fail, and fails with 263 errors
    * - ``throughput-sim``
      - with ``pk_ready`` high and ``seg_valid`` held through each frame,
        every frame takes at most its budget (2 cycles for a segment with

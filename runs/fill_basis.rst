@@ -421,3 +421,57 @@ on each of five wires driven by x1 and x2 spares. Both items are open: the
 150 MHz grade needs the head of the job queue in a register of its own,
 and the ECO stronger spares on the decode's long wires or spares placed
 nearer the step register.
+
+Release 1.6 layouts
+-------------------
+
+``make fill-float`` and ``make fill-allowance`` ran on the four layouts of
+release 1.6 (commit 764f8d5's flow; the routed DEFs are those of the
+release's clean sign-off run), each on four threads beside other runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - As routed
+     - Fill grounded
+     - Fill floating
+     - Allowance worth the floating fill
+     - At the 12% allowance
+   * - 133 MHz base
+     - +0.439 ns
+     - +0.260 ns
+     - +0.281 ns
+     - 10.5%
+     - +0.26 ns
+   * - 133 MHz ECO revision
+     - +0.114 ns
+     - +0.033 ns
+     - +0.039 ns
+     - 4.5%
+     - -0.08 ns (2 endpoints of the Take class)
+   * - 150 MHz
+     - +0.015 ns
+     - -0.314 ns
+     - -0.283 ns
+     - 14.7%
+     - -0.23 ns (339 endpoints: Take 37, Tags 168, Allocation 49, Add
+       39, Merge 32, Issue 11, clock-gate enables 2, count and packer 1)
+   * - Derivative
+     - +0.308 ns
+     - +0.184 ns
+     - +0.217 ns
+     - 11.2%
+     - +0.20 ns
+
+The ECO revision's decode of ``CTRL.NO_DIAGONAL`` no longer limits it: the
+ECO stage now drives each decode net that crosses more than 150 um through
+a spare ``buf_2`` (run record release16), and its worst paths with the
+fill are the base's join paths through the column masks. It meets setup
+with the fill as drawn but not at the allowance, which is worth nearly
+three times the fill on its worst paths. The 150 MHz grade misses in
+both measures, by more than in release 1.5 (-0.201 ns floating): its worst
+path runs from the head register's segment bits (``u_labeler.head_q[32]``)
+through the look-up of the previous row's words into
+``u_labeler.step_runs_q``, as routed at +0.015 ns with no room for the
+fill. Both are open.
