@@ -63,3 +63,10 @@ release15_clenc_eco,2026-12-26 00:47,731767e (work tree),whole sign-off (OPEN on
 release15_clenc_150,2026-12-26 01:26,731767e (work tree),whole sign-off (OPEN on pending rows),0.046,0,0.038,0,0,3.141,65156
 release15_clenc_deep,2026-12-26 01:58,731767e (work tree),whole sign-off (OPEN on pending rows),0.301,0,0.034,0,0,3.349,64357
 release15_rebuild,2026-12-26 01:35,3321591 (fresh clone),GDS of the four layouts; routed DEFs equal to the sign-off run's,,,,0,0,,
+r16_head,2026-12-26 03:22,4384570 (work tree),GDS of the three grades; flow's final timing (133/150/deep),0.39 / -0.05 / 0.29,0 / -0.88 / 0,,0,,,
+r16_held,2026-12-26 03:38,a02524e (work tree),GDS of the three grades; flow's final timing (133/150/deep),0.42 / -0.10 / 0.20,0 / -6.90 / 0,,0,,,
+r16_tags,2026-12-26 03:55,b04b726 (work tree),GDS of the three grades; flow's final timing (133/150/deep),0.41 / -0.08 / 0.22,0 / -1.00 / 0,,0,,,
+r16_skew,2026-12-26 04:05,b04b726 + tree_max_skew 0.30 (150 MHz only),GDS; flow's final timing,-0.20,-7.36,,0,,,
+r16_sets,2026-12-26 04:19,becc00b (work tree),GDS of the three grades; flow's final timing (133/150/deep),0.41 / -0.03 / 0.04,0 / -0.10 / 0,,0,,,
+r16_gate,2026-12-26 04:42,40403d2 (work tree),GDS of the three grades; flow's final timing (133/150/deep),0.44 / -0.003 / 0.31,0 / -0.00 / 0,,0,,,
+r16_area,2026-12-26 04:50,40403d2 + area per period 100 (150 MHz only),GDS; flow's final timing; routed DEF equal to 764f8d5's,0.02,0,,0,,,
