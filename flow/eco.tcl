@@ -246,6 +246,60 @@ dict for {column net} $present {
   dict set root_slack $column [get_property [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]] slack_max]
 }
 
+# The layout's repairs may copy a root gate, with the same inputs, to
+# drive part of its loads, and those loads would miss the mask. Each copy's
+# loads move onto the root's net before the mask goes in; the copy keeps its
+# place and inputs with its output open.
+proc root_copies {driver} {
+  regsub {_\d+$} [[$driver getMaster] getName] {} family
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set copies {}
+  foreach iterm [[lindex $inputs 1] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $driver} continue
+    regsub {_\d+$} [[$inst getMaster] getName] {} other
+    if {$other ne $family} continue
+    set same 1
+    foreach {pin net} $inputs {
+      set pin_iterm [$inst findITerm $pin]
+      if {$pin_iterm eq "NULL" || [$pin_iterm getNet] ne $net} {
+        set same 0
+        break
+      }
+    }
+    if {$same} {
+      lappend copies $inst
+    }
+  }
+  return $copies
+}
+
+set copied 0
+dict for {column root} $roots {
+  set net [lindex $root 0]
+  set driver [[$net getFirstOutput] getInst]
+  foreach copy [root_copies $driver] {
+    set copy_output [$copy findITerm [expr {[$copy findITerm X] ne "NULL" ? "X" : "Y"}]]
+    set copy_net [$copy_output getNet]
+    foreach iterm [$copy_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      attach [$iterm getInst] [[$iterm getMTerm] getName] $net
+      incr copied
+    }
+    $copy_output disconnect
+    dict unset touched $copy_net
+    odb::dbNet_destroy $copy_net
+    puts [format "column %d: the loads of %s, a copy of the root %s, move onto the root's net" \
+      $column [$copy getName] [$driver getName]]
+  }
+}
+puts "loads moved from copies of column roots: $copied"
+
 # WRITE
 # The bit takes effect with the configuration step that writes it. While
 # that step waits in step_q, the step loaded next already sees the new value
