@@ -327,6 +327,12 @@ own-checks-deep: check check-routed equiv-final macro-clocks
 	$(MAKE) reset-sim reset-sim-fault random-start-sim throughput-sim shift-checks-sim SIM_DESIGN=design_deep.json SIM_DIR=build/sim_deep
 	$(MAKE) depth-sim depth-sim-fault
 
+# The runs registers read the previous-row columns only through the column
+# nets, which a later revision of the join masks at one place.
+.PHONY: column-cones
+column-cones: $(RESULTS)/final.v scripts/check_column_cones.py
+	python3 scripts/check_column_cones.py $(RESULTS)/final.v
+
 # The routed layout again, with its clock leaves and the spare sink.
 check-routed: $(RESULTS)/final.def
 	python3 scripts/check_floorplan.py $(RESULTS)/final.def flow/settings.tcl flow/pins_north.txt --clock_tree --synthesis $(RESULTS)/clenc.v --limits $(LIMITS_FILE) $(FLOORPLAN_MISSES) $(CHECK_ARGS)
