@@ -416,9 +416,14 @@ block's supplies from the GDS.
 ECO revision
 ~~~~~~~~~~~~
 
-The ECO revision adds 63 cells to the base revision, all in the labeler,
-and moves none (removed 0, resized 0; 144 nets rerouted), against limits of
-150 added and 300 moved (run record eco).
+The ECO revision is a change of Metal1 to Metal5 and Via1 to Via4 alone on
+the routed base: it takes spare cells of the base in the labeler and adds
+or moves none, against limits of 150 added and 300 moved (run record
+spares). Release 1.6's ECO revision must not be used: its netlist is not
+equal to the patched RTL, because the base's timing repairs rebuilt the
+logic of two runs past the column nets that the change masks, and three
+gate-level bench runs fail on it (run record release16). The hand-off
+folder of the ECO revision is written all the same, for its checks.
 
 Checks
 ~~~~~~
