@@ -289,6 +289,13 @@ nothing.
    * - ``throughput-sim-eco``, ``shift-checks-sim-eco``
      - the same two benches on the ECO revision's patched copy; the
        derivative's own checks run both on its RTL
+   * - ``column-cones``
+     - every untagged bit of the labeler's runs register reads the
+       previous-row columns only through the 18 column nets that the ECO
+       revision masks; on release 1.6's routed layouts it fails (runs 0 and
+       1 on the base, three runs at 150 MHz, all eight on the derivative)
+       and it passes on the synthesized netlist and on release 1.5's base,
+       so it is not yet among the own checks of ``make signoff``
    * - ``equiv-final``
      - the routed netlist of the base, with its clock tree, repairs and
        fill, is proved equal to the RTL (scan held off, from a reset); the
@@ -378,14 +385,17 @@ segments than the frame's length from its first segment.
 Status
 ------
 
-On the RTL of release 1.5 every run passes in Verilator, as the sign-off
+On the RTL of release 1.6 every run passes in Verilator, as the sign-off
 runs them, on the base, the ECO revision's patched copy and the
-derivative. The simulator ran the dense and table runs and the
-random-start runs of the resets run. The twelve runs cover 99.1% of the RTL's lines and 97.6% of its
-branches (sign-off of release 1.5, run record release15). The workload run
+derivative, and on the routed netlists of the base, the 150 MHz grade and
+the derivative. On the ECO revision's routed netlist the ``random``,
+``diagonal`` and ``random_dense`` runs fail, because that netlist is not
+equal to the patched RTL (run record release16). The simulator ran the
+dense and table runs and the random-start runs of the resets run. The
+twelve runs cover 99.1% of the RTL's lines and 97.4% of its branches
+(sign-off of release 1.6, run record release16). The workload run
 measures 1.313 cycles per segment and the dense run 1.996 for its slowest
-frame, both within the 2.0 that the specification requires. Release 1.4's
-RTL measured 1.704 and 2.828 on the same cases.
+frame, both within the 2.0 that the specification requires.
 
 Mutants
 -------
@@ -647,17 +657,14 @@ copies it at the edge after the load, which is the first edge at which the
 mutant can change it. We found no input that changes an output, so no test
 was added.
 
-Release 1.5's RTL gives a new draw on every configuration, and each
-meets its bar: 26 of 30 over all modules (86.7%) and every control mutant
-on the base, the 150 MHz grade and the derivative. The survivors are 4
-(``u_out_fifo.read_enable`` never reset, reloaded from ``issue`` before any
-read), 12 and 30 (bits 23 and 26 of the count macro's write data, which
-need 2^23 records of one shape) and 22 (``result_address_q[5]`` stuck at 1
-in an upper-range edge tag's load condition, the survivor that ``make
-edge-tag-proof`` shows inert in function mode). The ECO revision's copy
-keeps the same four and, in its control draw, survivor 111, the load
-condition of ``edge_last_q`` inverted, still within its bar. No test
-catches these yet.
+Release 1.6's RTL gives a new draw, which meets its bar on the base: 26
+of 30 over all modules (86.7%) and every control mutant. The survivors are
+those of release 1.5 under new numbers: 4 (``u_out_fifo.read_enable``
+never reset, reloaded from ``issue`` before any read), 12 and 31 (bits 23
+and 26 of the count macro's write data, which need 2^23 records of one
+shape) and 23 (``result_address_q[5]`` stuck at 1 in an upper-range edge
+tag's load condition, the survivor that ``make edge-tag-proof`` shows
+inert in function mode). No test catches these.
 
 Output depth
 ------------
