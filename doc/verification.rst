@@ -657,8 +657,10 @@ copies it at the edge after the load, which is the first edge at which the
 mutant can change it. We found no input that changes an output, so no test
 was added.
 
-Release 1.6's RTL gives a new draw, which meets its bar on the base: 26
-of 30 over all modules (86.7%) and every control mutant. The survivors are
+Release 1.6's RTL gives a new draw, which meets its bar on every
+configuration: 26 of 30 over all modules (86.7%) and every control mutant,
+but on the ECO revision's copy 19 of 20 (survivor 111, the load condition
+of ``edge_last_q`` inverted, as in release 1.5). The survivors are
 those of release 1.5 under new numbers: 4 (``u_out_fifo.read_enable``
 never reset, reloaded from ``issue`` before any read), 12 and 31 (bits 23
 and 26 of the count macro's write data, which need 2^23 records of one

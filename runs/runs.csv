@@ -71,3 +71,4 @@ r16_sets,2026-12-26 04:19,becc00b (work tree),GDS of the three grades; flow's fi
 r16_gate,2026-12-26 04:42,40403d2 (work tree),GDS of the three grades; flow's final timing (133/150/deep),0.44 / -0.003 / 0.31,0 / -0.00 / 0,,0,,,
 r16_area,2026-12-26 04:50,40403d2 + area per period 100 (150 MHz only),GDS; flow's final timing; routed DEF equal to 764f8d5's,0.02,0,,0,,,
 r16_columns,2026-12-26 07:38,e72143d + column nets kept through every repair (133 MHz base only),GDS; flow's final timing; make column-cones 8 of 8,0.43,0,,0,,,
+r16_columns_eco,2026-12-26 07:53,e72143d + column nets kept (ECO revision on r16_columns),ECO layout; sign-off gatesim 24 of 24,-0.02,-0.02,,0,,,

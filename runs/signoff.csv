@@ -1,57 +1,57 @@
 name,figure,value
 clenc,bench_cycles_per_segment,1.313
 clenc,bench_cycles_per_segment_dense,1.996
-clenc,cell_area_um2,1.33825e+06
+clenc,cell_area_um2,1.40422e+06
 clenc,core_area_um2,3.052e+06
 clenc,die_area_um2,3.14139e+06
 clenc,excepted_endpoints,0
 clenc,exceptions,4
-clenc,hold_slack_ns,0.061106
+clenc,hold_slack_ns,0.066301
 clenc,period_ns,7.5
-clenc,power_mw,29.6652
-clenc,setup_slack_ns,0.396907
-clenc,synth_cells,63566
-clenc,timed_endpoints,52253
-clenc,wire_length_um,5.38691e+06
+clenc,power_mw,30.5775
+clenc,setup_slack_ns,0.420815
+clenc,synth_cells,63635
+clenc,timed_endpoints,52700
+clenc,wire_length_um,5.26932e+06
 clenc_150,bench_cycles_per_segment,1.313
 clenc_150,bench_cycles_per_segment_dense,1.996
-clenc_150,cell_area_um2,1.38951e+06
+clenc_150,cell_area_um2,1.40028e+06
 clenc_150,core_area_um2,3.052e+06
 clenc_150,die_area_um2,3.14139e+06
 clenc_150,excepted_endpoints,0
 clenc_150,exceptions,4
-clenc_150,hold_slack_ns,0.038016
+clenc_150,hold_slack_ns,0.065688
 clenc_150,period_ns,6.666
-clenc_150,power_mw,34.4782
-clenc_150,setup_slack_ns,0.045539
-clenc_150,synth_cells,65156
-clenc_150,timed_endpoints,52253
-clenc_150,wire_length_um,5.34382e+06
+clenc_150,power_mw,34.1219
+clenc_150,setup_slack_ns,0.01603
+clenc_150,synth_cells,65553
+clenc_150,timed_endpoints,52700
+clenc_150,wire_length_um,5.345e+06
 clenc_deep,bench_cycles_per_segment,1.313
 clenc_deep,bench_cycles_per_segment_dense,1.996
-clenc_deep,cell_area_um2,1.32357e+06
+clenc_deep,cell_area_um2,1.3309e+06
 clenc_deep,core_area_um2,3.25776e+06
 clenc_deep,die_area_um2,3.34852e+06
 clenc_deep,excepted_endpoints,0
 clenc_deep,exceptions,4
-clenc_deep,hold_slack_ns,0.034117
+clenc_deep,hold_slack_ns,0.0614
 clenc_deep,period_ns,7.5
-clenc_deep,power_mw,29.1082
-clenc_deep,setup_slack_ns,0.300911
-clenc_deep,synth_cells,64357
-clenc_deep,timed_endpoints,52276
-clenc_deep,wire_length_um,5.26682e+06
+clenc_deep,power_mw,29.5969
+clenc_deep,setup_slack_ns,0.347672
+clenc_deep,synth_cells,63848
+clenc_deep,timed_endpoints,52721
+clenc_deep,wire_length_um,5.09153e+06
 clenc_eco,bench_cycles_per_segment,1.313
 clenc_eco,bench_cycles_per_segment_dense,1.996
-clenc_eco,cell_area_um2,1.33825e+06
+clenc_eco,cell_area_um2,1.40422e+06
 clenc_eco,core_area_um2,3.052e+06
 clenc_eco,die_area_um2,3.14139e+06
 clenc_eco,excepted_endpoints,0
 clenc_eco,exceptions,4
-clenc_eco,hold_slack_ns,0.060577
+clenc_eco,hold_slack_ns,0.066282
 clenc_eco,period_ns,7.5
-clenc_eco,power_mw,29.6949
-clenc_eco,setup_slack_ns,0.208609
-clenc_eco,synth_cells,63816
-clenc_eco,timed_endpoints,52255
-clenc_eco,wire_length_um,5.39926e+06
+clenc_eco,power_mw,30.6084
+clenc_eco,setup_slack_ns,0.117735
+clenc_eco,synth_cells,63995
+clenc_eco,timed_endpoints,52702
+clenc_eco,wire_length_um,5.27822e+06
