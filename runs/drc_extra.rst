@@ -198,3 +198,44 @@ is ``FAIL`` and not ``OPEN`` because the configuration is a copy named
 ``extra``. The GDS held to the database in every run (``gds/wires`` and
 ``gds/cells`` passed). The derivative's two 2P 512x32 macros are black
 boxes to the deck, as are the other macros.
+
+Release 1.6 layouts
+-------------------
+
+``make -j 4 drc-extra`` started at 05:17 UTC on copies of the four filled
+layouts of release 1.6 in the work tree, whose routed DEFs equal those of
+the release's clean sign-off run (8d636f19 base, 944bc2f6 ECO revision,
+ec67da21 150 MHz, 38f22cb0 derivative). At 05:58 the four runs beside the
+clean sign-off left 2 GB of the machine's 47 GB free, and the runs of the
+150 MHz grade and the derivative were stopped; they have no verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Extra deck, 292 rules
+     - Check time
+     - Main and density rules
+   * - 133 MHz base
+     - 0 markers
+     - 4 h 36 min
+     - TM2.c alone
+   * - 133 MHz ECO revision
+     - 0 markers
+     - 4 h 34 min
+     - TM2.c alone
+   * - 150 MHz grade
+     - stopped after 41 minutes
+     - 
+     - 
+   * - Deep-FIFO derivative
+     - stopped after 41 minutes
+     - 
+     - 
+
+Both finished runs ran 862 KLayout rules with the density deck, logged 0
+errors for each of the 292 extra rules, and ended ``SIGNOFF FAIL extra``
+on TM2.c alone (``signoff/pending``), the copy's name being ``extra``; the
+GDS held to the database (``gds/wires`` and ``gds/cells`` passed). The run
+times are the check's own (16,547 s and 16,415 s), beside the clean
+sign-off.

@@ -271,10 +271,10 @@ Extra DRC rules and the release run
 ``make -j 4 drc-extra`` started at 05:17 UTC in the work tree on copies of
 the four filled layouts, whose routed DEFs equal the clean run's. With the
 clean sign-off beside them the machine came down to 2 GB free of 47 GB at
-05:58, so the runs on the 150 MHz grade and the derivative were stopped;
-those on the base and the ECO revision went on and had not finished when
-the session's records were written (09:30 UTC). No extra-rule verdict
-exists for release 1.6.
+05:58, so the runs on the 150 MHz grade and the derivative were stopped
+and have no verdict. Those on the base and the ECO revision ran to the end
+at 09:51 UTC: 0 markers in the 292 extra rules each, TM2.c alone (run
+record drc_extra, section Release 1.6 layouts).
 
 ``make release`` was not run: the clean sign-off ended at 09:25 UTC, and a
 second whole run of the four configurations takes about three hours.
