@@ -3,13 +3,15 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage scan_swap
 
 # PLACEMENT
-# The timing-driven placer can join an inverter pair on a kept column's net,
-# whose name the spare stage looks for, so those nets are left alone while
-# it runs.
+# The kept column nets are the only way from the previous-row columns into
+# the runs registers, which a metal-only revision of the join masks at one
+# place (make column-cones). They are left alone from here to the end: the
+# timing-driven placer can join an inverter pair on them, whose name the
+# spare stage looks for, and the later repairs can rebuild the runs' logic
+# from the tag registers past them.
 set kept_columns [get_nets $keep_column_nets]
 set_dont_touch $kept_columns
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-unset_dont_touch $kept_columns
 global_connect
 
 # CHECKS
