@@ -190,6 +190,32 @@ fill-allowance: $(RESULTS)/final.odb flow/path_slack.tcl scripts/path_classes.py
 	@grep -h "scaled by\|worst slack max\|tns max" $(LOGS)/path_slack_final_fill.log
 	python3 scripts/path_classes.py $(REPORTS)/path_slack_final.txt $(REPORTS)/path_slack_final_fill.txt
 
+# FILL TIMING
+# Setup at the slow corner with the fill, on every delivered layout: with
+# the wires raised by FILL_ALLOWANCE and with the drawn fill floating. A
+# negative slack or a missing figure fails; fill-timing-fault shows a
+# negative one refused.
+FILL_TIMING_LOG = $(1)/logs/path_slack_final_fill.log
+FILL_TIMING_ARGS = --allowance base=$(call FILL_TIMING_LOG,build/flow) --allowance eco=$(call FILL_TIMING_LOG,build/eco) \
+  --allowance 150=$(call FILL_TIMING_LOG,build/flow150) --allowance deep=$(call FILL_TIMING_LOG,build/flowdeep) \
+  $(foreach revision,$(FILL_BASIS_REVISIONS),--floating $(revision)=$(FILL_BASIS_DIR)/$(revision)/float_summary.txt)
+
+.PHONY: fill-timing fill-timing-fault
+fill-timing: fill-timing-fault
+	@failed=""; \
+	for build in "" "GRADE=150" "GRADE=deep" "BUILD=build/eco"; do \
+	  $(MAKE) $$build fill-allowance || failed="$$failed fill-allowance($$build)"; done; \
+	$(MAKE) -j 4 fill-float || failed="$$failed fill-float"; \
+	python3 scripts/check_fill_timing.py $(FILL_TIMING_ARGS) || failed="$$failed check"; \
+	if [ -n "$$failed" ]; then echo "fill-timing: failed:$$failed"; exit 1; fi
+
+fill-timing-fault: scripts/check_fill_timing.py
+	@mkdir -p $(BUILD)/fault
+	@printf 'wire capacitance at the slow corner scaled by 1.12 for fill\nworst slack max -0.01\n' > $(BUILD)/fault/fill.log
+	@if python3 scripts/check_fill_timing.py --allowance fault=$(BUILD)/fault/fill.log; then \
+	  echo "fill-timing-fault: FAIL, a negative slack passed"; exit 1; \
+	else echo "fill-timing-fault: the negative slack was refused"; fi
+
 # MACRO CLOCKS
 # Each macro's clock feed, the length of its last clock wire, the clock
 # slew at its pin and the slacks on its pins, on the extracted layout.
@@ -245,7 +271,7 @@ signoff: $(RESULTS)/final_fill.gds
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF_LIMIT) signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || failed="$$failed $$config"; \
 	done; \
-	for step in own-checks eco-equiv eco-check handoff; do $(MAKE) $$step || failed="$$failed $$step"; done; \
+	for step in own-checks eco-equiv eco-check handoff fill-timing; do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	$(MAKE) integration-figures INTEGRATION_COMMIT=$$(git rev-parse --short HEAD) INTEGRATION_RUN="make signoff" \
 	  || failed="$$failed integration-figures"; \
 	$(MAKE) GRADE=150 own-checks-150 || failed="$$failed own-checks-150"; \
@@ -297,13 +323,14 @@ drc-extra-%: signoff/%.toml
 	signoff run $(DRC_EXTRA)/$*/extra.toml --only drc --out build/signoff/drc_extra_$* -j 2 \
 	  > $(DRC_EXTRA)/$*/signoff.log 2>&1; status=$$?; tail -40 $(DRC_EXTRA)/$*/signoff.log; exit $$status
 
-# Our own checks, beside the sign-off: floorplan and scan targets, the scan
+# Our own checks, beside the sign-off: floorplan and scan targets, the
+# column nets of the base that the ECO revision masks, the scan
 # shift through the final netlist, the four-state reset and the bench from
 # random start states, each with its fault and also on the ECO's patched
 # copy, the proof that stands in for the sign-off's analysis of one mutant,
 # the bench with release 1.1's clock gates held open, and the equivalence of
 # the routed netlist with the RTL.
-own-checks: check check-routed equiv-final macro-clocks
+own-checks: check check-routed equiv-final macro-clocks column-cones
 	$(MAKE) scan-sim scan-sim-fault reset-sim reset-sim-fault random-start-sim random-start-sim-fault \
 	  reset-sim-eco random-start-sim-eco edge-tag-proof edge-tag-proof-eco open-gates-sim \
 	  throughput-sim throughput-sim-fault throughput-sim-eco shift-checks-sim shift-checks-sim-fault shift-checks-sim-eco
