@@ -3,15 +3,22 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage scan_swap
 
 # PLACEMENT
-# The kept column nets are the only way from the previous-row columns into
-# the runs registers, which a metal-only revision of the join masks at one
-# place (make column-cones). They are left alone from here to the end: the
-# timing-driven placer can join an inverter pair on them, whose name the
-# spare stage looks for, and the later repairs can rebuild the runs' logic
-# from the tag registers past them.
+# The timing-driven placer can join an inverter pair on a kept column's net,
+# whose name the spare stage looks for, so those nets are left alone while
+# it runs.
 set kept_columns [get_nets $keep_column_nets]
 set_dont_touch $kept_columns
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# The ECO revision masks the previous-row columns at the kept nets, so the
+# 133 MHz base keeps them to the end, or the later repairs may rebuild the
+# runs' logic from the tag registers past them (make column-cones). Where
+# no ECO follows, the repairs may buffer them: kept to the end, the 150 MHz
+# grade ended 0.06 ns later.
+set eco_base_period 7.5
+if {$variant ne "base" || abs([get_property [get_clocks clk] period] - $eco_base_period) > 0.001} {
+  unset_dont_touch $kept_columns
+}
 global_connect
 
 # CHECKS

@@ -133,7 +133,7 @@ set scan_short_chain {u_labeler.*}      ;# flops whose chain is kept short
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
-set keep_column_nets u_labeler.next_tag_present*  ;# left alone from global placement on
+set keep_column_nets u_labeler.next_tag_present*  ;# left alone by the timing-driven placer
 set port_buffer sg13g2_buf_4
 set case_ports {scan_mode scan_en}
 
