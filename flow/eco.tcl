@@ -246,10 +246,9 @@ dict for {column net} $present {
   dict set root_slack $column [get_property [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]] slack_max]
 }
 
-# The layout's repairs may copy a root gate, with the same inputs, to
-# drive part of its loads, and those loads would miss the mask. Each copy's
-# loads move onto the root's net before the mask goes in; the copy keeps its
-# place and inputs with its output open.
+# A copy of a root gate, with the same inputs, that drives part of its
+# loads would let them miss the mask. The base keeps its column nets from
+# placement on, so none is expected.
 proc root_copies {driver} {
   regsub {_\d+$} [[$driver getMaster] getName] {} family
   set inputs {}
@@ -279,26 +278,17 @@ proc root_copies {driver} {
   return $copies
 }
 
-set copied 0
+set copies 0
 dict for {column root} $roots {
-  set net [lindex $root 0]
-  set driver [[$net getFirstOutput] getInst]
+  set driver [[[lindex $root 0] getFirstOutput] getInst]
   foreach copy [root_copies $driver] {
-    set copy_output [$copy findITerm [expr {[$copy findITerm X] ne "NULL" ? "X" : "Y"}]]
-    set copy_net [$copy_output getNet]
-    foreach iterm [$copy_net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      attach [$iterm getInst] [[$iterm getMTerm] getName] $net
-      incr copied
-    }
-    $copy_output disconnect
-    dict unset touched $copy_net
-    odb::dbNet_destroy $copy_net
-    puts [format "column %d: the loads of %s, a copy of the root %s, move onto the root's net" \
-      $column [$copy getName] [$driver getName]]
+    puts "column $column: [$copy getName] copies the root [$driver getName]"
+    incr copies
   }
 }
-puts "loads moved from copies of column roots: $copied"
+if {$copies > 0} {
+  fail "$copies copies of column roots would miss the mask"
+}
 
 # WRITE
 # The bit takes effect with the configuration step that writes it. While
@@ -448,7 +438,13 @@ proc nearest_tie {x y} {
   return [lindex $best 1]
 }
 
-for {set column 0} {$column < 18} {incr column} {
+# The columns take their spares in the order of their roots' slack, least
+# first, so that the nearest spares go where the mask's detour costs most.
+# Taken in column order, column 13 of the base found its nearest AND 185 um
+# from its root and missed setup by 0.023 ns.
+set column_order [lsort -real -index 1 [lmap column [dict keys $root_slack] { list $column [dict get $root_slack $column] }]]
+foreach entry $column_order {
+  set column [lindex $entry 0]
   lassign [dict get $roots $column] net inverted
   set edge [expr {$column == 0 || $column == 17}]
   set half_enabled [lindex $enabled [expr {$column > 8}]]
