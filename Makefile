@@ -181,14 +181,25 @@ path-classes: $(RESULTS)/$(PATH_STAGE).odb flow/path_slack.tcl scripts/path_clas
 # worth up to 11.7% on the worst paths (run record fill_basis).
 FILL_ALLOWANCE := 0.12
 
-.PHONY: fill-allowance
+# Arguments: results, reports and logs folders.
+define fill_allowance
+PATH_STAGE=final PATH_OUT=$(abspath $(2))/path_slack_final.txt FLOW_RESULTS=$(abspath $(1)) FLOW_REPORTS=$(abspath $(2)) \
+  $(LIMIT) $(TIME_PATHS) > $(3)/path_slack_final.log 2>&1 || { tail -20 $(3)/path_slack_final.log; exit 1; }
+PATH_STAGE=final PATH_FILL_ALLOWANCE=$(FILL_ALLOWANCE) PATH_OUT=$(abspath $(2))/path_slack_final_fill.txt \
+  FLOW_RESULTS=$(abspath $(1)) FLOW_REPORTS=$(abspath $(2)) \
+  $(LIMIT) $(TIME_PATHS) > $(3)/path_slack_final_fill.log 2>&1 || { tail -20 $(3)/path_slack_final_fill.log; exit 1; }
+@grep -h "scaled by\|worst slack max\|tns max" $(3)/path_slack_final_fill.log
+python3 scripts/path_classes.py $(2)/path_slack_final.txt $(2)/path_slack_final_fill.txt
+endef
+
+# The ECO revision's database is read from its own folders, which no rule
+# of the flow builds.
+.PHONY: fill-allowance fill-allowance-eco
 fill-allowance: $(RESULTS)/final.odb flow/path_slack.tcl scripts/path_classes.py
-	PATH_STAGE=final PATH_OUT=$(abspath $(REPORTS))/path_slack_final.txt \
-	  $(LIMIT) $(TIME_PATHS) > $(LOGS)/path_slack_final.log 2>&1 || { tail -20 $(LOGS)/path_slack_final.log; exit 1; }
-	PATH_STAGE=final PATH_FILL_ALLOWANCE=$(FILL_ALLOWANCE) PATH_OUT=$(abspath $(REPORTS))/path_slack_final_fill.txt \
-	  $(LIMIT) $(TIME_PATHS) > $(LOGS)/path_slack_final_fill.log 2>&1 || { tail -20 $(LOGS)/path_slack_final_fill.log; exit 1; }
-	@grep -h "scaled by\|worst slack max\|tns max" $(LOGS)/path_slack_final_fill.log
-	python3 scripts/path_classes.py $(REPORTS)/path_slack_final.txt $(REPORTS)/path_slack_final_fill.txt
+	$(call fill_allowance,$(RESULTS),$(REPORTS),$(LOGS))
+
+fill-allowance-eco: $(ECO_RESULTS)/final.odb flow/path_slack.tcl scripts/path_classes.py
+	$(call fill_allowance,$(ECO_RESULTS),$(ECO_REPORTS),$(ECO_LOGS))
 
 # FILL TIMING
 # Setup at the slow corner with the fill, on every delivered layout: with
@@ -203,8 +214,8 @@ FILL_TIMING_ARGS = --allowance base=$(call FILL_TIMING_LOG,build/flow) --allowan
 .PHONY: fill-timing fill-timing-fault
 fill-timing: fill-timing-fault
 	@failed=""; \
-	for build in "" "GRADE=150" "GRADE=deep" "BUILD=build/eco"; do \
-	  $(MAKE) $$build fill-allowance || failed="$$failed fill-allowance($$build)"; done; \
+	for target in fill-allowance fill-allowance-eco "GRADE=150 fill-allowance" "GRADE=deep fill-allowance"; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) -j 4 fill-float || failed="$$failed fill-float"; \
 	python3 scripts/check_fill_timing.py $(FILL_TIMING_ARGS) || failed="$$failed check"; \
 	if [ -n "$$failed" ]; then echo "fill-timing: failed:$$failed"; exit 1; fi
