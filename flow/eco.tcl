@@ -452,6 +452,8 @@ foreach entry $column_order {
   set driver [$output getInst]
   set root_master [[$driver getMaster] getName]
   lassign [$driver getLocation] x y
+  puts [format "column %d: root %s (%s%s), %.3f ns" $column [$driver getName] $root_master \
+    [expr {$inverted ? ", inverted" : ""}] [dict get $root_slack $column]]
   if {$edge} {
     set keep $half_enabled
   } else {
@@ -465,6 +467,7 @@ foreach entry $column_order {
     set complement [output_net $complement present_n_$column]
     attach $driver A [nearest_tie $x $y]
     attach $driver B [nearest_tie $x $y]
+    $net setDoNotTouch 0
     $output disconnect
     if {$inverted && $edge} {
       set mask [use_gate sg13g2_nand2b_2 mask_$column $x $y [dict create A_N $no_diagonal_now B $complement]]
