@@ -1,7 +1,7 @@
 diff -ruN a/rtl/clenc_labeler.sv b/rtl/clenc_labeler.sv
 --- a/rtl/clenc_labeler.sv
 +++ b/rtl/clenc_labeler.sv
-@@ -556,6 +556,25 @@
+@@ -658,6 +658,25 @@
  
    assign releasing = load & next_valid & ~from_rest & (phase == PHASE_MAIN);
  
@@ -27,9 +27,9 @@ diff -ruN a/rtl/clenc_labeler.sv b/rtl/clenc_labeler.sv
    // The step registers are clocked only when a step is loaded, which keeps
    // the take enable off their data inputs.
    logic step_clock;
-@@ -662,9 +681,18 @@
-     end
-   end
+@@ -760,9 +779,18 @@
+ 
+   assign next_tag_present = next_present | next_held;
  
 +  // A run never has a hit in its own diagonal columns, so CTRL.NO_DIAGONAL
 +  // takes the diagonal terms out by dropping the tags of columns without a

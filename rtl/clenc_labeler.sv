@@ -302,6 +302,9 @@ module clenc_labeler
   word_t  assembled [2];
   logic [TAG_BITS-1:0] left_edge;
   logic [TAG_BITS-1:0] right_edge;
+  logic [1:0][HALF_PIXELS-1:0] assembled_present;  // columns of each assembled word that hold a tag
+  logic   left_present;
+  logic   right_present;
 
   // The head job has a register of its own, loaded from the slot behind it
   // or from the command as it leaves, so that the join reads it without the
@@ -359,6 +362,33 @@ module clenc_labeler
   assign from_upper = above_half & (step_q.half == {head_segment, 1'b1});
   assign from_right = above_half & (head_segment != 5'd31) & (step_q.half == {head_segment + 5'd1, 1'b0});
 
+  // COLUMN PRESENCE
+  // The runs read only whether a previous-row column holds a tag. Each word
+  // is reduced to one bit a column before the look-up's late selects (the
+  // stored words after their early slot select), so that those selects drive
+  // 16 presence bits beside the tags and the runs wait for no OR of tags.
+  word_t                  stored_word [2];
+  logic [HALF_PIXELS-1:0] stored_present [2];
+  logic [HALF_PIXELS-1:0] result_present;
+  logic [HALF_PIXELS-1:0] tail_present [2][TAIL_WORDS];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      stored_word[h] = word_q[job_head_q][h];
+    end
+    for (int p = 0; p < HALF_PIXELS; p++) begin
+      result_present[p] = result_word_q[p] != '0;
+      for (int h = 0; h < 2; h++) begin
+        stored_present[h][p] = stored_word[h][p] != '0;
+      end
+      for (int t = 0; t < 2; t++) begin
+        for (int e = 0; e < TAIL_WORDS; e++) begin
+          tail_present[t][e][p] = tail_word_q[t][e][p] != '0;
+        end
+      end
+    end
+  end
+
   // Both row sets are looked up and the head's set is chosen last, so that
   // the set bit of the head drives a few selects instead of every word bit.
   always_comb begin
@@ -366,31 +396,39 @@ module clenc_labeler
       logic [5:0] address;
       logic       tail_hit;
       word_t      tail_data;
+      logic [HALF_PIXELS-1:0] tail_columns;
       logic       result_hit;
       logic       stored;
       address = {head_segment, h[0]};
       tail_hit = 1'b0;
       tail_data = '0;
+      tail_columns = '0;
       for (int t = 0; t < 2; t++) begin
         for (int e = 0; e < TAIL_WORDS; e++) begin
           logic chosen;
           chosen = tail_valid_q[t][e] & (tail_address_q[t][e] == address) & (head_set == t[0]);
           tail_hit = tail_hit | chosen;
           tail_data = tail_data | ({$bits(word_t){chosen}} & tail_word_q[t][e]);
+          tail_columns = tail_columns | ({HALF_PIXELS{chosen}} & tail_present[t][e]);
         end
       end
       result_hit = result_valid_q & (result_address_q == address) & (result_set_q == head_set);
       stored = head_set ? word_valid_q[1][address] : word_valid_q[0][address];
       if (head.previous_empty | above_clear | (h == 0 ? from_lower : from_upper)) begin
         assembled[h] = '0;
+        assembled_present[h] = '0;
       end else if (result_hit) begin
         assembled[h] = result_word_q;
+        assembled_present[h] = result_present;
       end else if (tail_hit) begin
         assembled[h] = tail_data;
+        assembled_present[h] = tail_columns;
       end else if (stored) begin
-        assembled[h] = word_q[job_head_q][h];
+        assembled[h] = stored_word[h];
+        assembled_present[h] = stored_present[h];
       end else begin
         assembled[h] = '0;
+        assembled_present[h] = '0;
       end
     end
   end
@@ -400,26 +438,47 @@ module clenc_labeler
     logic [1:0]                first_valid;
     logic [1:0][TAG_BITS-1:0]  last_tag;
     logic [1:0][TAG_BITS-1:0]  first_tag;
+    logic [1:0]                last_tagged;
+    logic [1:0]                first_tagged;
     for (int t = 0; t < 2; t++) begin
       last_valid[t] = edge_last_valid_q[t][head_segment - 5'd1];
-      last_tag[t] = edge_last_q[t][head_segment - 5'd1];
       first_valid[t] = edge_first_valid_q[t][head_segment + 5'd1];
-      first_tag[t] = edge_first_q[t][head_segment + 5'd1];
     end
+
+    // The tag selects cover only the segments that have that neighbour, so
+    // the last tags of segment 31 and the first tags of segment 0 stay
+    // unread and synthesis drops their registers, as with an indexed select.
+    for (int t = 0; t < 2; t++) begin
+      last_tag[t] = '0;
+      first_tag[t] = '0;
+      for (int segment = 0; segment < 31; segment++) begin
+        last_tag[t] = last_tag[t] | ({TAG_BITS{head_segment == 5'(segment + 1)}} & edge_last_q[t][segment]);
+        first_tag[t] = first_tag[t] | ({TAG_BITS{head_segment == 5'(segment)}} & edge_first_q[t][segment + 1]);
+      end
+      last_tagged[t] = last_tag[t] != '0;
+      first_tagged[t] = first_tag[t] != '0;
+    end
+
     left_edge = '0;
     right_edge = '0;
+    left_present = 1'b0;
+    right_present = 1'b0;
     if (~head.previous_empty & ~above_clear & ~from_left & (head_segment != 5'd0)) begin
       if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment - 5'd1, 1'b1})) begin
         left_edge = result_word_q[HALF_PIXELS - 1];
+        left_present = result_present[HALF_PIXELS - 1];
       end else if (last_valid[head_set]) begin
         left_edge = last_tag[head_set];
+        left_present = last_tagged[head_set];
       end
     end
     if (~head.previous_empty & ~above_clear & ~from_right & (head_segment != 5'd31)) begin
       if (result_valid_q & (result_set_q == head_set) & (result_address_q == {head_segment + 5'd1, 1'b0})) begin
         right_edge = result_word_q[0];
+        right_present = result_present[0];
       end else if (first_valid[head_set]) begin
         right_edge = first_tag[head_set];
+        right_present = first_tagged[head_set];
       end
     end
   end
@@ -450,6 +509,10 @@ module clenc_labeler
   step_t      first_step;
   step_t      second_step;
   step_t      rest_step;
+  logic [WINDOW-1:0] next_present;  // columns of the next step's tags that hold one
+  logic [WINDOW-1:0] first_present;
+  logic [WINDOW-1:0] second_present;
+  logic [WINDOW-1:0] rest_present;
 
   // Columns filled from the result register: previous-row column -1, 0 to 15, 16
   logic [2:0]        step_fill_q;
@@ -512,6 +575,9 @@ module clenc_labeler
     second_step.payload = '0;
   end
 
+  assign first_present = {assembled_present[1][0], assembled_present[0], left_present};
+  assign second_present = {right_present, assembled_present[1], assembled_present[0][HALF_PIXELS - 1]};
+
   always_comb begin
     rest_step = rest_step_q;
     rest_step.tags[0] = rest_step_q.tags[0] | ({TAG_BITS{rest_fill_q[0]}} & result_word_q[HALF_PIXELS - 1]);
@@ -519,11 +585,18 @@ module clenc_labeler
       rest_step.tags[p + 1] = rest_step_q.tags[p + 1] | ({TAG_BITS{rest_fill_q[1]}} & result_word_q[p]);
     end
     rest_step.tags[WINDOW - 1] = rest_step_q.tags[WINDOW - 1] | ({TAG_BITS{rest_fill_q[2]}} & result_word_q[0]);
+    for (int j = 0; j < WINDOW; j++) begin
+      rest_present[j] = rest_step_q.tags[j] != '0;
+    end
+    rest_present[0] = rest_present[0] | (rest_fill_q[0] & result_present[HALF_PIXELS - 1]);
+    rest_present[HALF_PIXELS:1] = rest_present[HALF_PIXELS:1] | ({HALF_PIXELS{rest_fill_q[1]}} & result_present);
+    rest_present[WINDOW - 1] = rest_present[WINDOW - 1] | (rest_fill_q[2] & result_present[0]);
   end
 
   always_comb begin
     from_rest = rest_second_q | (rest_close_q != 2'd0);
     next_step = head_filled[0] ? first_step : second_step;
+    next_present = head_filled[0] ? first_present : second_present;
     next_fill = 3'd0;
     next_held = '0;
     next_clear = 1'b0;
@@ -532,6 +605,7 @@ module clenc_labeler
     if (rest_second_q) begin
       next_valid = 1'b1;
       next_step = rest_step;
+      next_present = rest_present;
       next_sequence = rest_sequence_q;
     end else if (rest_close_q != 2'd0) begin
       next_valid = 1'b1;
@@ -540,6 +614,7 @@ module clenc_labeler
       next_step.row = rest_row_q;
       next_step.hits = '0;
       next_step.tags = '0;
+      next_present = '0;
       next_sequence = rest_sequence_q;
     end else if (job_count_q != 3'd0) begin
       next_valid = 1'b1;
@@ -576,6 +651,7 @@ module clenc_labeler
       if (phase != PHASE_MAIN | head.configuration | (head_filled == 2'b00)) begin
         next_step.hits = '0;
         next_step.tags = '0;
+        next_present = '0;
       end
     end
   end
@@ -682,11 +758,7 @@ module clenc_labeler
   // that a later revision can take columns out of the join at one place.
   (* keep *) logic [WINDOW-1:0] next_tag_present;
 
-  always_comb begin
-    for (int j = 0; j < WINDOW; j++) begin
-      next_tag_present[j] = (next_step.tags[j] != '0) | next_held[j];
-    end
-  end
+  assign next_tag_present = next_present | next_held;
 
   clenc_half_runs u_runs (
     .hits(next_step.hits),
