@@ -68,26 +68,29 @@ a fill register for each column) takes the synthesis to 10,260 flops:
      - Starting utilization
      - Placed, routed
    * - 133 MHz grade
-     - 63,635
-     - 1,147,350 um2
-     - 56.7%
-     - 60.3%, 65.1%
+     - 65,535
+     - 1,169,818 um2
+     - 57.5%
+     - 61.0%, 63.5%
    * - 150 MHz grade
-     - 65,553
-     - 1,167,882 um2
-     - 57.4%
-     - 61.2%, 65.1%
+     - 66,679
+     - 1,182,470 um2
+     - 57.9%
+     - 61.9%, 64.9%
    * - Derivative (its own outline, section Deep-FIFO derivative)
-     - 63,848
-     - 1,156,613 um2
-     - 56.8%
-     - 60.0%, 62.1%
+     - 65,015
+     - 1,163,731 um2
+     - 57.0%
+     - 60.0%, 62.2%
 
 All three miss the 52% starting utilization, and the placed utilization
-passes the 60% that this note allows (section Checks) on every routed
-layout (figures of ``make check`` and ``make check-routed`` on the layouts
-of release 1.6's sign-off run). An outline at 52% for this
-synthesis needs a core of 3.327 mm2, more than the die area fixed at the
+passes the 60% that this note allows (section Checks) on the two grades
+and reaches it on the derivative (figures of ``make check`` and ``make
+check-routed`` on the work-tree layouts of commit 31da00c; release 1.7's
+RTL, without the presence look-up, synthesizes to 63,635, 65,553 and
+63,848 cells and starts at 56.7%, 57.4% and 56.8%). An outline at 52% for
+the 133 MHz synthesis needs a core of about 3.37 mm2 (3.327 mm2 for release
+1.7's), more than the die area fixed at the
 RTL freeze (3,142,000 um2), and a job queue of four slots, which would
 take back most of the flops, misses the rate behind empty transfers (7.958
 cycles against 7, ``make throughput-sim-fault``). The outline is therefore

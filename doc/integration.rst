@@ -216,7 +216,8 @@ Figures
 -------
 
 The tables below give the sign-off figures of every delivered
-configuration, as measured in release 1.4's clean run (commit 87d1924).
+configuration, as measured in the last release's clean run, whose commit
+the generated file names.
 Clock arrival is the mean over the clock pins of the registers, the SRAMs
 left out, from the block's clock pin. ``clk`` is timed in functional
 mode and ``scan_clk`` in shift mode, the only mode in which it clocks the
@@ -248,12 +249,12 @@ block, with its supply straps and its own fill, to at least the kit's 25%
 global density (rule TM2.c), over the chip as over the block.
 
 The fill is not in the routed database, whose timing views and SPEF carry
-no fill. Its capacitance is covered by an allowance of 12%: the routed
+no fill. Its capacitance is priced with an allowance of 12%: the routed
 repair prices the wires of paths near the target at 12% more capacitance,
 and ``make fill-allowance`` times the routed database with every wire's
 capacitance at the slow corner raised by 12%. ``make fill-float`` times
 each layout with the fill as drawn, floating, which still bounds it from
-above (run record fill_basis, section Release 1.6 layouts):
+above (``make fill-timing`` of release 1.7's clean run):
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +264,13 @@ above (run record fill_basis, section Release 1.6 layouts):
      - Fill floating
      - 12% allowance
    * - 133 MHz base
-     - +0.439 ns
-     - +0.281 ns
-     - +0.26 ns
+     - +0.432 ns
+     - +0.227 ns
+     - +0.22 ns
    * - ECO revision
-     - +0.114 ns
-     - +0.039 ns
-     - -0.08 ns
+     - +0.069 ns
+     - -0.089 ns
+     - -0.15 ns
    * - 150 MHz grade
      - +0.015 ns
      - -0.283 ns
@@ -280,10 +281,10 @@ above (run record fill_basis, section Release 1.6 layouts):
      - +0.20 ns
 
 The 133 MHz base and the derivative meet setup with the fill either way.
-The ECO revision meets it with the fill as drawn, whose worth on its worst
-paths is 4.5% of wire capacitance, but not at the 12% allowance. The
-150 MHz grade misses setup with the fill in both measures and is not
-ready for a chip that carries the fill.
+The ECO revision and the 150 MHz grade miss it in both measures and are
+not ready for a chip that carries the fill. The presence look-up that
+followed release 1.7 meets both on the 150 MHz grade's work-tree layout
+(run record release17).
 
 Deep-FIFO derivative
 --------------------
@@ -419,11 +420,12 @@ ECO revision
 The ECO revision is a change of Metal1 to Metal5 and Via1 to Via4 alone on
 the routed base: it takes spare cells of the base in the labeler and adds
 or moves none, against limits of 150 added and 300 moved (run record
-spares). Release 1.6's ECO revision must not be used: its netlist is not
-equal to the patched RTL, because the base's timing repairs rebuilt the
-logic of two runs past the column nets that the change masks, and three
-gate-level bench runs fail on it (run record release16). The hand-off
-folder of the ECO revision is written all the same, for its checks.
+spares). The base keeps the 18 column nets that the change masks through
+every repair, so the revision's netlist equals the patched RTL, by the
+sign-off's comparison and our own proof of the routed netlist, and every
+gate-level bench run passes on it. Release 1.6's ECO revision, laid on a
+base whose repairs had rebuilt two runs past those nets, must not be used
+(run records release16 and release17).
 
 Checks
 ~~~~~~

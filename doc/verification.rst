@@ -292,10 +292,16 @@ nothing.
    * - ``column-cones``
      - every untagged bit of the labeler's runs register reads the
        previous-row columns only through the 18 column nets that the ECO
-       revision masks; on release 1.6's routed layouts it fails (runs 0 and
-       1 on the base, three runs at 150 MHz, all eight on the derivative)
-       and it passes on the synthesized netlist and on release 1.5's base,
-       so it is not yet among the own checks of ``make signoff``
+       revision masks, on the routed base, which keeps those nets through
+       every repair; it fails on release 1.6's base (runs 0 and 1), whose
+       repairs rebuilt the logic of two runs past them
+   * - ``fill-timing``
+     - setup at the slow corner with the fill on every delivered layout,
+       with the wires' capacitance raised by the 12% allowance and with the
+       drawn fill floating (``make fill-allowance``, ``make
+       fill-allowance-eco`` and ``make fill-float``); a negative slack or a
+       missing figure fails, and ``fill-timing-fault`` must refuse a log
+       with a negative slack
    * - ``equiv-final``
      - the routed netlist of the base, with its clock tree, repairs and
        fill, is proved equal to the RTL (scan held off, from a reset); the
@@ -385,17 +391,21 @@ segments than the frame's length from its first segment.
 Status
 ------
 
-On the RTL of release 1.6 every run passes in Verilator, as the sign-off
+On the RTL of release 1.7 every run passes in Verilator, as the sign-off
 runs them, on the base, the ECO revision's patched copy and the
-derivative, and on the routed netlists of the base, the 150 MHz grade and
-the derivative. On the ECO revision's routed netlist the ``random``,
-``diagonal`` and ``random_dense`` runs fail, because that netlist is not
-equal to the patched RTL (run record release16). The simulator ran the
-dense and table runs and the random-start runs of the resets run. The
-twelve runs cover 99.1% of the RTL's lines and 97.4% of its branches
-(sign-off of release 1.6, run record release16). The workload run
-measures 1.313 cycles per segment and the dense run 1.996 for its slowest
-frame, both within the 2.0 that the specification requires.
+derivative, and on the routed netlists of all four configurations, the ECO
+revision's included (sign-off of release 1.7, run record release17). The
+simulator ran the dense and table runs and the random-start runs of the
+resets run. The twelve runs cover 99.1% of the RTL's lines and 97.4% of
+its branches. The workload run measures 1.313 cycles per segment and the
+dense run 1.996 for its slowest frame, both within the 2.0 that the specification requires.
+
+The labeler's presence look-up that followed release 1.7 (commit 31da00c)
+has been run through the sign-off's bench (16 of 16 runs), ``make
+throughput-sim``, ``make random-start-sim`` and the ECO revision's 24
+gate-level runs on a work-tree layout, and proved equal to release 1.7's
+RTL at the ports; its coverage and mutants wait for the next whole
+sign-off.
 
 Mutants
 -------

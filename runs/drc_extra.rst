@@ -239,3 +239,42 @@ on TM2.c alone (``signoff/pending``), the copy's name being ``extra``; the
 GDS held to the database (``gds/wires`` and ``gds/cells`` passed). The run
 times are the check's own (16,547 s and 16,415 s), beside the clean
 sign-off.
+
+Release 1.7 layouts
+-------------------
+
+Release 1.7 keeps release 1.6's layouts of the 150 MHz grade and the
+derivative (same routed DEFs, ec67da21 and 38f22cb0), so their extra rules
+were run again at 10:45 UTC from the clean clone of release 1.6, on its
+filled GDS, side by side and beside release 1.7's clean sign-off. The base's run was started at 11:58 on a copy of release 1.7's
+filled base (f55c4317) and stopped at 12:39, when memory fell to 5 GB
+beside the sign-off's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Extra deck, 292 rules
+     - Check time
+     - Main and density rules
+   * - 133 MHz base (f55c4317)
+     - stopped after 41 minutes
+     - 
+     - 
+   * - 133 MHz ECO revision (aed0190a)
+     - not run
+     - 
+     - 
+   * - 150 MHz grade (ec67da21)
+     - no verdict: the disk filled at about 15:30, before the extra deck
+       ended, and every run on the machine stopped
+     - 
+     - both finished, no report written
+   * - Deep-FIFO derivative (38f22cb0)
+     - 0 markers
+     - 4 h 23 min
+     - TM2.c alone
+
+The derivative's run logged 0 errors for the maximum rule set after
+15,074 s of KLayout time and ended ``SIGNOFF FAIL extra`` on TM2.c alone
+(``signoff/pending``), as the base and ECO revision of release 1.6 did.

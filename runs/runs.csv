@@ -72,3 +72,14 @@ r16_gate,2026-12-26 04:42,40403d2 (work tree),GDS of the three grades; flow's fi
 r16_area,2026-12-26 04:50,40403d2 + area per period 100 (150 MHz only),GDS; flow's final timing; routed DEF equal to 764f8d5's,0.02,0,,0,,,
 r16_columns,2026-12-26 07:38,e72143d + column nets kept through every repair (133 MHz base only),GDS; flow's final timing; make column-cones 8 of 8,0.43,0,,0,,,
 r16_columns_eco,2026-12-26 07:53,e72143d + column nets kept (ECO revision on r16_columns),ECO layout; sign-off gatesim 24 of 24,-0.02,-0.02,,0,,,
+r17_keep150,2026-12-26 10:33,f64164b (column nets kept to the end on every grade),GDS; 150 MHz flow's final timing,-0.04,,,0,,,
+r17_eco_order,2026-12-26 11:09,48319e3 (ECO spares in order of root slack),ECO layout; gatesim 24 of 24; equiv; own proof equivalent; 12% allowance -0.15,0.07,,,0,,,
+r17_aoi_fold,2026-12-26 11:30,eb35877 + NAND roots folded into a21oi_1 (not kept),ECO layout,-0.13,,,0,,,
+r17_mask_inverter,2026-12-26 12:05,eb35877 + mask in place of the root's inverter (not kept),ECO layout; 12% allowance -0.17,0.08,,,0,,,
+release17,2026-12-26 11:24,e292f59,whole make signoff in a clean clone; four configurations SIGNOFF OPEN; fill-timing fails (ECO and 150 MHz),0.394,0,0.064,0,0 (TM2.c open),,63635
+r17_presence_150,2026-12-26 13:20,31da00c (presence look-up),GDS; 150 MHz; 12% allowance +0.03; floating +0.015,0.20,0,,0,,,66679
+r17_presence_base,2026-12-26 12:50,31da00c,GDS; base; 12% allowance +0.22; floating +0.243; column-cones 8 of 8,0.43,0,,0,,,65535
+r17_presence_eco,2026-12-26 13:00,31da00c,ECO layout; gatesim 24 of 24; equiv; 12% allowance -0.21; floating -0.022,0.03,,,0,,,
+r17_presence_deep,2026-12-26 13:28,31da00c,GDS; derivative; 12% allowance -0.035; floating +0.025,0.19,,,0,,,65015
+r17_fold07,2026-12-26 13:45,31da00c + AND/OR roots folded within 0.7 ns (not kept),ECO layout; 12% allowance -0.23,0.04,,,0,,,
+r17_margin08,2026-12-26 14:25,31da00c + routed setup margin 0.8 ns on the base (not kept),GDS; base flow's final timing,0.27,,,0,,,
